@@ -1,0 +1,164 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Findings R1 to R11 come from that round. A second
+reading of the plan gave P1 to P6. Each row names the test or run that covers
+it and its state on the design as it stands. The state names the run that
+showed it.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run, state
+   * - R1
+     - A fill into way 1 of a frame row rewrites way 0's frame, since the
+       macros have no write mask, while way 0's tag stays valid.
+     - high
+     - The fill reads the victim's frame row and writes the merged row. One
+       fill at a time per slice.
+     - Bench ``test=miss`` (fill beside a valid partner way, then partner
+       hits). Murphi pipeline model. State: open.
+   * - R2
+     - A lookup reads tags, a fill writes that way before the lookup's frame
+       read, and the lookup returns the new page's frame for the old page.
+     - high
+     - Read slot and write slot three cycles apart, each using the tag macros
+       at e6 and the frame macro at e8 of its own position.
+     - Murphi pipeline model. Bench ``test=miss`` (back-to-back lookups of one
+       set around a fill). State: open.
+   * - R3
+     - The ingress can't stall, so table outputs are lost when two ports
+       collide on a slice, on table writes and on invalidations.
+     - high
+     - Table outputs registered and held, the pipe stalls as a whole, ready
+       from a skid buffer.
+     - Bench ``test=random`` and ``test=workload`` with slice conflicts, table
+       writes and invalidations. Scoreboard counts every response. State: open.
+   * - R4
+     - Hits, fill answers and faults meet on one response port with no ready,
+       and a response is lost.
+     - high
+     - Slice output queues with reservation, a fault queue per port and a
+       round-robin return arbiter.
+     - Bench ``test=miss`` (faults among hits, a fill answering many merged
+       requests while hits stream). State: open.
+   * - R5
+     - The miss queue fills while lookups that may miss are still inside.
+       Merges to one page are unbounded.
+     - high
+     - Separate pools of walk entries and request slots, and the slice stops
+       taking lookups while free entries or slots are no more than the lookups
+       inside it.
+     - Bench ``test=miss`` (walker held until every queue is full, 64 requests
+       to one pending page). State: open.
+   * - R6
+     - One register per port ahead of the slices gives 1.75 translations per
+       cycle on uniform pages.
+     - high
+     - A two-entry queue per port for each slice.
+     - Bench ``test=hit_stream``, FIGURE ``hit_translations_per_cycle`` (goal at
+       least 1.98). State: open.
+   * - R7
+     - Root gates closed during reset and init leave slice flops unreset and
+       the tag macros uncleared.
+     - high
+     - Root gates held open from reset assertion until init ends. Init and
+       scrubs count as busy.
+     - Four-state reset simulation, gate-level runs from random starts, bench
+       ``test=reset``. State: open.
+   * - R8
+     - A walk from before ``rst_n`` or before a generation wrap installs a
+       wrong or stale translation under a reused entry.
+     - high
+     - The walker drops walks on ``rst_n``. Fills naming a free entry are
+       dropped and counted. Invalidation marks pending walks. Wrap scrubs
+       first.
+     - Bench ``test=miss`` (fill for a free entry), ``test=invalidate`` (walks
+       pending, wrap with walks pending). State: open.
+   * - R9
+     - The fakeram Liberty charges clock energy on every edge, and the fill
+       raises the tag rate, so the macro current doubles.
+     - high
+     - SRAM wrappers gate the macro clock with the enable. IR split 2.6% top
+       and 0.4% partition.
+     - ``signoff run`` ir at both levels and the IR-sum script. State: not run
+       yet (needs a routed database).
+   * - R10
+     - A macro output followed by a 48-bit and a 52-bit add in one cycle.
+     - medium
+     - Both table outputs registered. The adds start from registers.
+     - Placed timing at SS of the ingress pipe. State: open.
+   * - R11
+     - Root gates, partitions and SRAMs on the macro tree put partition flops
+       85 ps after the top's and SRAMs 150 ps before them.
+     - medium
+     - Skew budget 30 ps partition, 40 ps top, 30 ps boundary. SRAM clock pins
+       on the register tree.
+     - Flat skew and timing script. State: not run yet (needs clock trees).
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run, state
+   * - P1
+     - A lookup after an invalidation merges into an older walk (merge on
+       region and page only) and receives the frame that software has
+       remapped.
+     - high
+     - The walk entry keeps the generation, and a miss merges only on region,
+       generation, size and page.
+     - Murphi message model (old merge rule as a failing variant). Bench
+       ``test=invalidate``. State: open.
+   * - P2
+     - A merged write gets the result of a read's walk (the slot keeps only
+       port and tag), and cached entries serve every access type.
+     - high
+     - The walker returns page permissions whatever the access. Each lookup
+       and slot keeps its access, checked in the slice (PAGE_PERM).
+     - Bench ``test=miss`` (read miss and merged write on a read-only page).
+       State: open.
+   * - P3
+     - For pages above 4 KiB the engine can't form the physical address from
+       the frame alone.
+     - high
+     - Lookups and slots carry IOVA bits 29:12, merged into the frame below
+       the page size. Bases are 4 KiB aligned.
+     - Bench ``test=miss`` (64 KiB, 2 MiB and 1 GiB pages with unaligned
+       offsets). Python model tests. State: open.
+   * - P4
+     - One output queue per slice for both ports gives about 1.75 translations
+       per cycle, since a head of the wrong port blocks the other.
+     - high
+     - An output queue and response pins per port in each slice.
+     - Bench ``test=hit_stream``. State: open.
+   * - P5
+     - Entries installed during the wrap scrub by a late fill survive and
+       match again after 65,536 more invalidations.
+     - high
+     - On a wrap, hold both region stages, wait until every lookup in flight
+       has responded, then scrub, write generation zero and release.
+     - Bench ``test=invalidate`` (wrap with walks pending, through
+       ``TEST_CTRL``). Murphi message model. State: open.
+   * - P6
+     - A request that crosses a page boundary gets one frame and no fault.
+     - high
+     - A PAGE_CROSS fault at e4. Bases 4 KiB aligned, and engines split at 4
+       KiB boundaries of the offset.
+     - Bench ``test=miss``. Python model tests. State: open.

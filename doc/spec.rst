@@ -1,0 +1,397 @@
+Josselin-ATC specification
+==========================
+
+Josselin-ATC is the shared address translation cache of the NIC. The transmit
+and receive engines each send up to one translation request per cycle. The top
+level (``atc_top``) turns a request into an I/O virtual address (IOVA) through an
+endpoint table and a region table, checks bounds and permissions, hashes the
+page to one of four cache slices and returns the frame. A slice
+(``atc_slice``, four copies ``u_slice0`` to ``u_slice3``) is a 4-way
+set-associative cache of 256 sets. Misses go to the external page walker.
+
+The design is in ASAP7 and runs at 1.1 GHz (909 ps) at the SS corner (0.63 V,
+100 C). The slice is hardened once and placed four times. The ports and
+registers are specified in the interface document (Josselin-ATC interface).
+
+Levels and sizes
+----------------
+
+========== ============= ====== =================================== ============ =============
+level      module        copies SRAMs                               signal layers cells (plan)
+========== ============= ====== =================================== ============ =============
+top        ``atc_top``   1      2 x fakeram_256x64, 2 x fakeram_256x128 M1 to M7   16,000 own
+partition  ``atc_slice`` 4      4 x fakeram_256x128                 M1 to M6     24,000
+========== ============= ====== =================================== ============ =============
+
+M8 and M9 carry only power. The sizing parameter is ``MISSQ_DEPTH`` of
+``atc_slice`` (walk entries per slice), planned at 12 and accepted from 8 to 16.
+The value in force and the measured cell counts are in the README's results
+table, each with the run that made it.
+
+Translation
+-----------
+
+A request names an endpoint, a byte offset, a length in bytes, an access type
+and a tag. Translation goes in three steps:
+
+1. The endpoint entry gives a region, a base offset and the endpoint's
+   permissions. The region offset is ``base + offset``.
+2. The region entry gives an IOVA base, a length, a generation and a page size.
+   The IOVA is ``region base + region offset``.
+3. The page number is the IOVA shifted right by the page size (12, 16, 21 or 30
+   bits for 4 KiB, 64 KiB, 2 MiB and 1 GiB), zero-extended to 40 bits. The
+   cache is searched for (region, generation, page size, page number).
+
+Endpoint and region bases must be 4 KiB aligned. Their low 12 bits are ignored
+(taken as zero). Engines must split their transfers at 4 KiB boundaries of the
+offset. A request that crosses a page boundary anyway gets a fault.
+
+Checks, in priority order (the first that fails gives the fault code):
+
+============ ==== ============================================================
+fault        code condition
+============ ==== ============================================================
+ENDPOINT     0x01 endpoint entry not valid
+REGION       0x02 region entry not valid
+PERMISSION   0x03 an access bit (3:0) that the endpoint's permissions lack
+BOUNDS       0x04 length is zero, the region offset overflows 48 bits, or region
+                  offset + length exceeds the region length, or the IOVA
+                  overflows 52 bits
+PAGE_CROSS   0x05 the first and the last byte lie in different pages of the
+                  region's page size
+PAGE_PERM    0x06 an access bit (3:0) that the page's permissions (attr 3:0)
+                  lack, checked in the slice for hits and for fill answers
+============ ==== ============================================================
+
+A nonzero ``fill_fault`` from the walker is returned unchanged. The walker must
+use codes of 0x10 and above. Every response with a nonzero fault carries frame
+0 and attr 0.
+
+The frame returned for a hit or a fill is the page's frame (a 4 KiB frame
+number) with its bits below the page size replaced by the IOVA's: for a page of
+2^P bytes, bits ``P-13:0`` of the frame come from IOVA bits ``P-1:12``. The
+lookup carries IOVA bits 29:12 for this. The engine forms the physical address
+as ``frame * 4096 + offset[11:0]``.
+
+Hash
+~~~~
+
+The 10-bit index is ``page[9:0] ^ page[19:10] ^ page[29:20] ^ page[39:30] ^
+{region, 2'b00}``. Index bits 1:0 select the slice and bits 9:2 the set. The
+tag keeps ``page[39:10]``. Because ``page[9:0]`` follows from the index, the
+region and the tag, a (region, generation, size, tag) match in the indexed set
+of the indexed slice identifies the page exactly. Uniformly random pages spread
+uniformly over slices and sets.
+
+Entry formats
+-------------
+
+Endpoint entry, 64 bits (``u_ep_tab_tx``, ``u_ep_tab_rx``, fakeram_256x64):
+
+======= ====================================================
+bits    field
+======= ====================================================
+47:0    base offset (bits 11:0 ignored)
+55:48   region
+59:56   permissions: read, write, atomic, execute (bit 56 read)
+62:60   reserved, written as zero
+63      valid
+======= ====================================================
+
+Region entry, 128 bits (``u_rgn_tab_tx``, ``u_rgn_tab_rx``, fakeram_256x128):
+
+======= ====================================================
+bits    field
+======= ====================================================
+51:0    IOVA base (bits 11:0 ignored)
+99:52   length in bytes
+115:100 generation
+117:116 page size: 0 4 KiB, 1 64 KiB, 2 2 MiB, 3 1 GiB
+126:118 reserved, written as zero
+127     valid
+======= ====================================================
+
+Tag way, 64 bits. A tag row holds two ways (way 2k in bits 63:0 and way 2k+1
+in bits 127:64 of ``u_tag<k>``):
+
+======= ====================================================
+bits    field
+======= ====================================================
+29:0    page tag (page number bits 39:10)
+36:30   zero
+38:37   page size
+54:39   generation
+62:55   region
+63      valid
+======= ====================================================
+
+Frame way, 64 bits, laid out like the tag row in ``u_frame0`` (ways 0 and 1) and
+``u_frame1`` (ways 2 and 3): frame in 39:0, attr in 55:40, zero above.
+
+The access field of a request has read, write, atomic and execute in bits 3:0.
+Bits 7:4 are passed to the walker and otherwise ignored. ``attr[3:0]`` of a fill
+are the page's permissions in the same order. The walker returns them whatever
+the access type and faults only for unmapped pages, so a cached translation
+serves every access type and each access is checked against it in the slice.
+
+Pipeline and cycle table
+------------------------
+
+Latency counts clock edges from the edge that accepts a request (e0) to the
+first edge at which the engine can sample ``*_rsp_valid``. A hit without
+contention takes 11 edges, one under the limit of 12. A request that fails a
+check at e4 is answered at e5 through the port's fault queue and takes 6.
+
+==== ========== ===============================================================
+edge unit       registered at this edge
+==== ========== ===============================================================
+e0   ingress    request into the two-entry skid buffer at the port
+e1   ingress    endpoint table captures the endpoint as its address
+e2   ingress    endpoint entry registered; the region table captures the
+                entry's region field as its address
+e3   ingress    region entry registered; region offset and last offset
+                (``region offset + length - 1``) registered; epoch taken
+e4   ingress    IOVA, checks, page number by page size, hash; written into the
+                port's queue for the slice (or into its fault queue)
+e5   crossbar   per-slice round robin between the two ports' queue heads;
+                lookup into the slice input register
+e6   slice      both tag macros capture the set
+e7   slice      compare region, generation, size and tag in four ways; hit way
+                registered
+e8   slice      only the frame macro holding the hit way captures the set;
+                miss or merge decided against the walk entries
+e9   slice      way select, IOVA bits merged into the frame, page permission
+                check, response into the port's output queue of the slice
+e10  crossbar   per-port round robin over the four slices' queues and the fault
+                queue; response register at the port
+==== ========== ===============================================================
+
+No adder follows a macro output in the same cycle. Both table outputs are
+registered before any arithmetic.
+
+Ingress and stalls
+~~~~~~~~~~~~~~~~~~
+
+Each port has its own ingress pipe and its own copy of both tables, so the two
+ports never contend before the crossbar. The port's ready is the registered
+"not full" of its skid buffer.
+
+The pipe stalls as a whole when the queue that the request at e4 needs is full
+(its slice queue or its fault queue), or for one cycle while a table it reads
+is used by a register write, a register read or an invalidation. While stalled,
+every stage holds its contents, and a table output that has been read is held
+in its output register. No macro is read twice for one request. Where a
+request passes the region stage while the region table is busy, the region
+address is taken from the held endpoint entry when the table is free again.
+
+Crossbar
+~~~~~~~~
+
+Each port has a queue of two entries for each slice (a virtual output queue),
+written at e4. A slice accepts at most one lookup per cycle and picks between
+the two ports' heads by round robin, so a lost arbitration holds only that
+queue. Two translations per cycle are sustained on uniformly hashed pages
+(1.997 per cycle predicted at a depth of two, goal at least 1.98).
+
+Every slice has an output queue for each port. A slice takes a lookup of a port
+only while that port's queue has room for every lookup of that port already
+inside the slice, so a result never waits in a pipeline register. The return
+arbiter of each port takes one response a cycle from the four slices' queues of
+that port and the port's fault queue, round robin. Responses to one port may
+return in any order.
+
+Slice
+-----
+
+The slice input register takes, in each cycle, either a lookup from the
+crossbar or one of the slots described below. ``lkp_ready`` is a register
+output: the top may present a lookup in any cycle in which it is 1, and the
+slice guarantees room for it. The slice drops ``lkp_ready`` one cycle ahead of a
+slot that it needs for itself, and while its queues could not take the
+lookups already inside.
+
+Each slot uses the tag macros at e6 and the frame macro at e8 of its own
+position. Two slots three cycles apart therefore never meet on a macro.
+
+Misses and merges
+~~~~~~~~~~~~~~~~~
+
+The miss queue has ``MISSQ_DEPTH`` walk entries and a separate pool of 16
+request slots. A walk entry holds region, generation, page size, page number,
+set and state (FREE, WAIT, FILLING, ANSWER) and a no-install mark. A request
+slot holds port, tag, access, IOVA bits 29:12, epoch and its entry.
+
+- A miss that matches a WAIT or FILLING entry on region, generation, page size
+  and page number takes only a slot and sends no walk (a merge).
+- Any other miss takes a free entry and a slot and sends one walk. The walk
+  carries ``miss_id = {slice, entry}``.
+- The slice stops taking lookups while free entries, or free slots, are no more
+  than the lookups inside it that could still miss (those at e5 to e7).
+
+The generation is part of the match. A lookup made after an invalidation
+therefore never merges into a walk started before it, and gets a translation
+walked after the invalidation.
+
+Fills
+~~~~~
+
+The walker arbiter at the top routes each fill by ``fill_id`` to its slice. A
+fill naming an entry that is not in WAIT is dropped and counted
+(``FILL_DROPPED``). One fill at a time passes through the slice pipeline as
+two slots taken in place of lookups:
+
+- The read slot R reads both tag rows at R and, once the tags have chosen the
+  victim, the victim's frame row at R+2.
+- The victim is the way that already holds the page, else an invalid way
+  (lowest number first), else the way named by the slice's round-robin counter,
+  which then advances.
+- The write slot W = R+3 writes the merged tag row at W and the merged frame row
+  at W+2. The macros have no write mask, so the partner way of each row is
+  written back as it was read.
+
+Lookups whose tag read falls between R and W read the old tag and the old frame
+(their frame reads at R+3 and R+4 come before W+2), which are still consistent.
+A miss among them merges into the pending entry. The entry stays matchable up
+to and including the merge decision of the lookup that read tags at W-1 (made
+at W+1), then enters ANSWER. In ANSWER the entry answers every slot that names
+it, one per cycle, into the slot's port queue when that has unreserved room,
+and is freed after the last.
+
+A fill with a nonzero fault, or for an entry with the no-install mark, takes no
+slots and installs nothing. Its entry enters ANSWER at once and answers its
+slots with the fault (or with the frame, for a marked entry).
+
+Invalidation
+~~~~~~~~~~~~
+
+A group invalidation is a write of a region number to ``INV_CMD``. It stalls
+the region-table stage of both pipes, reads the region entry, and writes the
+generation plus one to both copies in the same cycle. That cycle splits lookups
+into older and newer. Each lookup carries a one-bit epoch taken at its region
+read. A counter per port holds the older lookups that have not yet left the
+port as a response (hits, misses and faults alike). The invalidation completes
+when both counters are zero. The bump is broadcast to all slices, which put the
+no-install mark on their WAIT entries of that region. One invalidation runs at
+a time. A second write to ``INV_CMD`` is acknowledged only once the first has
+completed and the second has started.
+
+Generation wrap. When the new generation would be zero, both region-table
+stages are held first, and the unit waits until every lookup in flight (all
+older) has left as a response, which also means that every walk has had its
+fill. All four slices then scrub the region's entries in their 256 sets (a read
+and a write slot per set). Only then is generation zero written, the epoch
+flipped and the stages released. No entry of the region survives the wrap, and
+no fill can install one during the scrub.
+
+``cfg_rst_n`` does not cancel an invalidation, whose state lives in the ``clk``
+domain. ``rst_n`` cancels it.
+
+Reset and initialization
+------------------------
+
+``rst_n`` resets the ``clk`` domain and ``cfg_rst_n`` the ``cfg_clk`` domain.
+Each is asserted asynchronously and released through a two-flop synchronizer
+in its own domain. All other flops take a synchronous reset from that
+synchronizer. The slices get the reset through one register stage at the top
+and one inside the slice. In ``shift`` mode the synchronizer output is bypassed
+by ``test_mode``.
+
+After ``rst_n`` is released, an init sequence writes zero to every table row and
+every tag row (256 cycles, all macros in parallel). The root clock gates are
+held open from the assertion of ``rst_n`` until init ends. Every ready and
+``cfg_ack`` is low while the domain behind it is in reset or in init.
+
+Minimum lengths. ``rst_n`` must be low for at least 4 ``clk`` cycles: one edge
+for the synchronizer output (asserted asynchronously) to reach the root gate
+enables and the top's flops, one for the clock gates' latches, and one each for
+the reset registers at the top and in the slice. ``cfg_rst_n`` must be low for
+at least 4 ``cfg_clk`` cycles, which clears the two-flop synchronizers of the
+register handshake.
+
+Reset of one domain alone:
+
+- ``rst_n`` alone: the tables and the cache are cleared by init, walks are
+  forgotten (the walker must drop its outstanding walks), requests and
+  responses in flight are lost, counters clear and the gate hold-off returns to
+  its reset value. A register access that is pending is answered after init.
+- ``cfg_rst_n`` alone: ``cfg_ack`` is low. An access that the ``clk`` side had
+  already taken is completed there, but not acknowledged. An access that it had
+  not taken is not done. After the reset the register port accepts a new access
+  only once the handshake has returned to idle. Tables, counters and a running
+  invalidation keep their state.
+
+In the first cycle after each reset ends (and init, for ``rst_n``), every port
+works as in any other cycle.
+
+Register port crossing
+----------------------
+
+The register port runs on ``cfg_clk`` and its registers on ``clk``. The
+crossing is a four-phase handshake. The ``cfg_clk`` side captures address,
+data and direction when it takes ``cfg_req``, and raises a request level. The
+``clk`` side synchronizes the level, performs the access, holds the read data
+and raises an acknowledge level. The ``cfg_clk`` side synchronizes that,
+pulses ``cfg_ack`` for one cycle with the read data and drops its request. The
+``clk`` side then drops its acknowledge. The captured address, data and read
+data are stable while their level is up, so they cross as held data qualified by
+the synchronized level.
+
+Clocks and power
+----------------
+
+Each slice's clock comes from a root gate (``atc_clock_gate``) at the top,
+placed beside that partition's clock pin. The gate opens one cycle before work
+arrives (a lookup at the head of a queue for that slice, a fill for it in the
+walker arbiter, an invalidation or a scrub), and closes after the slice has
+reported ``busy`` low for ``GATE_HOLDOFF`` cycles. Register accesses do not
+wake the slices, since no register lives in a slice. Inside both levels every
+register group with an enable is clock gated at synthesis, and each SRAM
+wrapper gates its macro's clock with its enable.
+
+The hold-off reset value comes from weighing the energy of one wake-up against
+the clock energy of an idle cycle, as the reference document on low-leakage
+datapaths weighs sleep time against transitions (Behavioral Synthesis of Low
+Leakage Datapaths, section "Cost modifications"). Closing the gate saves the
+slice's clock energy for every idle cycle, and each close and reopen costs the
+gate's enable logic and the first edge of the tree. We take the reset value as
+4 cycles. This is an estimate until the power run gives the two energies.
+
+Floorplan
+---------
+
+- Die about 332 x 332 um. Partition core about 160 x 116 um, sized for 53%
+  utilization counted as standard cells, taps and macros over the core.
+- Upper row NW (R0) and NE (MY), lower row SW (MX) and SE (R180). Partition pins
+  are on the spine-facing edge, grouped by interface, toward the die's vertical
+  centre line. The gaps between NW and NE and between SW and SE are 12 um and
+  carry the clock trunks.
+- The spine, about 100 um tall, holds the tx ingress and its two macros in the
+  west half, the rx ingress in the east half, and the crossbar, walker arbiter,
+  invalidation, register block and root gates at the centre.
+- The DMA write-data bus runs west to east on M4 and M6 (M6 alone over macros).
+  Stage 1 sits in the west quarter and stage 2 in the east quarter.
+- In the partition the four macros stand on the far edge in two back-to-back
+  pairs, pins facing the logic, the tag pair nearer the pins.
+
+Derived sizes
+-------------
+
+================================ ===== ==========================================
+item                             value reason
+================================ ===== ==========================================
+queue per port per slice         2     1.997 translations per cycle predicted
+slice output queue per port      8     five lookups in e5 to e9, one in flight
+                                       while ready is registered, two spare
+fault queue per port             4     faults need no slice, so they drain fast
+request slots per slice          16    4 lookups that may miss, plus merges
+walk entries per slice           12    planned ``MISSQ_DEPTH``
+older-lookup counter per port    8 bit at most 2 + 4 x 2 + 4 x (8 + 16) in flight
+================================ ===== ==========================================
+
+Verification
+------------
+
+The specification comes with a Python reference model (``model/``) and two
+Murphi models (``model/murphi``), described in the model-checking notes
+(Josselin-ATC model checking). The testbench is written from this document and
+the interface document.
