@@ -1,0 +1,45 @@
+// Root clock gate enables of the four slices, with the idle hold-off.
+module atc_gate_control (
+  input  logic       clk,
+  input  logic       rst_n,          // asserted asynchronously by the synchronizer
+  input  logic       init_active,
+  input  logic [3:0] wake,           // work for the slice at this or the next edge
+  input  logic [3:0] busy,
+  input  logic [7:0] holdoff,
+  output logic [3:0] enable,
+  output logic [3:0] ticked          // the slice clock had an edge at the last clk edge
+);
+
+  logic [7:0] holdoff_count [4];
+  logic [3:0] wake_before;
+
+  // The cycle after a wake-up is kept open as well, so that the gate stays
+  // open while the slice's busy register catches up.
+  always_comb begin
+    for (int slice = 0; slice < 4; slice++) begin
+      enable[slice] = !rst_n || init_active || wake[slice] || wake_before[slice] || busy[slice]
+                      || (holdoff_count[slice] != 8'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wake_before <= 4'd0;
+      ticked      <= 4'd0;
+      for (int slice = 0; slice < 4; slice++) begin
+        holdoff_count[slice] <= 8'd0;
+      end
+    end else begin
+      wake_before <= wake;
+      ticked      <= enable;
+      for (int slice = 0; slice < 4; slice++) begin
+        if (wake[slice] || busy[slice]) begin
+          holdoff_count[slice] <= holdoff;
+        end else if (holdoff_count[slice] != 8'd0) begin
+          holdoff_count[slice] <= holdoff_count[slice] - 8'd1;
+        end
+      end
+    end
+  end
+
+endmodule

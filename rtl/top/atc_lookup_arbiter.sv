@@ -1,0 +1,58 @@
+// Round robin of one slice's input between the two ports' queue heads (e5).
+module atc_lookup_arbiter
+  import atc_top_pkg::*;
+(
+  input  logic    clk,
+  input  logic    rst_n,
+
+  input  logic    tx_valid,
+  input  lookup_t tx_head,
+  output logic    tx_pop,
+  input  logic    rx_valid,
+  input  lookup_t rx_head,
+  output logic    rx_pop,
+
+  input  logic        lkp_ready,   // slice register output
+  output logic        lkp_valid,
+  output logic        lkp_port,    // 0 transmit, 1 receive
+  output logic [15:0] lkp_tag,
+  output logic [3:0]  lkp_access,
+  output logic [7:0]  lkp_region,
+  output logic [15:0] lkp_gen,
+  output logic [1:0]  lkp_size,
+  output logic [39:0] lkp_page,
+  output logic [7:0]  lkp_set,
+  output logic [17:0] lkp_iova_low,
+  output logic        lkp_epoch
+);
+
+  logic    prefer_rx;
+  logic    grant_rx;
+  lookup_t chosen;
+
+  assign grant_rx  = rx_valid && (!tx_valid || prefer_rx);
+  assign lkp_valid = lkp_ready && (tx_valid || rx_valid);
+  assign lkp_port  = grant_rx;
+  assign chosen    = grant_rx ? rx_head : tx_head;
+  assign tx_pop    = lkp_valid && !grant_rx;
+  assign rx_pop    = lkp_valid && grant_rx;
+
+  assign lkp_tag      = chosen.tag;
+  assign lkp_access   = chosen.access;
+  assign lkp_region   = chosen.region;
+  assign lkp_gen      = chosen.gen;
+  assign lkp_size     = chosen.size;
+  assign lkp_page     = chosen.page;
+  assign lkp_set      = chosen.set;
+  assign lkp_iova_low = chosen.iova_low;
+  assign lkp_epoch    = chosen.epoch;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      prefer_rx <= 1'b0;
+    end else if (lkp_valid) begin
+      prefer_rx <= !grant_rx;
+    end
+  end
+
+endmodule

@@ -1,0 +1,73 @@
+// Small queue with registered full and not-empty flags and a pointer-selected head.
+module atc_queue #(
+  parameter int WIDTH   = 8,
+  parameter int INDEX_W = 1              // depth is 2 ** INDEX_W
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             push,
+  input  logic [WIDTH-1:0] push_data,
+  input  logic             pop,
+  output logic             not_empty,
+  output logic             full,
+  output logic [WIDTH-1:0] head
+);
+
+  localparam int DEPTH = 2 ** INDEX_W;
+
+  logic [WIDTH-1:0]   entry [DEPTH];
+  logic [INDEX_W-1:0] write_index;
+  logic [INDEX_W-1:0] read_index;
+  logic [INDEX_W:0]   count;
+  logic [INDEX_W:0]   count_next;
+
+  assign head = entry[read_index];
+
+  always_comb begin
+    count_next = count;
+    if (push && !pop) begin
+      count_next = count + 1'b1;
+    end else if (pop && !push) begin
+      count_next = count - 1'b1;
+    end
+  end
+
+  // POINTERS AND FLAGS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_index <= '0;
+      read_index  <= '0;
+      count       <= '0;
+      not_empty   <= 1'b0;
+      full        <= 1'b0;
+    end else begin
+      if (push) begin
+        write_index <= write_index + 1'b1;
+      end
+      if (pop) begin
+        read_index <= read_index + 1'b1;
+      end
+      count     <= count_next;
+      not_empty <= (count_next != '0);
+      full      <= (count_next == DEPTH[INDEX_W:0]);
+    end
+  end
+
+  // STORAGE
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < DEPTH; index++) begin
+      if (push && (write_index == index[INDEX_W-1:0])) begin
+        entry[index] <= push_data;
+      end
+    end
+  end
+
+  // INVARIANTS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(push && full && !pop));
+      assert (!(pop && !not_empty));
+    end
+  end
+
+endmodule
