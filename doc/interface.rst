@@ -38,7 +38,7 @@ port             dir   bits  description
 \*_req_endpoint  in    8     endpoint table index
 \*_req_offset    in    48    byte offset in the endpoint's window
 \*_req_length    in    16    bytes; zero faults
-\*_req_access    in    8     bits 3:0 read, write, atomic, execute
+\*_req_access    in    8     bits 3:0 read, write, atomic, execute; 7:4 ignored
 \*_req_tag       in    16    returned with the response
 ================ ===== ===== ==================================================
 
@@ -72,7 +72,7 @@ miss_id          out   6     {slice, entry}; echo it in ``fill_id``
 miss_region      out   8     region of the page
 miss_vpn         out   40    IOVA bits 51:12 of the page's first byte
 miss_size        out   2     page size
-miss_access      out   8     the first request's access, informative
+miss_access      out   8     the allocating request's access[3:0], zero above
 fill_valid       in    1     walk result
 fill_ready       out   1     register output, 0 during reset and init
 fill_id          in    6     ``miss_id`` of the walk
@@ -174,7 +174,9 @@ Invalidation
 A write of ``INV_CMD`` starts an invalidation of region ``wdata[7:0]`` and is
 acknowledged once it has started (the generation is bumped). If one is running,
 the write is acknowledged only when that one has completed and the new one has
-started. ``INV_STATUS.busy`` stays 1 until every lookup that read the region
+started. For a generation wrap it is acknowledged after generation zero has
+been written, so ``INV_STATUS[1]`` can't be seen through the register port and
+reads 0 in practice. ``INV_STATUS.busy`` stays 1 until every lookup that read the region
 table before the bump has left as a response. After busy falls, no response
 carries a translation cached under the old generation.
 

@@ -129,7 +129,7 @@ Frame way, 64 bits, laid out like the tag row in ``u_frame0`` (ways 0 and 1) and
 ``u_frame1`` (ways 2 and 3): frame in 39:0, attr in 55:40, zero above.
 
 The access field of a request has read, write, atomic and execute in bits 3:0.
-Bits 7:4 are passed to the walker and otherwise ignored. ``attr[3:0]`` of a fill
+Bits 7:4 are ignored, and ``miss_access`` carries zero there. ``attr[3:0]`` of a fill
 are the page's permissions in the same order. The walker returns them whatever
 the access type and faults only for unmapped pages, so a cached translation
 serves every access type and each access is checked against it in the slice.
@@ -148,9 +148,9 @@ edge unit       registered at this edge
 e0   ingress    request into the two-entry skid buffer at the port
 e1   ingress    endpoint table captures the endpoint as its address
 e2   ingress    endpoint entry registered; the region table captures the
-                entry's region field as its address
+                entry's region field as its address; epoch taken
 e3   ingress    region entry registered; region offset and last offset
-                (``region offset + length - 1``) registered; epoch taken
+                (``region offset + length - 1``) registered
 e4   ingress    IOVA, checks, page number by page size, hash; written into the
                 port's queue for the slice (or into its fault queue)
 e5   crossbar   per-slice round robin between the two ports' queue heads;
@@ -188,7 +188,9 @@ Crossbar
 ~~~~~~~~
 
 Each port has a queue of two entries for each slice (a virtual output queue),
-written at e4. A slice accepts at most one lookup per cycle and picks between
+written at e4. A request whose queue is full waits in a one-entry spill
+register of its port, and the pipe stalls while the spill register is
+occupied. The stall therefore depends on registers alone. A slice accepts at most one lookup per cycle and picks between
 the two ports' heads by round robin, so a lost arbitration holds only that
 queue. Two translations per cycle are sustained on uniformly hashed pages
 (1.997 per cycle predicted at a depth of two, goal at least 1.98).
@@ -226,7 +228,11 @@ slot holds port, tag, access, IOVA bits 29:12, epoch and its entry.
 - Any other miss takes a free entry and a slot and sends one walk. The walk
   carries ``miss_id = {slice, entry}``.
 - The slice stops taking lookups while free entries, or free slots, are no more
-  than the lookups inside it that could still miss (those at e5 to e7).
+  than the lookups inside it that could still miss. Those are the lookups at e5
+  to e7 and the one that may arrive while ``lkp_ready`` is 1, since that output
+  is registered.
+- Walks leave the slice in the order of their misses. ``miss_access`` is the
+  access of the lookup that allocated the entry.
 
 The generation is part of the match. A lookup made after an invalidation
 therefore never merges into a walk started before it, and gets a translation
@@ -236,8 +242,12 @@ Fills
 ~~~~~
 
 The walker arbiter at the top routes each fill by ``fill_id`` to its slice. A
-fill naming an entry that is not in WAIT is dropped and counted
-(``FILL_DROPPED``). One fill at a time passes through the slice pipeline as
+fill naming an entry that is not in WAIT, or whose walk the walker has not yet
+taken, is dropped and counted (``FILL_DROPPED``). The slice registers a fill and
+judges it a cycle later, so it takes at most one fill every two cycles. Each
+entry keeps the frame, attr and fault of its fill, so its answers never hold up
+the next fill. Installing fills follow each other at most every seven cycles
+(R, W = R+3 and the frame write at W+2). One fill at a time passes through the slice pipeline as
 two slots taken in place of lookups:
 
 - The read slot R reads both tag rows at R and, once the tags have chosen the
@@ -259,7 +269,19 @@ and is freed after the last.
 
 A fill with a nonzero fault, or for an entry with the no-install mark, takes no
 slots and installs nothing. Its entry enters ANSWER at once and answers its
-slots with the fault (or with the frame, for a marked entry).
+slots with the fault (or with the frame, for a marked entry). Answers start one
+cycle after the entry enters ANSWER. Each port picks among its slots by round
+robin, and the two ports alternate. A walker fault takes priority over
+PAGE_PERM.
+
+The victim rule's first case (a way that already holds the page) can't occur
+in operation, because a miss merges into the pending walk for its page. It is
+kept because it costs nothing and protects against a duplicate fill.
+
+Output queue room. ``lkp_ready`` is one bit for both ports, so it needs room in
+both of the slice's queues. Lookups stop at seven claimed places of the eight,
+which leaves one for answers. Neither rule can overflow a queue or deadlock,
+since the queues drain one response a cycle into the port register.
 
 Invalidation
 ~~~~~~~~~~~~
@@ -278,8 +300,10 @@ completed and the second has started.
 Generation wrap. When the new generation would be zero, both region-table
 stages are held first, and the unit waits until every lookup in flight (all
 older) has left as a response, which also means that every walk has had its
-fill. All four slices then scrub the region's entries in their 256 sets (a read
-and a write slot per set). Only then is generation zero written, the epoch
+fill. All four slices then scrub the region's entries in their 256 sets (a read, a
+gap and a write, three cycles a set, about 770 cycles). The scrub clears the
+valid bit of every way of the region, whatever its generation. No invalidation
+broadcast is sent to the slices in a wrap, since no walk is pending. Only then is generation zero written, the epoch
 flipped and the stages released. No entry of the region survives the wrap, and
 no fill can install one during the scrub.
 
@@ -308,6 +332,13 @@ the reset registers at the top and in the slice. ``cfg_rst_n`` must be low for
 at least 4 ``cfg_clk`` cycles, which clears the two-flop synchronizers of the
 register handshake.
 
+The readies (``*_req_ready``, ``fill_ready``), ``*_rsp_valid``, ``miss_valid``,
+``dma_out_valid`` and ``cfg_ack`` are registers gated by the synchronized
+reset, so they fall as soon as the reset is asserted. An access that the
+``clk`` side completed just before ``rst_n`` can still be acknowledged up to two
+``cfg_clk`` cycles into the reset. If that acknowledge is lost, the access is
+done again after init.
+
 Reset of one domain alone:
 
 - ``rst_n`` alone: the tables and the cache are cleared by init, walks are
@@ -327,7 +358,9 @@ Register port crossing
 ----------------------
 
 The register port runs on ``cfg_clk`` and its registers on ``clk``. The
-crossing is a four-phase handshake. The ``cfg_clk`` side captures address,
+crossing is a four-phase handshake, with an extra "active" level from the
+``clk`` side so that after ``cfg_rst_n`` no access is taken until both the
+acknowledge and the active level are low. The ``cfg_clk`` side captures address,
 data and direction when it takes ``cfg_req``, and raises a request level. The
 ``clk`` side synchronizes the level, performs the access, holds the read data
 and raises an acknowledge level. The ``cfg_clk`` side synchronizes that,
@@ -381,7 +414,8 @@ item                             value reason
 ================================ ===== ==========================================
 queue per port per slice         2     1.997 translations per cycle predicted
 slice output queue per port      8     five lookups in e5 to e9, one in flight
-                                       while ready is registered, two spare
+                                       while ready is registered, one for
+                                       answers, one unused at the claim limit
 fault queue per port             4     faults need no slice, so they drain fast
 request slots per slice          16    4 lookups that may miss, plus merges
 walk entries per slice           12    planned ``MISSQ_DEPTH``
