@@ -3,7 +3,7 @@ module atc_gate_control (
   input  logic       clk,
   input  logic       rst_n,          // asserted asynchronously by the synchronizer
   input  logic       init_active,
-  input  logic [3:0] wake,           // work for the slice at this or the next edge
+  input  logic [3:0] wake,           // registered work for the slice at the next edge
   input  logic [3:0] busy,
   input  logic [7:0] holdoff,
   output logic [3:0] enable,
@@ -11,21 +11,25 @@ module atc_gate_control (
 );
 
   logic [7:0] holdoff_count [4];
+  logic [3:0] holdoff_running;       // holdoff_count is not zero
   logic [3:0] wake_before;
 
-  // The cycle after a wake-up is kept open as well, so that the gate stays
-  // open while the slice's busy register catches up.
+  // The enable is an OR of registers and the slice's busy flag, because it
+  // ends at the partition's clock pin. The cycle after a wake-up is kept open
+  // as well, so that the gate stays open while the slice's busy register
+  // catches up.
   always_comb begin
     for (int slice = 0; slice < 4; slice++) begin
       enable[slice] = !rst_n || init_active || wake[slice] || wake_before[slice] || busy[slice]
-                      || (holdoff_count[slice] != 8'd0);
+                      || holdoff_running[slice];
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      wake_before <= 4'd0;
-      ticked      <= 4'd0;
+      wake_before     <= 4'd0;
+      ticked          <= 4'd0;
+      holdoff_running <= 4'd0;
       for (int slice = 0; slice < 4; slice++) begin
         holdoff_count[slice] <= 8'd0;
       end
@@ -34,9 +38,11 @@ module atc_gate_control (
       ticked      <= enable;
       for (int slice = 0; slice < 4; slice++) begin
         if (wake[slice] || busy[slice]) begin
-          holdoff_count[slice] <= holdoff;
-        end else if (holdoff_count[slice] != 8'd0) begin
-          holdoff_count[slice] <= holdoff_count[slice] - 8'd1;
+          holdoff_count[slice]   <= holdoff;
+          holdoff_running[slice] <= (holdoff != 8'd0);
+        end else if (holdoff_running[slice]) begin
+          holdoff_count[slice]   <= holdoff_count[slice] - 8'd1;
+          holdoff_running[slice] <= (holdoff_count[slice] != 8'd1);
         end
       end
     end

@@ -1,4 +1,4 @@
-// Ingress pipe of one port: skid buffer, table reads, checks and hash (e0 to e4).
+// Ingress pipe of one port: skid buffer, table reads, checks and hash (e0 to e5).
 module atc_ingress
   import atc_pkg::*;
   import atc_top_pkg::*;
@@ -44,15 +44,14 @@ module atc_ingress
   input  logic         hold,             // generation wrap: no region reads
   output logic         epoch_take,
 
-  // QUEUES AT E4
+  // QUEUES AT E5
   input  logic [3:0]   slice_full,
   input  logic [3:0]   slice_pop,        // head leaves this cycle
   input  logic         fault_full,
   output logic [3:0]   slice_push,
   output logic         fault_push,
   output lookup_t      lookup,
-  output fault_t       fault,
-  output logic [3:0]   slice_wake
+  output fault_t       fault
 );
 
   // SKID BUFFER (E0)
@@ -281,7 +280,7 @@ module atc_ingress
     end
   end
 
-  // STAGE 4: IOVA, CHECKS AND HASH (E4)
+  // STAGE 4: IOVA AND CHECKS (E4)
   // The last byte is checked without a second 52-bit add. Because the bases
   // are 4 KiB aligned and the length is under 64 KiB, the last byte leaves the
   // first byte's page exactly when the carry out of IOVA bit 15 runs through
@@ -290,81 +289,121 @@ module atc_ingress
   logic [4:0]  nibble_sum;
   logic        carry16;            // first byte + length - 1 carries out of IOVA bit 15
   logic        iova_overflow;
-  logic [39:0] page;
-  logic [9:0]  hash_index;
+  logic [39:0] page_by_size;
   logic        page_cross;
-  logic        bounds;
-  logic        denied;
-  logic [7:0]  fault_code;
+  logic        stage4_load;
 
   assign iova_first    = {1'b0, r3_rg_base} + {5'd0, r3_offset[47:12]};
   assign nibble_sum    = {1'b0, iova_first[3:0]} + r3_tail;
   assign carry16       = nibble_sum[4];
   assign iova_overflow = iova_first[40] || (carry16 && (&iova_first[39:4]));
+  assign stage4_load   = move_back && r3_valid;
 
   always_comb begin
     case (r3_size)
       SIZE_4K: begin
-        page       = iova_first[39:0];
-        page_cross = (r3_tail != 5'd0);
+        page_by_size = iova_first[39:0];
+        page_cross   = (r3_tail != 5'd0);
       end
       SIZE_64K: begin
-        page       = {4'd0, iova_first[39:4]};
-        page_cross = carry16;
+        page_by_size = {4'd0, iova_first[39:4]};
+        page_cross   = carry16;
       end
       SIZE_2M: begin
-        page       = {9'd0, iova_first[39:9]};
-        page_cross = carry16 && (&iova_first[8:4]);
+        page_by_size = {9'd0, iova_first[39:9]};
+        page_cross   = carry16 && (&iova_first[8:4]);
       end
       default: begin
-        page       = {18'd0, iova_first[39:18]};
-        page_cross = carry16 && (&iova_first[17:4]);
+        page_by_size = {18'd0, iova_first[39:18]};
+        page_cross   = carry16 && (&iova_first[17:4]);
       end
     endcase
   end
 
-  assign hash_index = page[9:0] ^ page[19:10] ^ page[29:20] ^ page[39:30] ^ {r3_region, 2'b00};
-  assign hash_slice = hash_index[1:0];
+  logic        r4_valid;
+  logic [15:0] r4_tag;
+  logic [3:0]  r4_access;
+  logic        r4_epoch;
+  logic [7:0]  r4_region;
+  logic [15:0] r4_gen;
+  logic [1:0]  r4_size;
+  logic [39:0] r4_page;
+  logic [17:0] r4_iova_low;        // IOVA bits 29:12
+  logic        r4_ep_valid;
+  logic        r4_rg_valid;
+  logic        r4_denied;
+  logic        r4_bounds;
+  logic        r4_page_cross;
 
-  assign denied = |(r3_access & ~r3_perm);
-  assign bounds = r3_length_zero || r3_offset[48] || (r3_last >= {2'b0, r3_rg_length}) || iova_overflow;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      r4_valid <= 1'b0;
+    end else if (move_back) begin
+      r4_valid <= r3_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage4_load) begin
+      r4_tag        <= r3_tag;
+      r4_access     <= r3_access;
+      r4_epoch      <= r3_epoch;
+      r4_region     <= r3_region;
+      r4_gen        <= r3_gen;
+      r4_size       <= r3_size;
+      r4_page       <= page_by_size;
+      r4_iova_low   <= iova_first[17:0];
+      r4_ep_valid   <= r3_ep_valid;
+      r4_rg_valid   <= r3_rg_valid;
+      r4_denied     <= |(r3_access & ~r3_perm);
+      r4_bounds     <= r3_length_zero || r3_offset[48] || (r3_last >= {2'b0, r3_rg_length}) || iova_overflow;
+      r4_page_cross <= page_cross;
+    end
+  end
+
+  // STAGE 5: HASH AND QUEUE CHOICE (E5)
+  logic [9:0] hash_index;
+  logic [7:0] fault_code;
+
+  assign hash_index = r4_page[9:0] ^ r4_page[19:10] ^ r4_page[29:20] ^ r4_page[39:30] ^ {r4_region, 2'b00};
+  assign hash_slice = hash_index[1:0];
 
   // FAULT PRIORITY
   always_comb begin
-    if (!r3_ep_valid) begin
+    if (!r4_ep_valid) begin
       fault_code = FAULT_ENDPOINT;
-    end else if (!r3_rg_valid) begin
+    end else if (!r4_rg_valid) begin
       fault_code = FAULT_REGION;
-    end else if (denied) begin
+    end else if (r4_denied) begin
       fault_code = FAULT_PERMISSION;
-    end else if (bounds) begin
+    end else if (r4_bounds) begin
       fault_code = FAULT_BOUNDS;
-    end else if (page_cross) begin
+    end else if (r4_page_cross) begin
       fault_code = FAULT_PAGE_CROSS;
     end else begin
       fault_code = FAULT_NONE;
     end
   end
 
-  lookup_t e4_lookup;
-  logic    e4_fault;
-  logic    e4_room;
-  logic    e4_leave;
+  lookup_t e5_lookup;
+  logic    e5_fault;
+  logic    e5_room;
+  logic    e5_leave;
 
-  assign e4_lookup.tag      = r3_tag;
-  assign e4_lookup.access   = r3_access;
-  assign e4_lookup.region   = r3_region;
-  assign e4_lookup.gen      = r3_gen;
-  assign e4_lookup.size     = r3_size;
-  assign e4_lookup.page     = page;
-  assign e4_lookup.set      = hash_index[9:2];
-  assign e4_lookup.iova_low = iova_first[17:0];
-  assign e4_lookup.epoch    = r3_epoch;
+  assign e5_lookup.tag      = r4_tag;
+  assign e5_lookup.access   = r4_access;
+  assign e5_lookup.region   = r4_region;
+  assign e5_lookup.gen      = r4_gen;
+  assign e5_lookup.size     = r4_size;
+  assign e5_lookup.page     = r4_page;
+  assign e5_lookup.set      = hash_index[9:2];
+  assign e5_lookup.iova_low = r4_iova_low;
+  assign e5_lookup.epoch    = r4_epoch;
 
   // A full slice queue whose head leaves in this cycle takes the request.
-  assign e4_fault = (fault_code != FAULT_NONE);
-  assign e4_room  = e4_fault ? !fault_full : !(slice_full[hash_slice] && !slice_pop[hash_slice]);
-  assign e4_leave = r3_valid && move_back;
+  assign e5_fault = !r4_ep_valid || !r4_rg_valid || r4_denied || r4_bounds || r4_page_cross;
+  assign e5_room  = e5_fault ? !fault_full : !(slice_full[hash_slice] && !slice_pop[hash_slice]);
+  assign e5_leave = r4_valid && move_back;
 
   // SPILL REGISTER
   // A request without room is parked here and the pipe stalls from the next
@@ -383,16 +422,16 @@ module atc_ingress
     end else if (spill_valid) begin
       spill_valid <= !spill_room;
     end else begin
-      spill_valid <= e4_leave && !e4_room;
+      spill_valid <= e5_leave && !e5_room;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (e4_leave && !e4_room) begin
-      spill_lookup <= e4_lookup;
+    if (e5_leave && !e5_room) begin
+      spill_lookup <= e5_lookup;
       spill_code   <= fault_code;
       spill_slice  <= hash_slice;
-      spill_fault  <= e4_fault;
+      spill_fault  <= e5_fault;
     end
   end
 
@@ -401,10 +440,10 @@ module atc_ingress
   logic       out_fault;
   logic [1:0] out_slice;
 
-  assign out_valid = spill_valid ? spill_room : (e4_leave && e4_room);
-  assign out_fault = spill_valid ? spill_fault : e4_fault;
+  assign out_valid = spill_valid ? spill_room : (e5_leave && e5_room);
+  assign out_fault = spill_valid ? spill_fault : e5_fault;
   assign out_slice = spill_valid ? spill_slice : hash_slice;
-  assign lookup    = spill_valid ? spill_lookup : e4_lookup;
+  assign lookup    = spill_valid ? spill_lookup : e5_lookup;
 
   assign fault.tag   = lookup.tag;
   assign fault.code  = spill_valid ? spill_code : fault_code;
@@ -415,7 +454,6 @@ module atc_ingress
   always_comb begin
     for (int slice = 0; slice < 4; slice++) begin
       slice_push[slice] = out_valid && !out_fault && (out_slice == slice[1:0]);
-      slice_wake[slice] = (r3_valid && (hash_slice == slice[1:0])) || (spill_valid && (spill_slice == slice[1:0]));
     end
   end
 

@@ -49,18 +49,26 @@ module atc_invalidate (
   // OLDER-LOOKUP COUNTERS, PER PORT AND EPOCH
   logic [7:0] tx_count [2];
   logic [7:0] rx_count [2];
+  logic [1:0] tx_zero;             // the counter is zero
+  logic [1:0] rx_zero;
   logic       older_done;
   logic       all_done;
 
-  assign older_done = (tx_count[!epoch] == 8'd0) && (rx_count[!epoch] == 8'd0);
-  assign all_done   = older_done && (tx_count[epoch] == 8'd0) && (rx_count[epoch] == 8'd0);
+  assign older_done = tx_zero[!epoch] && rx_zero[!epoch];
+  assign all_done   = older_done && tx_zero[epoch] && rx_zero[epoch];
 
+  // The zero flags are registered to keep the counters off the completion
+  // path, and completion comes one cycle later. A flag is set only for a
+  // counter that is zero and takes no lookup at this edge, so it can be late
+  // but never early: a zero counter cannot lose a lookup.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tx_count[0] <= 8'd0;
       tx_count[1] <= 8'd0;
       rx_count[0] <= 8'd0;
       rx_count[1] <= 8'd0;
+      tx_zero     <= 2'b11;
+      rx_zero     <= 2'b11;
     end else begin
       for (int value = 0; value < 2; value++) begin
         tx_count[value] <= tx_count[value]
@@ -69,6 +77,8 @@ module atc_invalidate (
         rx_count[value] <= rx_count[value]
                            + {7'd0, rx_take && (epoch == value[0])}
                            - {7'd0, rx_leave && (rx_leave_epoch == value[0])};
+        tx_zero[value]  <= (tx_count[value] == 8'd0) && !(tx_take && (epoch == value[0]));
+        rx_zero[value]  <= (rx_count[value] == 8'd0) && !(rx_take && (epoch == value[0]));
       end
     end
   end
@@ -161,6 +171,10 @@ module atc_invalidate (
       assert (!(tx_leave && (tx_count[tx_leave_epoch] == 8'd0)));
       assert (!(rx_leave && (rx_count[rx_leave_epoch] == 8'd0)));
       assert (!(bump && (state != IDLE) && (state != READY)));
+      for (int value = 0; value < 2; value++) begin
+        assert (!(tx_zero[value] && (tx_count[value] != 8'd0)));
+        assert (!(rx_zero[value] && (rx_count[value] != 8'd0)));
+      end
     end
   end
 

@@ -1,4 +1,4 @@
-// Round robin of one slice's input between the two ports' queue heads (e5).
+// Round robin of one slice's input between the two ports' queue heads (e6).
 module atc_lookup_arbiter
   import atc_top_pkg::*;
 (

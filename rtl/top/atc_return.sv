@@ -1,4 +1,4 @@
-// Return arbiter of one port: round robin over four slice queues and the fault queue (e10).
+// Return arbiter of one port: round robin over four slice queues and the fault queue (e11).
 module atc_return
   import atc_top_pkg::*;
 (

@@ -324,8 +324,6 @@ module atc_top
   lookup_t    rx_lookup;
   fault_t     tx_fault;
   fault_t     rx_fault;
-  logic [3:0] tx_ingress_wake;
-  logic [3:0] rx_ingress_wake;
   logic [3:0] tx_head_valid;
   logic [3:0] rx_head_valid;
   logic [3:0][LOOKUP_BITS-1:0] tx_head;
@@ -370,8 +368,7 @@ module atc_top
     .slice_push       (tx_slice_push),
     .fault_push       (tx_fault_push),
     .lookup           (tx_lookup),
-    .fault            (tx_fault),
-    .slice_wake       (tx_ingress_wake)
+    .fault            (tx_fault)
   );
 
   // Register reads of the tables use the transmit copy only.
@@ -412,8 +409,7 @@ module atc_top
     .slice_push       (rx_slice_push),
     .fault_push       (rx_fault_push),
     .lookup           (rx_lookup),
-    .fault            (rx_fault),
-    .slice_wake       (rx_ingress_wake)
+    .fault            (rx_fault)
   );
 
   // VIRTUAL OUTPUT QUEUES AND FAULT QUEUES
@@ -482,7 +478,7 @@ module atc_top
     .head      (rx_fault_head)
   );
 
-  // SLICE ARBITRATION (E5)
+  // SLICE ARBITRATION (E6)
   logic [3:0]       lkp_valid;
   logic [3:0]       lkp_ready;
   logic [3:0]       lkp_port;
@@ -579,9 +575,12 @@ module atc_top
   logic [3:0] gate_enable;
   logic [3:0] slice_clk;
 
-  // Work is seen one edge before it reaches the slice: a request at e4 by its
-  // hash, a fill in the capture stage, an invalidation write on the tables.
-  assign gate_wake = tx_ingress_wake | rx_ingress_wake | tx_head_valid | rx_head_valid | walker_wake | {4{inv_wake}};
+  // Every wake term comes from registers, because the gate enable ends at the
+  // partition's clock pin. A lookup waits at least one cycle in its queue, so
+  // the queue's not-empty flag opens the gate for the edge that moves the
+  // lookup into the slice. A fill is seen in the capture stage and an
+  // invalidation at its write on the tables.
+  assign gate_wake = tx_head_valid | rx_head_valid | walker_wake | {4{inv_wake}};
 
   atc_gate_control u_gate_control (
     .clk         (clk),
@@ -621,6 +620,17 @@ module atc_top
     .test_enable (scan_en),
     .gated_clk   (slice_clk[3])
   );
+
+  // GATE OPEN FOR EVERY CAPTURE
+  always_ff @(posedge clk) begin
+    if (rst_n_sync) begin
+      for (int slice = 0; slice < 4; slice++) begin
+        assert (!lkp_valid[slice] || gate_enable[slice]);
+        assert (!slice_fill_valid[slice] || gate_enable[slice]);
+        assert (!(inv_valid || scrub_valid) || gate_enable[slice]);
+      end
+    end
+  end
 
   // SLICES
   // A hardened block takes no parameter override, so every slice keeps its
@@ -856,7 +866,7 @@ module atc_top
     .busy         (slice_busy[3])
   );
 
-  // RETURN ARBITERS (E10)
+  // RETURN ARBITERS (E11)
   logic tx_rsp_valid_q;
   logic rx_rsp_valid_q;
 
