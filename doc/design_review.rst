@@ -162,3 +162,27 @@ Second reading
      - A PAGE_CROSS fault at e4. Bases 4 KiB aligned, and engines split at 4
        KiB boundaries of the offset.
      - Bench ``test=miss``. Python model tests. State: open.
+
+Changes after the plan
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run, state
+   * - C1
+     - The first placed top missed 909 ps by 235 ps on paths from the e3
+       registers through the IOVA add, the hash and the queue push into the
+       root gate enables and the queue entries' clock gates.
+     - high
+     - The add and the push take a cycle each, which uses the spare edge of
+       the latency budget (hit 12 edges, fault 7). Root gates open from
+       registered queue state.
+     - Bench ``test=latency`` (FIGURE ``hit_latency_cycles``, at most 12) and
+       ``test=hit_stream``. The next top placement. State: open until the top
+       is placed again.

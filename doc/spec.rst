@@ -139,8 +139,8 @@ Pipeline and cycle table
 
 Latency counts clock edges from the edge that accepts a request (e0) to the
 first edge at which the engine can sample ``*_rsp_valid``. A hit without
-contention takes 11 edges, one under the limit of 12. A request that fails a
-check at e4 is answered at e5 through the port's fault queue and takes 6.
+contention takes 12 edges, the limit. A request that fails a check is written
+into the port's fault queue at e5, answered at e6, and takes 7.
 
 ==== ========== ===============================================================
 edge unit       registered at this edge
@@ -151,20 +151,33 @@ e2   ingress    endpoint entry registered; the region table captures the
                 entry's region field as its address; epoch taken
 e3   ingress    region entry registered; region offset and last offset
                 (``region offset + length - 1``) registered
-e4   ingress    IOVA, checks, page number by page size, hash; written into the
-                port's queue for the slice (or into its fault queue)
-e5   crossbar   per-slice round robin between the two ports' queue heads;
+e4   ingress    IOVA add, page number by page size, page-cross, overflow,
+                bounds and permission tests; page, IOVA bits 29:12 and the
+                test results registered
+e5   ingress    hash, fault priority; written into the port's queue for the
+                slice (or into its fault queue)
+e6   crossbar   per-slice round robin between the two ports' queue heads;
                 lookup into the slice input register
-e6   slice      both tag macros capture the set
-e7   slice      compare region, generation, size and tag in four ways; hit way
+e7   slice      both tag macros capture the set
+e8   slice      compare region, generation, size and tag in four ways; hit way
                 registered
-e8   slice      only the frame macro holding the hit way captures the set;
+e9   slice      only the frame macro holding the hit way captures the set;
                 miss or merge decided against the walk entries
-e9   slice      way select, IOVA bits merged into the frame, page permission
+e10  slice      way select, IOVA bits merged into the frame, page permission
                 check, response into the port's output queue of the slice
-e10  crossbar   per-port round robin over the four slices' queues and the fault
+e11  crossbar   per-port round robin over the four slices' queues and the fault
                 queue; response register at the port
 ==== ========== ===============================================================
+
+The plan kept the twelfth edge spare for a crossbar register. The first placed
+top needed it in the ingress instead: the 52-bit IOVA add, the hash and the
+queue push did not fit in one cycle (-235 ps at SS, see the run records), so
+the add and the push now have a cycle each. No spare edge is left, so the
+crossbar trip to the far partition row must fit in its cycle.
+
+The slice RTL and the Murphi models name the slice stages as the first trial
+did, e5 (input register) to e9 (output queue), one less than the table above.
+Within the slice the offsets between stages are the same.
 
 No adder follows a macro output in the same cycle. Both table outputs are
 registered before any arithmetic.
@@ -212,7 +225,7 @@ slice guarantees room for it. The slice drops ``lkp_ready`` one cycle ahead of a
 slot that it needs for itself, and while its queues could not take the
 lookups already inside.
 
-Each slot uses the tag macros at e6 and the frame macro at e8 of its own
+Each slot uses the tag macros at e7 and the frame macro at e9 of its own
 position. Two slots three cycles apart therefore never meet on a macro.
 
 Misses and merges
@@ -228,8 +241,8 @@ slot holds port, tag, access, IOVA bits 29:12, epoch and its entry.
 - Any other miss takes a free entry and a slot and sends one walk. The walk
   carries ``miss_id = {slice, entry}``.
 - The slice stops taking lookups while free entries, or free slots, are no more
-  than the lookups inside it that could still miss. Those are the lookups at e5
-  to e7 and the one that may arrive while ``lkp_ready`` is 1, since that output
+  than the lookups inside it that could still miss. Those are the lookups at e6
+  to e8 and the one that may arrive while ``lkp_ready`` is 1, since that output
   is registered.
 - Walks leave the slice in the order of their misses. ``miss_access`` is the
   access of the lookup that allocated the entry.
@@ -413,7 +426,7 @@ Derived sizes
 item                             value reason
 ================================ ===== ==========================================
 queue per port per slice         2     1.997 translations per cycle predicted
-slice output queue per port      8     five lookups in e5 to e9, one in flight
+slice output queue per port      8     five lookups in e6 to e10, one in flight
                                        while ready is registered, one for
                                        answers, one unused at the claim limit
 fault queue per port             4     faults need no slice, so they drain fast
