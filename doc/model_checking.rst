@@ -23,13 +23,14 @@ counterexample traces are written to ``build/murphi``.
 =============== ========== ========== ======= ============================
 model           states     rules      seconds result
 =============== ========== ========== ======= ============================
-message model   3,010,985  12,231,591 145     no error, liveness holds
-pipeline model  7,340,234  15,395,292 159     no error, liveness holds
+message model   3,010,985  12,231,591 143     no error, liveness holds
+pipeline model  7,352,586  15,481,162 159     no error, liveness holds
 =============== ========== ========== ======= ============================
 
 About 100 s of each run is the liveness check, which starts once the state
-space is complete. The 29 variants that must fail take about 25 s together,
-so the whole target takes about 5.5 minutes.
+space is complete. The 27 runs that must fail take a few seconds together, and
+the verifiers are compiled four at a time, so the whole target takes about
+six minutes (353 s on the last run).
 
 Message model
 -------------
@@ -104,8 +105,8 @@ The tables are the four tag ways in two rows, the four frame ways in two rows,
 two walk entries, three request slots, an output queue of one response per
 port, the fill register and the round-robin counter. A tag row or frame row is
 always written whole, with the partner way as it was read by the read slot.
-Ways 1 to 3 may start out holding pages of other regions, so that the
-round-robin victim is reached with two pages.
+Ways 1 to 3 start out either empty or all holding pages of other regions, so
+that the round-robin victim is reached early.
 
 ``lkp_ready`` of a port is registered from the state after the edge. It is 1
 when no read or write slot enters at the next edge, free entries and free slots
@@ -117,7 +118,8 @@ The checks are these:
 - Frames. A hit returns exactly the frame that was installed with the tag it
   hit (design review R1 and R2), of its own page and not older than its
   generation. Outside a fill every valid tag has its frame in the frame
-  macro. A set holds a page in one way at most, and no two ways hit.
+  macro. A set holds a page and generation in one way at most, and no two
+  ways hit.
 - Ownership and one response. A lookup is in exactly one pipeline stage, slot
   or queue. A used slot names a live entry, and a live entry has a slot. An
   answer must find its lookup waiting.
@@ -142,15 +144,26 @@ Findings
   before the drain lets the invalidation complete with an older lookup in
   flight.
 - The no-install mark is not needed for correct frames. With the mark removed
-  the message model passes with 1,290,275 states (57 s) and the pipeline model
-  with 5,975,902 states (128 s), run by ``run_models.py --without-mark``. We
-  keep the mark because it keeps dead translations out of the ways. It does
-  not cover an older lookup that misses after the bump: that lookup starts an
-  unmarked walk of the old generation, which installs.
+  the message model passes with 1,290,275 states (55 s) and the pipeline model
+  with 6,349,514 states (147 s). These runs, and the one for the next point,
+  are made by ``run_models.py --findings``. We keep the mark because it keeps
+  dead translations out of the ways. It does not cover an older lookup that
+  misses after the bump, which starts an unmarked walk of the old generation
+  that installs.
 - The entry must stay matchable through the merge decision at W+1. If it
   leaves at W, the lookup that read the tags at W-1 misses on the old tag and
   sends a second walk for a page that the set now holds. Nothing in the model
   needs it to stay matchable longer, because later lookups read the new tag.
+- A fill never finds its own page and generation in the set, so with the
+  victim matched as for a hit, the first victim choice ("the way that already
+  holds the page") is never taken. A page and generation is walked only while
+  the set does not hold it, which the no-redundant-walk check confirms. With
+  an error in that branch the pipeline model still passes (7,352,586 states).
+  The choice only matters if a miss could fail to merge. Either the victim is
+  matched without the generation, which makes a fill replace the older
+  generation's way of its page, or the choice can go, leaving the lowest
+  invalid way and the round-robin counter. Until then a bench cannot reach
+  that branch of the RTL.
 - R1 and R2 are confirmed. Without the write-back of the partner frame, a hit
   on the partner way returns unknown bits. With the frame written at W instead
   of W+2, a lookup that read the old tag at R+1 reads the new page's frame.
@@ -171,10 +184,10 @@ follows.
   of full load.
 - Each entry keeps its fill's frame until it is freed, so the answers of one
   entry do not hold back the next fill.
-- The way that "already holds the page" is matched on region, size and page,
-  not generation. A set never holds two ways of one page, and an older
-  generation's fill can replace the newer way of its page. The newer lookups
-  then miss and walk again.
+- The way that "already holds the page" is matched on region, generation,
+  size and page, the compare of a hit, as the slice RTL does. One page can then
+  sit in two ways of different generations until the round-robin counter
+  evicts the older one.
 - The miss decision at e8 sees the walk entries as they were before the edge.
   An entry freed at an edge can be taken from the next edge on.
 - Answers go one per cycle, lowest slot first, into the port's queue when its
@@ -190,7 +203,7 @@ What the models leave out
 -------------------------
 
 The message model first had two requests per port, ingress faults, walker
-faults and evictions by other pages. It passed 17 million states in five
+faults and evictions by other pages. It passed 16 million states in five
 minutes without finishing, so it was cut down to:
 
 - three requests (two tags on tx, one on rx), one region, generations 0 and 1
@@ -201,10 +214,13 @@ minutes without finishing, so it was cut down to:
   as a marked entry), and no evictions by other pages
 
 The pipeline model first had two tags per port and passed 21 million states in
-three minutes. It is cut down to:
+three minutes. Ways 1 to 3 first started out holding any number of other pages,
+which took it past five minutes once the victim was matched on the generation.
+It is cut down to:
 
-- one set, two pages, two tags on tx and one on rx, two walk entries, three
-  slots and one output queue entry per port, one invalidation and no wrap
+- one set, two pages, ways 1 to 3 either all empty or all holding other
+  pages, two tags on tx and one on rx, two walk entries, three slots and one
+  output queue entry per port, one invalidation and no wrap
 - no crossbar arbitration or virtual output queues: any lookup may be
   presented while ``lkp_ready`` of its port is 1
 - no walker faults, page permissions, IOVA merging or scrub slots
@@ -245,7 +261,7 @@ pipe_answer_ignores_reservations          answer room ignores lookups inside    
 pipe_ready_ignores_write_slot             ``lkp_ready`` ignores the write slot            lookup presented while a write slot enters
 pipe_slot_kept_after_answer               answer keeps its slot                           used slot names a waiting lookup
 pipe_response_not_queued                  e9 does not move the lookup to the queue        a lookup is in one place
-pipe_victim_ignores_page                  victim search skips the way holding the page    a set holds a page in one way at most
+pipe_no_merge_victim_ignores_page         no merges, no victim by page, no walk check     one way per page and generation
 pipe_fill_presented_twice                 walker presents one walk twice                  fill presented only for a waiting entry
 pipe_marked_walks_never_filled            walker ignores marked walks                     deadlock
 pipe_walker_silent                        walker never answers, deadlock check off        liveness
@@ -253,7 +269,7 @@ pipe_walker_silent                        walker never answers, deadlock check o
 
 Two more runs stop on an invariant written to fail, to give the testbench a
 trace of a decision: ``witness_two_walks_one_page`` and
-``witness_older_fill_replaces_newer_way``.
+``witness_page_in_two_ways``.
 
 Test cases
 ----------
@@ -275,5 +291,5 @@ partner_not_written_back            fill into a set whose partner way is valid, 
 frame_written_at_w                  lookup of a set around a fill that replaces its way (R2)
 merge_ends_at_w                     second lookup of a pending page reading tags at W-1
 two_walks_one_page                  one page walked in two generations
-older_fill_replaces_newer_way       older lookup missing after the bump, then newer lookups
+page_in_two_ways                    one page cached in two ways of two generations
 =================================== ===============================================================

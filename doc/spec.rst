@@ -435,6 +435,21 @@ walk entries per slice           12    planned ``MISSQ_DEPTH``
 older-lookup counter per port    8 bit at most 2 + 4 x 2 + 4 x (8 + 16) in flight
 ================================ ===== ==========================================
 
+Model-checking results
+----------------------
+
+The two Murphi models (Josselin-ATC model checking) settled these rules:
+
+- The generation must be part of the merge match. Without it, a lookup after
+  an invalidation merges into an older walk and gets the frame read before the
+  remap, and the no-install mark does not help.
+- A generation wrap needs both the drain and the scrub, in that order.
+- A walk entry must stay matchable through the merge decision at W+1.
+- The partner way must be written back and the frame row written at W+2 (R1,
+  R2).
+- The no-install mark is not needed for correct frames. It saves ways and is
+  kept.
+
 Verification
 ------------
 
