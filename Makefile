@@ -5,7 +5,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 export TMPDIR ?= /tmp
 
-.PHONY: all ci model sim test-model bench-signoff early flow-check clean
+.PHONY: all ci model sim test-model bench-signoff early-slice early-top floorplan-slice clean
 
 all: bench-signoff
 
@@ -22,8 +22,18 @@ bench-signoff:
 	$(SIGNOFF) run signoff/atc_slice.toml --only lock,design,bench
 	$(SIGNOFF) run signoff/atc_top.toml --only lock,design,bench
 
+# EARLY SIGN-OFF AND FLOORPLAN TARGETS
+early-slice: slice-place
+	$(SIGNOFF) run signoff/atc_slice.toml --early $(SLICE_RESULTS)/3_6_place_repair_timing.odb
+
+early-top: top-synth
+	$(SIGNOFF) run signoff/atc_top.toml --early $(TOP_RESULTS)/1_synth.v
+
+floorplan-slice: slice-place
+	$(PYTHON) scripts/check_floorplan.py slice $(SLICE_RESULTS)/3_6_place_repair_timing.odb
+
 # CONTINUOUS INTEGRATION
-ci: test-model bench-signoff flow-check
+ci: test-model bench-signoff flow-check floorplan-slice early-slice early-top
 
 clean:
 	rm -rf build/signoff build/tb build/model

@@ -1,0 +1,64 @@
+export DESIGN_NAME = atc_slice
+export DESIGN_NICKNAME = atc_slice
+export PLATFORM = asap7
+
+ATC_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+ATC_LEVEL_DIR ?= $(ATC_ROOT)/build/atc_slice
+
+# SOURCES AND CONSTRAINTS
+export VERILOG_FILES ?= $(ATC_ROOT)/rtl/common/atc_pkg.sv \
+  $(filter-out %/atc_pkg.sv,$(wildcard $(ATC_ROOT)/rtl/common/*.sv)) \
+  $(wildcard $(ATC_ROOT)/rtl/slice/*.sv)
+export SDC_FILE = $(ATC_ROOT)/constraints/atc_slice.sdc
+export ATC_SDC = $(SDC_FILE)
+
+# MACROS
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# LIBRARIES AND CORNERS
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(ATC_ROOT)/flow/synth.tcl
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_CLOCK_PERIOD_IN_PS = 909
+
+# FLOORPLAN
+-include $(ATC_LEVEL_DIR)/floorplan.mk
+export FOOTPRINT_TCL = $(ATC_LEVEL_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(ATC_ROOT)/flow/scan_swap.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export PDN_TCL = $(ATC_ROOT)/flow/atc_slice_pdn.tcl
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# SUPPLY CONNECTIONS
+# Placement and repair add buffers with open supply pins until the next
+# global_connect, so each of those steps ends with one.
+export POST_GLOBAL_PLACE_TCL = $(ATC_ROOT)/flow/global_connect.tcl
+export POST_RESIZE_TCL = $(ATC_ROOT)/flow/global_connect.tcl
+export POST_DETAIL_PLACE_TCL = $(ATC_ROOT)/flow/global_connect.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(ATC_ROOT)/flow/global_connect.tcl
+
+# TIMING REPAIR
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
+include $(ATC_ROOT)/flow/orfs_extra.mk

@@ -1,0 +1,77 @@
+export DESIGN_NAME = atc_top
+export DESIGN_NICKNAME = atc_top
+export PLATFORM = asap7
+
+ATC_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+ATC_LEVEL_DIR ?= $(ATC_ROOT)/build/atc_top
+ATC_SLICE_VIEWS ?= $(ATC_ROOT)/build/atc_slice/views
+
+# SOURCES AND CONSTRAINTS
+# The partition comes from its timing view, whose ports stand in for its RTL.
+export VERILOG_FILES ?= $(ATC_ROOT)/rtl/common/atc_pkg.sv \
+  $(filter-out %/atc_pkg.sv,$(wildcard $(ATC_ROOT)/rtl/common/*.sv)) \
+  $(wildcard $(ATC_ROOT)/rtl/top/*.sv)
+export SDC_FILE = $(ATC_ROOT)/constraints/atc_top.sdc
+export ATC_SDC = $(SDC_FILE)
+
+# MACROS AND THE HARDENED PARTITION
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+  $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+  $(ATC_SLICE_VIEWS)/atc_slice.lef
+export ATC_SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+  $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export ADDITIONAL_LIBS = $(ATC_SRAM_LIBS) $(ATC_SLICE_VIEWS)/atc_slice_slow.lib
+
+# LIBRARIES AND CORNERS
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ATC_SRAM_LIBS) $(ATC_SLICE_VIEWS)/atc_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ATC_SRAM_LIBS) $(ATC_SLICE_VIEWS)/atc_slice_fast.lib
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(ATC_ROOT)/flow/synth.tcl
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_CLOCK_PERIOD_IN_PS = 909
+
+# FLOORPLAN
+-include $(ATC_LEVEL_DIR)/floorplan.mk
+export FOOTPRINT_TCL = $(ATC_LEVEL_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(ATC_ROOT)/flow/scan_swap.tcl
+export POST_TAPCELL_TCL = $(ATC_LEVEL_DIR)/root_gates.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export PDN_TCL = $(ATC_ROOT)/flow/atc_top_pdn.tcl
+
+# ROUTING LAYERS
+# M8 and M9 carry only the supply mesh.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+# The placement optimizer ignores fences and moves bus flops out of their
+# quarter, so detailed placement stops at legalization.
+export ENABLE_DPO = 0
+
+# SUPPLY CONNECTIONS
+# Placement and repair add buffers with open supply pins until the next
+# global_connect, so each of those steps ends with one.
+export POST_GLOBAL_PLACE_TCL = $(ATC_ROOT)/flow/global_connect.tcl
+export POST_RESIZE_TCL = $(ATC_ROOT)/flow/global_connect.tcl
+export POST_DETAIL_PLACE_TCL = $(ATC_ROOT)/flow/global_connect.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(ATC_ROOT)/flow/global_connect.tcl
+
+# REPORTS
+export PRE_FINAL_REPORT_TCL = $(ATC_ROOT)/flow/layer_rc.tcl
+
+# TIMING REPAIR
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
+include $(ATC_ROOT)/flow/orfs_extra.mk

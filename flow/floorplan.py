@@ -1,0 +1,395 @@
+#!/usr/bin/env python3
+import argparse
+import math
+import os
+import sys
+
+try:
+    import odb
+except ImportError:
+    os.execvp("openroad", ["openroad", "-python", "-exit", "-no_splash", *sys.argv])
+
+# ROWS, TRACKS AND MARGINS
+SITE_WIDTH = 0.054
+ROW_HEIGHT = 0.27
+MARGIN = 1.08                  # core inset on every side, four rows
+TARGET_UTILIZATION = 0.53
+GROWTH = 1.10                  # buffers and sizing added by placement repair
+TAP_AREA_PER_UM2 = 0.006       # taps every 25 um on every row
+M4_PITCH = 0.048
+M5_PITCH = 0.048
+M5_OFFSET = 0.012
+M7_PITCH = 0.064
+M7_OFFSET = 0.016
+M6_PITCH = 0.064
+M6_OFFSET = 0.016
+
+# PARTITION
+SLICE_CORE_HEIGHT = 430 * ROW_HEIGHT
+SLICE_WEST_STRIP = 10.0        # logic beside the outer frame macro's pins
+SLICE_MACRO_CHANNEL = 12.0     # logic between the frame pair and the tag pair
+SLICE_PIN_STEP = 4 * M5_PITCH
+SLICE_PIN_GROUPS = [           # east to west, from the die's vertical centre line
+    ("clock, reset and scan", ["clk", "rst_n", "scan_en", "scan_in", "scan_out"]),
+    ("lookups", ["lkp_"]),
+    ("responses", ["tx_rsp_", "rx_rsp_"]),
+    ("walks and fills", ["miss_", "fill_"]),
+    ("invalidation", ["inv_", "scrub_", "busy"]),
+]
+SLICE_GROUP_GAP = 2.0
+
+# TOP
+SPINE_HEIGHT = 100.0
+PARTITION_GAP = 12.0
+TOP_PIN_STEP = 4 * M7_PITCH
+BUS_PIN_STEP = 3 * M6_PITCH
+BUS_FENCE_WIDTH = 14.0
+PARTITIONS = [                 # instance, place, orientation
+    ("u_slice0", "NW", "R0"),
+    ("u_slice1", "NE", "MY"),
+    ("u_slice2", "SW", "MX"),
+    ("u_slice3", "SE", "R180"),
+]
+
+
+TOP_PROCS = """proc atc_fence {stage x1 y1 x2 y2} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set region [odb::dbRegion_create $block $stage]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \\
+    [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+  set group [odb::dbGroup_create $region $stage]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[string match "$stage.*" [$inst getName]]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  if {$members == 0} {
+    utl::error FLW 11 "floorplan: no cells of $stage"
+  }
+  utl::info FLW 12 "floorplan: $members cells of $stage fenced"
+}
+"""
+
+
+GATE_PROCS = """# Taps are in by now, so each gate takes the nearest free sites of its row.
+proc atc_place_gate {name x y} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 10 "floorplan: no root clock gate $name"
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set site [expr {round(0.054 * $dbu)}]
+  set ly [expr {round($y * $dbu)}]
+  foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 8 -8 10 -10} {
+    set lx [expr {round($x * $dbu) + $step * 4 * $site}]
+    set free 1
+    foreach other [$block getInsts] {
+      if {$other eq $inst || ![$other isPlaced]} {
+        continue
+      }
+      set box [$other getBBox]
+      if {[$box xMin] < $lx + $width && $lx < [$box xMax] && [$box yMin] < $ly + $height && $ly < [$box yMax]} {
+        set free 0
+        break
+      }
+    }
+    if {$free} {
+      place_inst -name $name -location [list [expr {double($lx) / $dbu}] $y] -status FIRM
+      return
+    }
+  }
+  utl::error FLW 13 "floorplan: no free sites for $name near $x $y"
+}
+"""
+
+
+def snap(value, step, offset=0.0):
+    return round(round((value - offset) / step) * step + offset, 4)
+
+
+def snap_up(value, step):
+    return round(math.ceil(value / step - 1e-9) * step, 4)
+
+
+def load(path):
+    db = odb.dbDatabase.create()
+    odb.read_db(db, path)
+    block = db.getChip().getBlock()
+    return db, block
+
+
+def micron(block, value):
+    return value / block.getDbUnitsPerMicron()
+
+
+def areas(block):
+    cells = 0.0
+    macros = []
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        area = micron(block, master.getWidth()) * micron(block, master.getHeight())
+        if master.isBlock():
+            macros.append(inst)
+        else:
+            cells += area
+    return cells, macros
+
+
+def macro_size(block, inst):
+    master = inst.getMaster()
+    return micron(block, master.getWidth()), micron(block, master.getHeight())
+
+
+def ports_matching(block, prefixes):
+    names = []
+    for bterm in block.getBTerms():
+        name = bterm.getName()
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        base = name.split("[")[0]
+        if any(base == prefix or (prefix.endswith("_") and base.startswith(prefix)) for prefix in prefixes):
+            names.append(name)
+    return sorted(names, key=port_order)
+
+
+def port_order(name):
+    base, _, rest = name.partition("[")
+    return (base, int(rest.rstrip("]")) if rest else -1)
+
+
+def find_macro(macros, name):
+    for inst in macros:
+        if inst.getName() == name or inst.getName().startswith(name + "."):
+            return inst
+    raise SystemExit(f"floorplan: no macro instance {name}")
+
+
+class Script:
+    def __init__(self):
+        self.lines = []
+        self.pins = set()
+
+    def add(self, line=""):
+        self.lines.append(line)
+        if line.startswith("place_pin "):
+            self.pins.add(line.split("{")[1].split("}")[0])
+
+    def check_pins(self, block):
+        missing = [b.getName() for b in block.getBTerms()
+                   if b.getSigType() not in ("POWER", "GROUND") and b.getName() not in self.pins]
+        if missing:
+            raise SystemExit(f"floorplan: no place for {len(missing)} ports, such as {missing[:5]}")
+
+    def write(self, path):
+        with open(path, "w") as out:
+            out.write("\n".join(self.lines) + "\n")
+
+
+# PARTITION FLOORPLAN
+def slice_floorplan(block, out_dir):
+    cells, macros = areas(block)
+    macro_area = sum(w * h for w, h in (macro_size(block, m) for m in macros))
+    needed = (cells * GROWTH + macro_area) / TARGET_UTILIZATION
+    core_height = SLICE_CORE_HEIGHT
+    core_width = needed / (core_height * (1 - TAP_AREA_PER_UM2 / TARGET_UTILIZATION))
+    core_width = snap_up(core_width, SITE_WIDTH)
+    die_width = round(core_width + 2 * MARGIN, 3)
+    die_height = round(core_height + 2 * MARGIN, 3)
+
+    make = [
+        f"# core {core_width:.3f} x {core_height:.3f} um for {cells:.0f} um2 of cells and {macro_area:.0f} um2 of macros",
+        f"export DIE_AREA = 0 0 {die_width:.3f} {die_height:.3f}",
+        f"export CORE_AREA = {MARGIN:.3f} {MARGIN:.3f} {MARGIN + core_width:.3f} {MARGIN + core_height:.3f}",
+    ]
+    with open(os.path.join(out_dir, "floorplan.mk"), "w") as out:
+        out.write("\n".join(make) + "\n")
+
+    tcl = Script()
+    tcl.add("# MACROS")
+    width, height = macro_size(block, find_macro(macros, "u_tag0"))
+    top = MARGIN + core_height
+    y = math.floor((top - height) / M4_PITCH) * M4_PITCH
+    x = MARGIN + SLICE_WEST_STRIP
+    order = [("u_frame0", "R0"), ("u_frame1", "MY"), ("u_tag0", "R0"), ("u_tag1", "MY")]
+    for index, (name, orientation) in enumerate(order):
+        inst = find_macro(macros, name)
+        tcl.add(f"place_macro -macro_name {{{inst.getName()}}} -location {{{x:.3f} {y:.3f}}} -orientation {orientation}")
+        x += width
+        if index == 1:
+            x += SLICE_MACRO_CHANNEL
+        x = snap_up(x, SITE_WIDTH)
+
+    tcl.add("")
+    tcl.add("# PARTITION PINS")
+    x = die_width - MARGIN - 1.0
+    for label, prefixes in SLICE_PIN_GROUPS:
+        tcl.add(f"# {label}")
+        for name in ports_matching(block, prefixes):
+            location = snap(x, M5_PITCH, M5_OFFSET)
+            tcl.add(f"place_pin -pin_name {{{name}}} -layer M5 -location {{{location:.3f} 0}} -pin_size {{0.024 0.192}}")
+            x -= SLICE_PIN_STEP
+        x -= SLICE_GROUP_GAP
+    if x < MARGIN:
+        raise SystemExit("floorplan: partition pins do not fit on the south edge")
+    tcl.check_pins(block)
+    tcl.write(os.path.join(out_dir, "floorplan.tcl"))
+
+
+# TOP FLOORPLAN
+def top_floorplan(block, slice_size, slice_clock_x, out_dir):
+    slice_width, slice_height = slice_size
+    core_width = snap_up(2 * slice_width + PARTITION_GAP, SITE_WIDTH)
+    core_height = snap_up(2 * slice_height + SPINE_HEIGHT, ROW_HEIGHT)
+    die_width = round(core_width + 2 * MARGIN, 3)
+    die_height = round(core_height + 2 * MARGIN, 3)
+    spine_low = MARGIN + slice_height
+    spine_high = MARGIN + core_height - slice_height
+    centre = die_width / 2
+
+    make = [
+        f"export DIE_AREA = 0 0 {die_width:.3f} {die_height:.3f}",
+        f"export CORE_AREA = {MARGIN:.3f} {MARGIN:.3f} {MARGIN + core_width:.3f} {MARGIN + core_height:.3f}",
+    ]
+    with open(os.path.join(out_dir, "floorplan.mk"), "w") as out:
+        out.write("\n".join(make) + "\n")
+
+    _, macros = areas(block)
+    tcl = Script()
+    tcl.add(TOP_PROCS)
+    tcl.add("# PARTITIONS")
+    # place_macro moves a block by up to one M5 pitch to put its pins on
+    # track, so the east column starts one pitch short of the full gap.
+    east_x = MARGIN + slice_width + PARTITION_GAP - M5_PITCH
+    corners = {"NW": (MARGIN, spine_high), "NE": (east_x, spine_high),
+               "SW": (MARGIN, MARGIN), "SE": (east_x, MARGIN)}
+    clock_pins = {}
+    for name, place, orientation in PARTITIONS:
+        inst = find_macro(macros, name)
+        x, y = corners[place]
+        tcl.add(f"place_macro -macro_name {inst.getName()} -location {{{x:.3f} {y:.3f}}} -orientation {orientation}")
+        mirrored_x = orientation in ("MY", "R180")
+        pin_x = x + (slice_width - slice_clock_x if mirrored_x else slice_clock_x)
+        pin_y = y if place in ("NW", "NE") else y + slice_height
+        clock_pins[name] = (pin_x, pin_y, place)
+
+    tcl.add("")
+    tcl.add("# SPINE MACROS")
+    middle = (spine_low + spine_high) / 2
+    spine_macros = [("u_ep_tab_tx", 24.0, "MY"), ("u_rgn_tab_tx", 24.0 + 16.72 + PARTITION_GAP, "MY"),
+                    ("u_ep_tab_rx", -24.0, "R0"), ("u_rgn_tab_rx", -(24.0 + 16.72 + PARTITION_GAP), "R0")]
+    for name, offset, orientation in spine_macros:
+        inst = find_macro(macros, name)
+        width, height = macro_size(block, inst)
+        x = MARGIN + offset if offset > 0 else die_width - MARGIN + offset - width
+        y = snap(middle - height / 2, M4_PITCH)
+        tcl.add(f"place_macro -macro_name {{{inst.getName()}}} -location {{{snap(x, SITE_WIDTH):.3f} {y:.3f}}} -orientation {orientation}")
+
+    gates = Script()
+    gates.add(GATE_PROCS)
+    gates.add("# ROOT CLOCK GATES")
+    gates.add("# Each gate stands beside its partition's clock pin, on the spine side.")
+    for index, (name, _, _) in enumerate(PARTITIONS):
+        pin_x, pin_y, place = clock_pins[name]
+        gate_y = pin_y - 6 * ROW_HEIGHT if place in ("NW", "NE") else pin_y + 5 * ROW_HEIGHT
+        gate_y = MARGIN + math.floor((gate_y - MARGIN) / ROW_HEIGHT) * ROW_HEIGHT
+        gate_x = snap(pin_x - 0.5, SITE_WIDTH)
+        gates.add(f"atc_place_gate {{u_slice_gate{index}.u_icg}} {gate_x:.3f} {gate_y:.3f}")
+    gates.write(os.path.join(out_dir, "root_gates.tcl"))
+
+    tcl.add("")
+    tcl.add("# BUS STAGE FENCES")
+    tcl.add("# Stage 1 holds the west quarter and stage 2 the east quarter, so the middle segment gets the whole cycle.")
+    for stage, quarter in (("u_bus_stage1", 0.25), ("u_bus_stage2", 0.75)):
+        x = die_width * quarter
+        tcl.add(f"atc_fence {stage} {x - BUS_FENCE_WIDTH / 2:.3f} {spine_low + 2:.3f} {x + BUS_FENCE_WIDTH / 2:.3f} {spine_high - 2:.3f}")
+
+    tcl.add("")
+    tcl.add("# TOP PINS")
+    north = die_height
+    def row(names, start, step, layer, edge_y):
+        x = start
+        for name in names:
+            tcl.add(f"place_pin -pin_name {{{name}}} -layer {layer} -location {{{snap(x, M7_PITCH, M7_OFFSET):.3f} {edge_y:.3f}}} -pin_size {{0.032 0.256}}")
+            x += step
+
+    tcl.add("# north: requests and responses")
+    for port, sign in (("tx", -1), ("rx", 1)):
+        requests = ports_matching(block, [f"{port}_req_"])
+        responses = ports_matching(block, [f"{port}_rsp_"])
+        response_start = centre + sign * (PARTITION_GAP / 2 + 8.0)
+        request_start = response_start + sign * (len(responses) * TOP_PIN_STEP + 4.0)
+        row(responses, response_start, sign * TOP_PIN_STEP, "M7", north)
+        row(requests, request_start, sign * TOP_PIN_STEP, "M7", north)
+
+    tcl.add("# south: clocks and resets in the centre channel")
+    row(ports_matching(block, ["clk", "rst_n", "cfg_clk", "cfg_rst_n"]), centre - 2 * TOP_PIN_STEP, TOP_PIN_STEP, "M7", 0)
+    tcl.add("# south: walks and fills east of centre")
+    row(ports_matching(block, ["miss_", "fill_"]), centre + PARTITION_GAP / 2 + 4.0, TOP_PIN_STEP, "M7", 0)
+    tcl.add("# south: register port and test west of centre")
+    cfg = ports_matching(block, ["cfg_req", "cfg_write", "cfg_addr", "cfg_wdata", "cfg_ack", "cfg_rdata"])
+    test = ports_matching(block, ["scan_en", "test_mode", "scan_in", "scan_out"])
+    row(cfg + test, centre - PARTITION_GAP / 2 - 4.0, -TOP_PIN_STEP, "M7", 0)
+
+    tcl.add("# west and east: the DMA bus, alternating M4 and M6 inside the spine")
+    for prefix, edge_x in (("dma_in_", 0), ("dma_out_", die_width)):
+        names = ports_matching(block, [prefix])
+        y = middle + len(names) * BUS_PIN_STEP / 4
+        for index, name in enumerate(names):
+            layer = "M4" if index % 2 == 0 else "M6"
+            pitch, offset = (M4_PITCH, 0.012) if layer == "M4" else (M6_PITCH, M6_OFFSET)
+            size = "0.256 0.024" if layer == "M4" else "0.256 0.032"
+            tcl.add(f"place_pin -pin_name {{{name}}} -layer {layer} -location {{{edge_x:.3f} {snap(y, pitch, offset):.3f}}} -pin_size {{{size}}}")
+            if index % 2 == 1:
+                y -= BUS_PIN_STEP
+    tcl.check_pins(block)
+    tcl.write(os.path.join(out_dir, "floorplan.tcl"))
+
+
+def lef_macro(path, name):
+    size = None
+    clock_x = None
+    inside = False
+    pin = None
+    with open(path) as lef:
+        for line in lef:
+            words = line.split()
+            if words[:2] == ["MACRO", name]:
+                inside = True
+            elif inside and words[:1] == ["SIZE"]:
+                size = (float(words[1]), float(words[3]))
+            elif inside and words[:1] == ["PIN"]:
+                pin = words[1]
+            elif inside and pin == "clk" and words[:1] == ["RECT"] and clock_x is None:
+                clock_x = (float(words[1]) + float(words[3])) / 2
+            elif inside and words[:2] == ["END", name]:
+                break
+    if size is None or clock_x is None:
+        raise SystemExit(f"floorplan: {path} has no size or clk pin for {name}")
+    return size, clock_x
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the floorplan Tcl and area settings of one level.")
+    parser.add_argument("level", choices=["slice", "top"])
+    parser.add_argument("odb", help="synthesized database of the level")
+    parser.add_argument("out_dir")
+    parser.add_argument("--slice-lef", help="abstract of atc_slice, for the top")
+    args = parser.parse_args()
+
+    _, block = load(args.odb)
+    os.makedirs(args.out_dir, exist_ok=True)
+    if args.level == "slice":
+        slice_floorplan(block, args.out_dir)
+    else:
+        size, clock_x = lef_macro(args.slice_lef, "atc_slice")
+        top_floorplan(block, size, clock_x, args.out_dir)
+
+
+main()

@@ -1,0 +1,117 @@
+# SETTINGS
+FLOW_THREADS ?= 8
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*
+FLOW_STAMPS := build/flow/stamps
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DONT_USE_CELLS="$(FLOW_DONT_USE)" NUM_CORES=$(FLOW_THREADS)
+
+# Each level keeps its results, logs and reports one folder deep, where the
+# sign-off configurations look for them.
+level_dirs = WORK_HOME=$(CURDIR)/$(1) ATC_LEVEL_DIR=$(CURDIR)/$(1) \
+  RESULTS_DIR=$(CURDIR)/$(1)/results LOG_DIR=$(CURDIR)/$(1)/logs \
+  REPORTS_DIR=$(CURDIR)/$(1)/reports OBJECTS_DIR=$(CURDIR)/$(1)/objects
+
+SLICE_DIR := build/atc_slice
+SLICE_RESULTS := $(SLICE_DIR)/results
+SLICE_ORFS := $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/atc_slice.mk $(call level_dirs,$(SLICE_DIR))
+TOP_DIR := build/atc_top
+TOP_RESULTS := $(TOP_DIR)/results
+TOP_ORFS := $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/atc_top.mk $(call level_dirs,$(TOP_DIR)) \
+  ATC_SLICE_VIEWS=$(CURDIR)/$(SLICE_DIR)/views
+
+# CONTENT STAMPS
+# A stamp is rewritten only when the content of its inputs changes, so a stage
+# reruns after a real edit and not after a checkout or a touch. The SDC belongs
+# to the floorplan, which reads it afresh in place of the copy from synthesis.
+define content_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+COMMON_RTL := rtl/common/atc_pkg.sv $(filter-out rtl/common/atc_pkg.sv,$(wildcard rtl/common/*.sv))
+SLICE_RTL := $(COMMON_RTL) $(wildcard rtl/slice/*.sv)
+TOP_RTL := $(SLICE_RTL) $(wildcard rtl/top/*.sv)
+
+$(FLOW_STAMPS)/slice-synth.sha: $(SLICE_RTL) flow/synth.tcl flow/atc_slice.mk FORCE
+	$(content_stamp)
+$(FLOW_STAMPS)/slice-floorplan.sha: constraints/atc_slice.sdc flow/floorplan.py flow/scan_swap.tcl flow/atc_slice_pdn.tcl FORCE
+	$(content_stamp)
+$(FLOW_STAMPS)/top-synth.sha: $(TOP_RTL) flow/synth.tcl flow/atc_top.mk FORCE
+	$(content_stamp)
+$(FLOW_STAMPS)/top-floorplan.sha: constraints/atc_top.sdc flow/floorplan.py flow/scan_swap.tcl flow/atc_top_pdn.tcl FORCE
+	$(content_stamp)
+$(FLOW_STAMPS)/place.sha: flow/global_connect.tcl FORCE
+	$(content_stamp)
+$(FLOW_STAMPS)/abstract.sha: flow/abstract.tcl FORCE
+	$(content_stamp)
+
+.PHONY: FORCE
+FORCE:
+
+# PARTITION
+$(SLICE_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/slice-synth.sha
+	$(SLICE_ORFS) clean_synth
+	$(SLICE_ORFS) synth
+	cp $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_RESULTS)/1_synth.v
+	grep -E "cells$$|Chip area" $(SLICE_DIR)/reports/synth_stat.txt
+
+$(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_RESULTS)/1_synth.odb $(FLOW_STAMPS)/slice-floorplan.sha
+	python3 flow/floorplan.py slice $(SLICE_RESULTS)/1_synth.odb $(SLICE_DIR)
+	cp constraints/atc_slice.sdc $(SLICE_RESULTS)/1_synth.sdc
+	$(SLICE_ORFS) clean_floorplan
+	$(SLICE_ORFS) floorplan
+
+$(SLICE_RESULTS)/3_3_place_gp.odb: $(SLICE_RESULTS)/2_floorplan.odb $(FLOW_STAMPS)/place.sha
+	$(SLICE_ORFS) clean_place
+	$(SLICE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(SLICE_RESULTS)/3_6_place_repair_timing.odb: $(SLICE_RESULTS)/3_3_place_gp.odb
+	$(SLICE_ORFS) place place_repair_timing
+
+$(SLICE_DIR)/views/atc_slice.lef: $(SLICE_RESULTS)/3_6_place_repair_timing.odb $(FLOW_STAMPS)/abstract.sha
+	$(SLICE_ORFS) ATC_ABSTRACT_DB=3_6_place_repair_timing.odb ATC_VIEW_CORNER=slow do-atc-abstract
+	$(SLICE_ORFS) ATC_ABSTRACT_DB=3_6_place_repair_timing.odb ATC_VIEW_CORNER=typical do-atc-abstract
+	$(SLICE_ORFS) ATC_ABSTRACT_DB=3_6_place_repair_timing.odb ATC_VIEW_CORNER=fast do-atc-abstract
+
+.PHONY: slice-synth slice-floorplan slice-gp slice-place slice-abstract
+slice-synth: $(SLICE_RESULTS)/1_synth.odb
+slice-floorplan: $(SLICE_RESULTS)/2_floorplan.odb
+slice-gp: $(SLICE_RESULTS)/3_3_place_gp.odb
+slice-place: $(SLICE_RESULTS)/3_6_place_repair_timing.odb
+slice-abstract: $(SLICE_DIR)/views/atc_slice.lef
+
+# TOP
+$(TOP_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/top-synth.sha $(SLICE_DIR)/views/atc_slice.lef
+	$(TOP_ORFS) clean_synth
+	$(TOP_ORFS) synth
+	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.v
+	grep -E "cells$$|Chip area" $(TOP_DIR)/reports/synth_stat.txt
+
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(FLOW_STAMPS)/top-floorplan.sha
+	python3 flow/floorplan.py top $(TOP_RESULTS)/1_synth.odb $(TOP_DIR) --slice-lef $(SLICE_DIR)/views/atc_slice.lef
+	cp constraints/atc_top.sdc $(TOP_RESULTS)/1_synth.sdc
+	$(TOP_ORFS) clean_floorplan
+	$(TOP_ORFS) floorplan
+
+$(TOP_RESULTS)/3_6_place_repair_timing.odb: $(TOP_RESULTS)/2_floorplan.odb $(FLOW_STAMPS)/place.sha
+	$(TOP_ORFS) clean_place
+	$(TOP_ORFS) place place_repair_timing
+
+.PHONY: top-synth top-floorplan top-place
+top-synth: $(TOP_RESULTS)/1_synth.odb
+top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
+top-place: $(TOP_RESULTS)/3_6_place_repair_timing.odb
+
+# CHECKS
+.PHONY: flow-check floorplan-check timing-report
+flow-check: $(SLICE_RESULTS)/3_3_place_gp.odb
+	$(SLICE_ORFS) ATC_CHECK_DB=3_3_place_gp.odb do-atc-flow-check
+
+floorplan-check: $(SLICE_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_6_place_repair_timing.odb
+	python3 scripts/check_floorplan.py slice $(SLICE_RESULTS)/3_6_place_repair_timing.odb
+	python3 scripts/check_floorplan.py top $(TOP_RESULTS)/3_6_place_repair_timing.odb
+
+timing-report: $(SLICE_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_6_place_repair_timing.odb
+	$(SLICE_ORFS) ATC_REPORT_DB=3_6_place_repair_timing.odb do-atc-timing
+	$(TOP_ORFS) ATC_REPORT_DB=3_6_place_repair_timing.odb do-atc-timing

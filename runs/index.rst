@@ -1,0 +1,28 @@
+Runs
+====
+
+Each row is one run of the flow at the trial netlist. Timing is at SS in
+``func`` mode with 5% derates, the uncertainty, the scan flops and the clock
+gates, with ideal clocks and placement parasitics. Area is the core
+utilization of the partition and the die of the top. No run has been routed,
+so no DRC count exists yet.
+
+=========================== ======= ========== ========= =========== ======== ========= ====== ==================
+record                      level   stage      WNS (ps)  TNS (ps)    hold     overflow  DRC    area
+=========================== ======= ========== ========= =========== ======== ========= ====== ==================
+trial-slice-placement       slice   placed     -4.7      -51.7       +13.9    0.099     none   54.2% of 148.5 x 116.1 um
+flow-check                  slice   global     none      none        none     0.099     none   failed on supplies
+trial-top-placement         top     placed     -234.9    -26229.5    +38.6    0.100     none   315.5 x 338.9 um
+slice-size                  slice   synthesis  none      none        none     none      none   19,849 cells at depth 12
+floorplan-check             top     placed     -235.0    -27758.6    +36.0    0.100     none   channels 12.01 um
+top-placement-2             slice   placed     -2.1      -8.9        +14.0    0.099     none   54.3% of 148.0 x 116.1 um
+top-placement-2             top     placed     -26.8     -236.4      +41.1    0.099     none   314.6 x 338.9 um
+sdc-early                   slice   placed     none      none        none     none      none   early sign-off PARTIAL
+sdc-early                   top     placed     none      none        none     none      none   early sign-off PARTIAL
+=========================== ======= ========== ========= =========== ======== ========= ====== ==================
+
+The placed layouts of the last run:
+
+.. image:: atc_slice_placed.png
+
+.. image:: atc_top_placed.png

@@ -1,0 +1,361 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import sys
+
+try:
+    import odb
+except ImportError:
+    os.execvp("openroad", ["openroad", "-python", "-exit", "-no_splash", *sys.argv])
+
+# TARGETS
+UTILIZATION = 53.0
+UTILIZATION_TOLERANCE = 3.0        # points, on the placed partition
+KEEP_OUT = 1.0                     # um of no cell around every macro
+CHANNEL_MAX = 12.0
+ROOT_GATE_REACH = 5.0              # um, Manhattan, gate to partition clock pin
+SLICE_MACROS = {"u_frame0": "R0", "u_frame1": "MY", "u_tag0": "R0", "u_tag1": "MY"}
+SLICE_PIN_ORDER = [                # east to west along the south edge
+    ["clk", "rst_n", "scan_en", "scan_in", "scan_out"],
+    ["lkp_"],
+    ["tx_rsp_", "rx_rsp_"],
+    ["miss_", "fill_"],
+    ["inv_", "scrub_", "busy"],
+]
+TOP_PARTITIONS = {"u_slice0": ("NW", "R0"), "u_slice1": ("NE", "MY"),
+                  "u_slice2": ("SW", "MX"), "u_slice3": ("SE", "R180")}
+TOP_SIDES = [
+    ("north", ["tx_req_", "rx_req_", "tx_rsp_", "rx_rsp_"]),
+    ("south", ["miss_", "fill_", "cfg_", "scan_en", "test_mode", "scan_in", "scan_out",
+               "clk", "rst_n"]),
+    ("west", ["dma_in_"]),
+    ("east", ["dma_out_"]),
+]
+LAYERS = {"slice": ("M2", "M6", "M6"), "top": ("M2", "M7", "M9")}   # signal low, signal high, supply pins
+
+
+class Checks:
+    def __init__(self):
+        self.failed = 0
+
+    def report(self, name, problems, detail=""):
+        if problems:
+            self.failed += 1
+            print(f"check {name}: FAIL ({len(problems)})")
+            for problem in problems[:15]:
+                print(f"  {problem}")
+        else:
+            print(f"check {name}: pass{' (' + detail + ')' if detail else ''}")
+
+
+def um(block, value):
+    return value / block.getDbUnitsPerMicron()
+
+
+def box_um(block, box):
+    return [um(block, box.xMin()), um(block, box.yMin()), um(block, box.xMax()), um(block, box.yMax())]
+
+
+def settings(path):
+    values = {}
+    with open(path) as config:
+        for line in config:
+            match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*)", line)
+            if match:
+                values[match.group(1)] = match.group(2).strip()
+    return values
+
+
+def matches(name, prefixes):
+    base = name.split("[")[0]
+    return any(base == prefix or (prefix.endswith("_") and base.startswith(prefix)) for prefix in prefixes)
+
+
+def pin_box(block, bterm):
+    for bpin in bterm.getBPins():
+        for box in bpin.getBoxes():
+            return box.getTechLayer().getName(), box_um(block, box)
+    return None, None
+
+
+def macro_named(block, name):
+    for inst in block.getInsts():
+        if inst.getMaster().isBlock() and (inst.getName() == name or inst.getName().startswith(name + ".")):
+            return inst
+    return None
+
+
+# COMMON CHECKS
+def check_keep_outs(block, checks):
+    macros = [box_um(block, inst.getBBox()) for inst in block.getInsts() if inst.getMaster().isBlock()]
+    problems = []
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or master.getType() in ("CORE_WELLTAP", "ENDCAP") or not inst.isPlaced():
+            continue
+        x1, y1, x2, y2 = box_um(block, inst.getBBox())
+        for mx1, my1, mx2, my2 in macros:
+            if x1 < mx2 + KEEP_OUT and mx1 - KEEP_OUT < x2 and y1 < my2 + KEEP_OUT and my1 - KEEP_OUT < y2:
+                problems.append(f"{inst.getName()} at ({x1:.2f}, {y1:.2f}) within {KEEP_OUT} um of a macro")
+                break
+    checks.report("keep-outs", problems, f"{KEEP_OUT} um around {len(macros)} macros")
+
+
+def check_scan(block, checks):
+    problems = []
+    flops = 0
+    scan_enable = block.findNet("scan_en")
+    if scan_enable is None:
+        checks.report("scan swap", ["no scan_en net"])
+        return
+    for inst in block.getInsts():
+        master = inst.getMaster().getName()
+        if master.startswith("DFFHQ") or master.startswith("DFFLQ"):
+            problems.append(f"{inst.getName()} is still {master}")
+        elif master.startswith("SDFH"):
+            flops += 1
+            se_net = inst.findITerm("SE").getNet()
+            if se_net is None or se_net.getName() != "scan_en" and not scan_enable_buffered(se_net):
+                problems.append(f"{inst.getName()} has its SE on {se_net.getName() if se_net else 'nothing'}")
+        elif master.startswith("ICG"):
+            se_net = inst.findITerm("SE").getNet()
+            if se_net is None or se_net.getName() != "scan_en" and not scan_enable_buffered(se_net):
+                problems.append(f"clock gate {inst.getName()} has its SE on {se_net.getName() if se_net else 'nothing'}")
+        elif master.startswith("DFFASR") and "rst_sync" not in inst.getName():
+            problems.append(f"{inst.getName()} is an asynchronous flop outside a reset synchronizer")
+    if flops == 0:
+        problems.append("no scan flop")
+    checks.report("scan swap", problems, f"{flops} SDFH flops, chains not yet stitched")
+
+
+def scan_enable_buffered(net):
+    # Repair buffers the scan enable tree, so follow buffers back to the port.
+    for _ in range(12):
+        driver = None
+        for iterm in net.getITerms():
+            if iterm.isOutputSignal():
+                driver = iterm.getInst()
+        if net.getName() == "scan_en" or any(b.getName() == "scan_en" for b in net.getBTerms()):
+            return True
+        if driver is None or not re.match(r"(BUF|HB)", driver.getMaster().getName()):
+            return False
+        net = driver.findITerm("A").getNet()
+        if net is None:
+            return False
+    return False
+
+
+def check_layers(block, level, config, checks):
+    low, high, supply = LAYERS[level]
+    problems = []
+    if config.get("MIN_ROUTING_LAYER") != low:
+        problems.append(f"MIN_ROUTING_LAYER is {config.get('MIN_ROUTING_LAYER')}, not {low}")
+    if config.get("MAX_ROUTING_LAYER") != high:
+        problems.append(f"MAX_ROUTING_LAYER is {config.get('MAX_ROUTING_LAYER')}, not {high}")
+    high_number = int(high[1:])
+    for bterm in block.getBTerms():
+        layer, _ = pin_box(block, bterm)
+        if layer is None:
+            continue
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            if layer != supply:
+                problems.append(f"supply pin {bterm.getName()} on {layer}, not {supply}")
+        elif int(layer[1:]) > high_number:
+            problems.append(f"pin {bterm.getName()} on {layer}, above {high}")
+    supply_nets = [n for n in block.getNets() if n.getSigType() in ("POWER", "GROUND")]
+    if not any(n.getSWires() for n in supply_nets):
+        problems.append("no supply grid")
+    checks.report("routing layers", problems, f"signals {low} to {high}, supply pins on {supply}")
+
+
+def utilization(block):
+    core = box_um(block, block.getCoreArea())
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    used = 0.0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.getType() in ("CORE_SPACER",) or master.getName().startswith(("FILLER", "DECAP")):
+            continue
+        used += um(block, master.getWidth()) * um(block, master.getHeight())
+    return 100.0 * used / core_area, core
+
+
+# PARTITION
+def check_slice(block, config, checks):
+    value, core = utilization(block)
+    low, high = UTILIZATION - UTILIZATION_TOLERANCE, UTILIZATION + UTILIZATION_TOLERANCE
+    problems = [] if low <= value <= high else [f"utilization {value:.1f}% outside {low:.0f} to {high:.0f}%"]
+    checks.report("utilization", problems, f"{value:.1f}%, core {core[2] - core[0]:.1f} x {core[3] - core[1]:.1f} um")
+
+    check_keep_outs(block, checks)
+
+    problems = []
+    boxes = {}
+    for name, orientation in SLICE_MACROS.items():
+        inst = macro_named(block, name)
+        if inst is None:
+            problems.append(f"no macro {name}")
+            continue
+        boxes[name] = box_um(block, inst.getBBox())
+        if inst.getOrient() != orientation:
+            problems.append(f"{name} is {inst.getOrient()}, not {orientation}")
+        if abs(boxes[name][3] - core[3]) > 0.5:
+            problems.append(f"{name} does not stand on the far (north) edge")
+    if len(boxes) == 4:
+        if not boxes["u_frame0"][2] <= boxes["u_frame1"][0] + 0.05:
+            problems.append("frame pair is not back to back (frame0 west of frame1)")
+        if not boxes["u_tag0"][2] <= boxes["u_tag1"][0] + 0.05:
+            problems.append("tag pair is not back to back (tag0 west of tag1)")
+        if not boxes["u_frame1"][2] < boxes["u_tag0"][0]:
+            problems.append("tag pair is not nearer the pins than the frame pair")
+    checks.report("macro orientation", problems, "frame pair R0|MY, tag pair R0|MY, pins facing the logic")
+
+    die = box_um(block, block.getDieArea())
+    problems = []
+    group_spans = []
+    for prefixes in SLICE_PIN_ORDER:
+        xs = []
+        for bterm in block.getBTerms():
+            if bterm.getSigType() in ("POWER", "GROUND") or not matches(bterm.getName(), prefixes):
+                continue
+            layer, box = pin_box(block, bterm)
+            if box is None:
+                problems.append(f"{bterm.getName()} is not placed")
+                continue
+            if box[1] > die[1] + 0.01:
+                problems.append(f"{bterm.getName()} is not on the south edge")
+            xs.append((box[0] + box[2]) / 2)
+        if xs:
+            group_spans.append((prefixes[0], min(xs), max(xs)))
+    for (east, east_low, _), (west, _, west_high) in zip(group_spans, group_spans[1:]):
+        if west_high >= east_low:
+            problems.append(f"group {west} is not west of group {east}")
+    if group_spans and group_spans[0][2] < (die[0] + die[2]) / 2:
+        problems.append("pins do not sit toward the die's vertical centre line (east end)")
+    checks.report("pin sides", problems, "south edge, grouped east to west")
+
+    check_scan(block, checks)
+    check_layers(block, "slice", config, checks)
+
+
+# TOP
+def check_top(block, config, checks):
+    die = box_um(block, block.getDieArea())
+    width, height = die[2] - die[0], die[3] - die[1]
+    problems = []
+    boxes = {}
+    for name, (place, orientation) in TOP_PARTITIONS.items():
+        inst = macro_named(block, name)
+        if inst is None:
+            problems.append(f"no partition {name}")
+            continue
+        boxes[place] = box_um(block, inst.getBBox())
+        if inst.getOrient() != orientation:
+            problems.append(f"{name} is {inst.getOrient()}, not {orientation}")
+        x1, y1, x2, y2 = boxes[place]
+        north = (y1 + y2) / 2 > height / 2
+        west = (x1 + x2) / 2 < width / 2
+        if place != ("N" if north else "S") + ("W" if west else "E"):
+            problems.append(f"{name} is not in the {place} corner")
+    checks.report("partition orientation", problems, "NW R0, NE MY, SW MX, SE R180")
+
+    problems = []
+    if len(boxes) == 4:
+        for west, east in (("NW", "NE"), ("SW", "SE")):
+            gap = boxes[east][0] - boxes[west][2]
+            if gap > CHANNEL_MAX + 0.01 or gap < 0:
+                problems.append(f"{west}-{east} channel is {gap:.2f} um")
+        spine = boxes["NW"][1] - boxes["SW"][3]
+        if not 90.0 <= spine <= 110.0:
+            problems.append(f"spine is {spine:.1f} um tall")
+    checks.report("channels", problems, f"at most {CHANNEL_MAX} um")
+    check_keep_outs(block, checks)
+
+    problems = []
+    for name, side_x in (("u_ep_tab_tx", "west"), ("u_rgn_tab_tx", "west"), ("u_ep_tab_rx", "east"), ("u_rgn_tab_rx", "east")):
+        inst = macro_named(block, name)
+        if inst is None:
+            problems.append(f"no macro {name}")
+            continue
+        x1, y1, x2, y2 = box_um(block, inst.getBBox())
+        if (side_x == "west") != ((x1 + x2) / 2 < width / 2):
+            problems.append(f"{name} is not in the {side_x} half of the spine")
+        if len(boxes) == 4 and not (boxes["SW"][3] <= y1 and y2 <= boxes["NW"][1]):
+            problems.append(f"{name} is outside the spine")
+        if inst.getOrient() != ("MY" if side_x == "west" else "R0"):
+            problems.append(f"{name} does not face the centre")
+    checks.report("spine macros", problems, "tx west, rx east, pins toward the centre")
+
+    problems = []
+    for index, name in enumerate(TOP_PARTITIONS):
+        partition = macro_named(block, name)
+        gate = block.findInst(f"u_slice_gate{index}.u_icg")
+        if partition is None or gate is None:
+            problems.append(f"no {name} or no root gate u_slice_gate{index}")
+            continue
+        pin = box_um(block, partition.findITerm("clk").getBBox())
+        cell = box_um(block, gate.getBBox())
+        distance = abs((pin[0] + pin[2]) / 2 - (cell[0] + cell[2]) / 2) + abs((pin[1] + pin[3]) / 2 - (cell[1] + cell[3]) / 2)
+        if distance > ROOT_GATE_REACH:
+            problems.append(f"u_slice_gate{index} is {distance:.1f} um from {name}/clk")
+    checks.report("root gates", problems, f"within {ROOT_GATE_REACH} um of each partition's clock pin")
+
+    problems = []
+    for stage, low, high in (("u_bus_stage1", 0.0, 0.25), ("u_bus_stage2", 0.75, 1.0)):
+        xs = [(box_um(block, i.getBBox())[0]) / width for i in block.getInsts()
+              if i.getName().startswith(stage + ".") and i.isPlaced()]
+        if not xs:
+            problems.append(f"no cells of {stage}")
+        elif not all(low - 0.05 <= x <= high + 0.05 for x in xs):
+            problems.append(f"{stage} leaves its quarter")
+    checks.report("bus stages", problems, "stage 1 west quarter, stage 2 east quarter")
+
+    problems = []
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        name = bterm.getName()
+        layer, box = pin_box(block, bterm)
+        if box is None:
+            problems.append(f"{name} is not placed")
+            continue
+        found = {"north": box[3] >= die[3] - 0.01, "south": box[1] <= die[1] + 0.01,
+                 "west": box[0] <= die[0] + 0.01, "east": box[2] >= die[2] - 0.01}
+        for side, prefixes in TOP_SIDES:
+            if matches(name, prefixes) or (side == "south" and name.startswith("cfg_")):
+                if not found[side]:
+                    problems.append(f"{name} is not on the {side} side")
+                break
+    checks.report("pin sides", problems, "north requests, south walks, register and test, west and east bus")
+
+    check_scan(block, checks)
+    check_layers(block, "top", config, checks)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Hold a placed level to its floorplan and scan targets.")
+    parser.add_argument("level", choices=["slice", "top"])
+    parser.add_argument("odb")
+    parser.add_argument("--config", help="ORFS settings of the level (default flow/atc_LEVEL.mk)")
+    args = parser.parse_args()
+
+    if not os.path.exists(args.odb):
+        print(f"check_floorplan: no database {args.odb}")
+        sys.exit(1)
+    config = settings(args.config or f"flow/atc_{args.level}.mk")
+    db = odb.dbDatabase.create()
+    odb.read_db(db, args.odb)
+    block = db.getChip().getBlock()
+    checks = Checks()
+    if args.level == "slice":
+        check_slice(block, config, checks)
+    else:
+        check_top(block, config, checks)
+    if checks.failed:
+        print(f"check_floorplan {args.level}: FAILED ({checks.failed} checks)")
+        sys.exit(1)
+    print(f"check_floorplan {args.level}: passed")
+
+
+main()
