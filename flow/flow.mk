@@ -115,3 +115,9 @@ floorplan-check: $(SLICE_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_6
 timing-report: $(SLICE_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_6_place_repair_timing.odb
 	$(SLICE_ORFS) ATC_REPORT_DB=3_6_place_repair_timing.odb do-atc-timing
 	$(TOP_ORFS) ATC_REPORT_DB=3_6_place_repair_timing.odb do-atc-timing
+
+# PICTURES
+.PHONY: layout-pictures
+layout-pictures: $(SLICE_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_6_place_repair_timing.odb
+	python3 flow/layout_picture.py $(SLICE_RESULTS)/3_6_place_repair_timing.odb runs/atc_slice_placed.png --width 700
+	python3 flow/layout_picture.py $(TOP_RESULTS)/3_6_place_repair_timing.odb runs/atc_top_placed.png --width 800

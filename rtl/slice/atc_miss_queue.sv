@@ -80,7 +80,7 @@ module atc_miss_queue
   // WALK ENTRIES
   logic [1:0]  entry_state      [MISSQ_DEPTH];
   logic        entry_no_install [MISSQ_DEPTH];
-  logic        entry_sent       [MISSQ_DEPTH];   // walk taken by the walker
+  logic        entry_sent       [MISSQ_DEPTH];   // walk handed to the top
   logic [7:0]  entry_region     [MISSQ_DEPTH];
   logic [15:0] entry_gen        [MISSQ_DEPTH];
   logic [1:0]  entry_size       [MISSQ_DEPTH];
@@ -189,8 +189,9 @@ module atc_miss_queue
   // Fills are registered first, with the entry decoded, and judged in the
   // next cycle against the entry state. Each entry takes its own decision,
   // so the wide result and state enables need no common signal. A fill for
-  // an entry whose walk the walker has not yet taken cannot be genuine and
-  // is dropped like one for a free entry.
+  // an entry whose walk has not yet left the slice cannot be genuine and is
+  // dropped like one for a free entry. The walker arbiter at the top drops
+  // fills for walks that wait in its own registers.
   logic                   fill_held;
   logic [MISSQ_DEPTH-1:0] fill_match;
   logic [39:0]            fill_held_frame;

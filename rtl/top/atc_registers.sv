@@ -45,7 +45,7 @@ module atc_registers (
   input  logic         rx_fault,
   input  logic         walk,
   input  logic         fill,
-  input  logic [3:0]   fill_dropped
+  input  logic [4:0]   fill_dropped     // slices 3:0, walker arbiter 4
 );
 
   localparam logic [63:0] BLOCK_ID = 64'h0000_0000_4154_4301;
@@ -141,7 +141,8 @@ module atc_registers (
   logic [2:0] dropped_sum;
   logic [2:0] dropped_q;
 
-  assign dropped_sum = {2'd0, fill_dropped[0]} + {2'd0, fill_dropped[1]} + {2'd0, fill_dropped[2]} + {2'd0, fill_dropped[3]};
+  assign dropped_sum = {2'd0, fill_dropped[0]} + {2'd0, fill_dropped[1]} + {2'd0, fill_dropped[2]} + {2'd0, fill_dropped[3]}
+                       + {2'd0, fill_dropped[4]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

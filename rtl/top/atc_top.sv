@@ -171,6 +171,7 @@ module atc_top
   logic         walk_taken;
   logic         fill_taken;
   logic [3:0]   slice_fill_dropped;
+  logic         walker_fill_dropped;
   logic [3:0]   slice_ticked;
 
   atc_registers u_registers (
@@ -207,7 +208,7 @@ module atc_top
     .rx_fault         (rx_leave_fault),
     .walk             (walk_taken),
     .fill             (fill_taken),
-    .fill_dropped     (slice_fill_dropped & slice_ticked)
+    .fill_dropped     ({walker_fill_dropped, slice_fill_dropped & slice_ticked})
   );
 
   // INVALIDATION
@@ -567,7 +568,8 @@ module atc_top
     .slice_fill_fault  (slice_fill_fault),
     .slice_wake        (walker_wake),
     .walk_taken        (walk_taken),
-    .fill_taken        (fill_taken)
+    .fill_taken        (fill_taken),
+    .fill_dropped      (walker_fill_dropped)
   );
 
   // ROOT CLOCK GATES

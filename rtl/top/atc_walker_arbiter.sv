@@ -41,7 +41,8 @@ module atc_walker_arbiter (
   // STATUS
   output logic [3:0]      slice_wake,
   output logic            walk_taken,
-  output logic            fill_taken
+  output logic            fill_taken,
+  output logic            fill_dropped
 );
 
   // WALK ARBITRATION
@@ -131,10 +132,36 @@ module atc_walker_arbiter (
   assign miss_size   = out_walk[5:4];
   assign miss_access = {4'd0, out_walk[3:0]};
 
+  // WALKS HELD BY THE WALKER
+  // A walk counts as taken only at the miss_ handshake. The slice marks its
+  // entry when the walk enters the output register here, which can be many
+  // cycles earlier, so a fill naming a walk still waiting on miss_ is judged
+  // here. A fill at the same edge as its walk's handshake is accepted,
+  // because the interface sets no minimum walk latency.
+  logic [63:0] walk_out;
+  logic        fill_known;
+
+  assign fill_known = walk_out[fill_id] || (walk_taken && miss_id == fill_id);
+
+  always_ff @(posedge clk) begin
+    for (int id = 0; id < 64; id++) begin
+      if (!rst_n) begin
+        walk_out[id] <= 1'b0;
+      end else if (fill_taken && fill_id == 6'(id)) begin
+        walk_out[id] <= 1'b0;
+      end else if (walk_taken && miss_id == 6'(id)) begin
+        walk_out[id] <= 1'b1;
+      end
+    end
+  end
+
   // FILL CAPTURE AND PRESENTATION
   // The fill waits one cycle in the capture stage so that its slice's root
-  // gate is open an edge before the fill arrives.
+  // gate is open an edge before the fill arrives. A fill for no walk held by
+  // the walker leaves the capture stage as a drop.
   logic        capture_valid;
+  logic        capture_known;
+  logic        capture_drop;
   logic [69:0] capture_fill;       // id, frame, attr, fault
   logic        present_valid;
   logic [69:0] present_fill;
@@ -149,9 +176,11 @@ module atc_walker_arbiter (
   assign present_slice = present_fill[69:68];
   assign present_taken = present_valid && slice_fill_ready[present_slice];
   assign present_free  = !present_valid || present_taken;
-  assign capture_move  = capture_valid && present_free;
+  assign capture_drop  = capture_valid && !capture_known;
+  assign capture_move  = capture_valid && capture_known && present_free;
+  assign fill_dropped  = capture_drop;
 
-  assign capture_valid_next = fill_taken || (capture_valid && !present_free);
+  assign capture_valid_next = fill_taken || (capture_valid && capture_known && !present_free);
   assign present_valid_next = capture_move || (present_valid && !present_taken);
 
   always_ff @(posedge clk) begin
@@ -168,7 +197,8 @@ module atc_walker_arbiter (
 
   always_ff @(posedge clk) begin
     if (fill_taken) begin
-      capture_fill <= {fill_id, fill_frame, fill_attr, fill_fault};
+      capture_known <= fill_known;
+      capture_fill  <= {fill_id, fill_frame, fill_attr, fill_fault};
     end
   end
 
@@ -181,7 +211,7 @@ module atc_walker_arbiter (
   always_comb begin
     for (int index = 0; index < 4; index++) begin
       slice_fill_valid[index] = present_valid && (present_slice == index[1:0]);
-      slice_wake[index]       = slice_fill_valid[index] || (capture_valid && (capture_fill[69:68] == index[1:0]));
+      slice_wake[index]       = slice_fill_valid[index] || (capture_valid && capture_known && (capture_fill[69:68] == index[1:0]));
     end
   end
 
