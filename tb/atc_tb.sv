@@ -374,7 +374,9 @@ module atc_tb;
   // comes straight from a register, as the interface states.
   always @(negedge bus.clk) begin
     #((clock_period_ns - clock_high_ns) / 2.0);
-    if (!bus.rst_n && (port_req_ready != 2'b00 || port_fill_ready || port_rsp_valid != 2'b00 || port_miss_valid || port_dma_out_valid))
+    // a sample in the very step that rst_n falls is left to the check above
+    if (!bus.rst_n && $realtime - bench.clk_reset_time > 0.05
+        && (port_req_ready != 2'b00 || port_fill_ready || port_rsp_valid != 2'b00 || port_miss_valid || port_dma_out_valid))
       bench.fail("a ready or valid output high during rst_n");
     if (bus.rst_n && (port_req_ready !== bus.req_ready || port_fill_ready !== bus.fill_ready || port_miss_valid !== bus.miss_valid
         || port_rsp_valid !== bus.rsp_valid || port_rsp_tag !== bus.rsp_tag || port_dma_out_valid !== bus.dma_out_valid)

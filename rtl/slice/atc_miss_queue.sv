@@ -2,7 +2,7 @@
 module atc_miss_queue
   import atc_pkg::*;
 #(
-  parameter int MISSQ_DEPTH = 12
+  parameter int MISSQ_DEPTH = 16
 ) (
   input  logic         clk,
   input  logic         reset,

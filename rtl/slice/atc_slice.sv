@@ -2,7 +2,7 @@
 module atc_slice
   import atc_pkg::*;
 #(
-  parameter int MISSQ_DEPTH = 12
+  parameter int MISSQ_DEPTH = 16
 ) (
   // CLOCK AND RESET
   input  logic         clk,          // the slice's root-gated clock

@@ -2,7 +2,7 @@
 module atc_top
   import atc_pkg::*;
 #(
-  parameter int MISSQ_DEPTH = 12
+  parameter int MISSQ_DEPTH = 16
 ) (
   // CLOCKS AND RESETS
   input  logic         clk,
