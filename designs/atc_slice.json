@@ -57,7 +57,8 @@
   "spec": "doc/spec.rst",
   "model": "model/atc_model.py",
   "macros": [
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "fakeram_256x64"
   ],
   "platform": "asap7",
   "flow": {

@@ -17,6 +17,28 @@ sdc = ["constraints/atc_slice.sdc"]
 [[macro]]
 name = "fakeram_256x128"
 
+# the top's tables, simulated when the slice is tested where it stands
+[[macro]]
+name = "fakeram_256x64"
+
+# PORT BUDGETS
+# The top keeps 360 ps of each boundary path, the slice the rest.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.36]
+output_ns = [0.0, 0.36]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
