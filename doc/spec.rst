@@ -25,8 +25,12 @@ partition  ``atc_slice`` 4      4 x fakeram_256x128                 M1 to M6    
 
 M8 and M9 carry only power. The sizing parameter is ``MISSQ_DEPTH`` of
 ``atc_slice`` (walk entries per slice), planned at 12 and accepted from 8 to 16.
-The value in force and the measured cell counts are in the README's results
-table, each with the run that made it.
+Each walk entry costs about 510 cells, and synthesis gave 17,893, 19,849 and
+22,000 cells a slice at depths 8, 12 and 16 (run record "Slice size against the
+miss-queue depth"). Depth 16 comes nearest the planned 24,000 and is the value
+in force, so the planned partition size is corrected to about 22,000 cells.
+The top has about 22,600 cells of its own against the planned 16,000, mostly
+the two ingress pipes, the queues and the 1,180 bus flops.
 
 Translation
 -----------
@@ -257,7 +261,10 @@ Fills
 The walker arbiter at the top routes each fill by ``fill_id`` to its slice. A
 fill naming an entry that is not in WAIT, or whose walk the walker has not yet
 taken, is dropped and counted (``FILL_DROPPED``). The slice registers a fill and
-judges it a cycle later, so it takes at most one fill every two cycles. Each
+judges it a cycle later, so it takes at most one fill every two cycles. The
+walker arbiter drops a fill whose walk the walker has not taken on ``miss_``.
+A fill taken at the same edge as its walk's handshake counts as taken, since
+the interface sets no minimum walk latency. Each
 entry keeps the frame, attr and fault of its fill, so its answers never hold up
 the next fill. Installing fills follow each other at most every seven cycles
 (R, W = R+3 and the frame write at W+2). One fill at a time passes through the slice pipeline as
@@ -419,6 +426,28 @@ Floorplan
 - In the partition the four macros stand on the far edge in two back-to-back
   pairs, pins facing the logic, the tag pair nearer the pins.
 
+Partition port budgets
+----------------------
+
+Every path across the partition's edge is split at its pin. The top keeps
+360 ps of the 909 ps period, the same share as the engines' ports, and the
+slice the rest:
+
+- The top side of a path is a top flop (about 110 ps clock to output at SS with
+  derate), up to 60 um of spine wire with one repeater (about 60 ps), one level
+  of top logic such as the return arbiter's grant (about 120 ps) and the 30 ps
+  boundary skew, about 320 ps in all.
+- The slice keeps 909 - 360 - 27 = 522 ps from pin to flop and from flop to
+  pin.
+- Slice inputs are driven by a BUFx4 (the top's repeater at the spine edge),
+  and outputs carry 10 fF (up to 60 um of wire and the repeater's pin).
+- In ``shift`` every port gets half the 10 ns period, as at the top.
+
+A handshake that turns around in the top within one cycle (a response valid
+out of the slice, its ready back in) fits only because the slice drives the
+valid from a flop (about 120 ps at its pin) and the top's grant takes at most
+240 ps. Flat timing must check this case.
+
 Derived sizes
 -------------
 
@@ -431,7 +460,7 @@ slice output queue per port      8     five lookups in e6 to e10, one in flight
                                        answers, one unused at the claim limit
 fault queue per port             4     faults need no slice, so they drain fast
 request slots per slice          16    4 lookups that may miss, plus merges
-walk entries per slice           12    planned ``MISSQ_DEPTH``
+walk entries per slice           16    ``MISSQ_DEPTH``, nearest 24,000 cells
 older-lookup counter per port    8 bit at most 2 + 4 x 2 + 4 x (8 + 16) in flight
 ================================ ===== ==========================================
 
