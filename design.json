@@ -27,14 +27,34 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.909, "target_ns": 0.909},
-    {"port": "cfg_clk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "atc_tb",
-    "files": ["tb/atc_tb.sv"],
+    "files": [
+      "tb/atc_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -48,14 +68,31 @@
       "+test=miss",
       "+test=reset",
       "+test=register",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=stall",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/spec.rst",
   "model": "model/atc_model.py",
-  "macros": ["fakeram_256x128", "fakeram_256x64", "atc_slice"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "atc_slice"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/atc_top.mk", "sdc": ["constraints/atc_top.sdc"]},
-  "goal": {"figure": "bench_hit_translations_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/atc_top.mk",
+    "sdc": [
+      "constraints/atc_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_hit_translations_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
