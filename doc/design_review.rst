@@ -26,7 +26,8 @@ First round
      - The fill reads the victim's frame row and writes the merged row. One
        fill at a time per slice.
      - Bench ``test=miss`` (fill beside a valid partner way, then partner
-       hits). Murphi pipeline model. State: open.
+       hits). Murphi pipeline model. State: both pass; the model's variant
+       without the write-back fails as it must.
    * - R2
      - A lookup reads tags, a fill writes that way before the lookup's frame
        read, and the lookup returns the new page's frame for the old page.
@@ -34,7 +35,8 @@ First round
      - Read slot and write slot three cycles apart, each using the tag macros
        at e6 and the frame macro at e8 of its own position.
      - Murphi pipeline model. Bench ``test=miss`` (back-to-back lookups of one
-       set around a fill). State: open.
+       set around a fill). State: both pass; the model's variant writing the
+       frame at W fails as it must.
    * - R3
      - The ingress can't stall, so table outputs are lost when two ports
        collide on a slice, on table writes and on invalidations.
@@ -42,7 +44,8 @@ First round
      - Table outputs registered and held, the pipe stalls as a whole, ready
        from a skid buffer.
      - Bench ``test=random`` and ``test=workload`` with slice conflicts, table
-       writes and invalidations. Scoreboard counts every response. State: open.
+       writes and invalidations, and ``test=stall``. Scoreboard counts every
+       response. State: passes.
    * - R4
      - Hits, fill answers and faults meet on one response port with no ready,
        and a response is lost.
@@ -50,7 +53,7 @@ First round
      - Slice output queues with reservation, a fault queue per port and a
        round-robin return arbiter.
      - Bench ``test=miss`` (faults among hits, a fill answering many merged
-       requests while hits stream). State: open.
+       requests while hits stream). State: passes.
    * - R5
      - The miss queue fills while lookups that may miss are still inside.
        Merges to one page are unbounded.
@@ -59,14 +62,14 @@ First round
        taking lookups while free entries or slots are no more than the lookups
        inside it.
      - Bench ``test=miss`` (walker held until every queue is full, 64 requests
-       to one pending page). State: open.
+       to one pending page). State: passes.
    * - R6
      - One register per port ahead of the slices gives 1.75 translations per
        cycle on uniform pages.
      - high
      - A two-entry queue per port for each slice.
      - Bench ``test=hit_stream``, FIGURE ``hit_translations_per_cycle`` (goal at
-       least 1.98). State: open.
+       least 1.98). State: 1.995, passes.
    * - R7
      - Root gates closed during reset and init leave slice flops unreset and
        the tag macros uncleared.
@@ -74,7 +77,8 @@ First round
      - Root gates held open from reset assertion until init ends. Init and
        scrubs count as busy.
      - Four-state reset simulation, gate-level runs from random starts, bench
-       ``test=reset``. State: open.
+       ``test=reset``. State: the bench run passes. The four-state simulation
+       and gate-level runs are not run yet.
    * - R8
      - A walk from before ``rst_n`` or before a generation wrap installs a
        wrong or stale translation under a reused entry.
@@ -83,7 +87,9 @@ First round
        dropped and counted. Invalidation marks pending walks. Wrap scrubs
        first.
      - Bench ``test=miss`` (fill for a free entry), ``test=invalidate`` (walks
-       pending, wrap with walks pending). State: open.
+       pending, wrap with walks pending). State: passes. The walker arbiter
+       also drops a fill whose walk it has not handed to the walker, a case
+       that this bench run found.
    * - R9
      - The fakeram Liberty charges clock energy on every edge, and the fill
        raises the tag rate, so the macro current doubles.
@@ -96,7 +102,9 @@ First round
      - A macro output followed by a 48-bit and a 52-bit add in one cycle.
      - medium
      - Both table outputs registered. The adds start from registers.
-     - Placed timing at SS of the ingress pipe. State: open.
+     - Placed timing at SS of the ingress pipe. State: -26.8 ps at the placed
+       top (run record "Second placement of atc_top"), within the trial's
+       -45 ps.
    * - R11
      - Root gates, partitions and SRAMs on the macro tree put partition flops
        85 ps after the top's and SRAMs 150 ps before them.
@@ -125,7 +133,7 @@ Second reading
      - The walk entry keeps the generation, and a miss merges only on region,
        generation, size and page.
      - Murphi message model (old merge rule as a failing variant). Bench
-       ``test=invalidate``. State: open.
+       ``test=invalidate``. State: both pass.
    * - P2
      - A merged write gets the result of a read's walk (the slot keeps only
        port and tag), and cached entries serve every access type.
@@ -133,7 +141,7 @@ Second reading
      - The walker returns page permissions whatever the access. Each lookup
        and slot keeps its access, checked in the slice (PAGE_PERM).
      - Bench ``test=miss`` (read miss and merged write on a read-only page).
-       State: open.
+       State: passes.
    * - P3
      - For pages above 4 KiB the engine can't form the physical address from
        the frame alone.
@@ -141,13 +149,13 @@ Second reading
      - Lookups and slots carry IOVA bits 29:12, merged into the frame below
        the page size. Bases are 4 KiB aligned.
      - Bench ``test=miss`` (64 KiB, 2 MiB and 1 GiB pages with unaligned
-       offsets). Python model tests. State: open.
+       offsets). Python model tests. State: both pass.
    * - P4
      - One output queue per slice for both ports gives about 1.75 translations
        per cycle, since a head of the wrong port blocks the other.
      - high
      - An output queue and response pins per port in each slice.
-     - Bench ``test=hit_stream``. State: open.
+     - Bench ``test=hit_stream``. State: 1.995, passes.
    * - P5
      - Entries installed during the wrap scrub by a late fill survive and
        match again after 65,536 more invalidations.
@@ -155,13 +163,15 @@ Second reading
      - On a wrap, hold both region stages, wait until every lookup in flight
        has responded, then scrub, write generation zero and release.
      - Bench ``test=invalidate`` (wrap with walks pending, through
-       ``TEST_CTRL``). Murphi message model. State: open.
+       ``TEST_CTRL``). Murphi message model. State: both pass; the model's
+       variants without the scrub or with the scrub before the drain fail as
+       they must.
    * - P6
      - A request that crosses a page boundary gets one frame and no fault.
      - high
      - A PAGE_CROSS fault at e4. Bases 4 KiB aligned, and engines split at 4
        KiB boundaries of the offset.
-     - Bench ``test=miss``. Python model tests. State: open.
+     - Bench ``test=miss``. Python model tests. State: both pass.
 
 Changes after the plan
 ----------------------
@@ -184,5 +194,5 @@ Changes after the plan
        the latency budget (hit 12 edges, fault 7). Root gates open from
        registered queue state.
      - Bench ``test=latency`` (FIGURE ``hit_latency_cycles``, at most 12) and
-       ``test=hit_stream``. The next top placement. State: open until the top
-       is placed again.
+       ``test=hit_stream``. The next top placement. State: latency 12 and
+       1.995 per cycle pass; the top placed again at -26.8 ps.
