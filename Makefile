@@ -19,8 +19,8 @@ test-model:
 
 # SIGN-OFF, SOURCES ONLY
 bench-signoff:
-	$(SIGNOFF) run signoff/atc_slice.toml --only lock,design,bench
-	$(SIGNOFF) run signoff/atc_top.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/atc_slice.toml --only lock,design,bench,mutants
+	$(SIGNOFF) run signoff/atc_top.toml --only lock,design,bench,mutants
 
 # EARLY SIGN-OFF AND FLOORPLAN TARGETS
 early-slice: slice-place

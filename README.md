@@ -11,24 +11,38 @@ ASAP7 at 1.1 GHz (SS, 0.63 V, 100 C), with 20 SRAMs.
 
 ![placed top level](runs/atc_top_placed.png)
 
+The top level after placement: four slice partitions around the west-east
+spine with the table macros and the bus stages.
+
 ## Targets and results
 
 | target | limit | result | run | commit |
 |---|---|---|---|---|
-| clock | 909 ps at SS | not measured yet | | |
-| hit translations per cycle | at least 1.98 | not measured yet | | |
-| hit latency | at most 12 cycles | not measured yet | | |
-| partition cells | about 24,000 | not measured yet | | |
-| top own cells | about 16,000 | not measured yet | | |
-| placed WNS at SS, both levels | no worse than -45 ps (trial netlist) | not measured yet | | |
-| setup and hold, both modes | closed at SS, hold at FF | not run yet | | |
-| IR drop | 2.08% top, 0.32% partition | not run yet | | |
-| idle power | at most 15% of full load | not run yet | | |
-| quarter-load power | at most 40% of full load | not run yet | | |
-| clk skew | at most 100 ps | not run yet | | |
-| SLVT share | at most 35% of cells | not run yet | | |
+| clock at SS, placed (trial netlist) | WNS no worse than -45 ps | slice -2.1 ps, top -26.8 ps (MISSQ_DEPTH 12) | runs/top-placement-2.rst | 343b2c0 |
+| hit translations per cycle | at least 1.98 | 1.995 | bench `test=hit_stream` | d3dac90 |
+| hit latency | at most 12 cycles | 12 | bench `test=latency` | d3dac90 |
+| partition cells | about 24,000 planned | 22,000 at synthesis (MISSQ_DEPTH 16) | runs/slice-size.rst | 87709ae |
+| top own cells | about 16,000 planned | 22,645 at synthesis | runs/trial-top-placement.rst | 343b2c0 |
+| partition utilization | 53% | 54.3% placed | runs/top-placement-2.rst | 343b2c0 |
+| top channels | at most 12 um | 12 um, floorplan check passes | runs/floorplan-check.rst | 343b2c0 |
+| bench mutants (top) | 85% and 70% caught | 93.3% and 90.0% | `signoff run --only mutants` | e20fc2e |
+| setup and hold, both modes, routed | closed at SS, hold at FF | not run (no clock tree or routing yet) | | |
+| IR drop | 2.08% top, 0.32% partition | not run | | |
+| idle power | at most 15% of full load | not run | | |
+| quarter-load power | at most 40% of full load | not run | | |
+| clk skew | at most 100 ps | not run | | |
+| SLVT share | at most 35% of cells | 0.5% placed, both levels | runs/top-placement-2.rst | 343b2c0 |
 
-The design is not signed off. Every open item stands in `signoff/pending`.
+Placed timing is with ideal clocks and placement parasitics, and rests on the
+fakeram's typical-only timing view (an estimate). The four mutants that
+survive (the gate hold-off counter, the register port's address capture, a
+slice's answer room and `entry_has_request`) still need better tests.
+
+The design is not signed off: the trial netlist is placed at both levels, and
+clock trees, scan stitching, routing and the full sign-off run are the next
+work. Scan chains are not stitched yet, and the RTL's `scan_out` ports are
+tied low until they are. No full `signoff run` has been made, so
+`signoff/pending` lists nothing yet.
 
 ## Documents
 
@@ -50,7 +64,9 @@ rumur (`apt-get install rumur`).
 
 | command | what it does |
 |---|---|
-| `make ci` | what CI runs: model tests, bench sign-off of both levels, flow to global placement of the slice, floorplan checks, early sign-off |
+| `make ci` | what CI runs: model tests, bench and mutants sign-off of both levels, the slice's flow check to global placement, the slice placed and held to its floorplan targets, early sign-off of both levels |
+| `make slice-place`, `make top-place` | the flow of each level through placement |
+| `make floorplan-check`, `make timing-report` | floorplan targets and placed timing of both levels |
 | `make sim` | the testbench locally with Verilator |
 | `make model` | the Murphi models (outside CI) |
 | `make test-model` | the Python reference model's tests |
