@@ -49,9 +49,17 @@
     "instance": "dut.u_slice0",
     "plusargs": [
       "+test=workload",
-      "+test=miss",
+      "+test=quarter",
+      "+test=idle",
+      "+test=hit_stream",
+      "+test=latency",
       "+test=invalidate",
-      "+test=reset"
+      "+test=miss",
+      "+test=reset",
+      "+test=register",
+      "+test=random +seed=1",
+      "+test=stall",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/spec.rst",
