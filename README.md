@@ -25,7 +25,8 @@ spine with the table macros and the bus stages.
 | top own cells | about 16,000 planned | 22,645 at synthesis | runs/trial-top-placement.rst | 343b2c0 |
 | partition utilization | 53% | 54.3% placed | runs/top-placement-2.rst | 343b2c0 |
 | top channels | at most 12 um | 12 um, floorplan check passes | runs/floorplan-check.rst | 343b2c0 |
-| bench mutants (top) | 85% and 70% caught | 93.3% and 90.0% | `signoff run --only mutants` | e20fc2e |
+| bench mutants, top | 85% and 70% caught | 93.3% and 90.0% | `signoff run --only mutants` | e20fc2e |
+| bench mutants, slice | 85% and 70% caught | 83.3% (miss, listed in signoff/pending) and 75% | `signoff run --only bench,mutants` | this landing |
 | setup and hold, both modes, routed | closed at SS, hold at FF | not run (no clock tree or routing yet) | | |
 | IR drop | 2.08% top, 0.32% partition | not run | | |
 | idle power | at most 15% of full load | not run | | |
@@ -34,15 +35,17 @@ spine with the table macros and the bus stages.
 | SLVT share | at most 35% of cells | 0.5% placed, both levels | runs/top-placement-2.rst | 343b2c0 |
 
 Placed timing is with ideal clocks and placement parasitics, and rests on the
-fakeram's typical-only timing view (an estimate). The four mutants that
-survive (the gate hold-off counter, the register port's address capture, a
-slice's answer room and `entry_has_request`) still need better tests.
+fakeram's typical-only timing view (an estimate). Mutants that survive at
+the top (the gate hold-off counter, the register port's address capture, a
+slice's answer room and `entry_has_request`) and in the slice (listed in
+`signoff/pending`) still need sharper bench cases.
 
 The design is not signed off: the trial netlist is placed at both levels, and
 clock trees, scan stitching, routing and the full sign-off run are the next
 work. Scan chains are not stitched yet, and the RTL's `scan_out` ports are
-tied low until they are. No full `signoff run` has been made, so
-`signoff/pending` lists nothing yet.
+tied low until they are. No full `signoff run` has been made yet.
+`signoff/pending` lists the slice's mutant score, the one miss of the checks
+that CI runs.
 
 ## Documents
 
