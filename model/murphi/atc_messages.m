@@ -83,7 +83,7 @@ var
   page_table: Version;          -- remaps so far
   bumps: Version;               -- generation changes so far
 
--- HELPERS
+-- FUNCTIONS
 function SliceOf(page: Page): SliceId;
 begin
   return page % SLICE_COUNT;

@@ -110,7 +110,7 @@ var
   generation: Generation;
   page_table: Version;
 
--- HELPERS
+-- FUNCTIONS
 function Partner(w: Way): Way;
 begin
   return (w % 2 = 0) ? w + 1 : w - 1;
