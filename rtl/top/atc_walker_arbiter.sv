@@ -137,17 +137,21 @@ module atc_walker_arbiter (
   // entry when the walk enters the output register here, which can be many
   // cycles earlier, so a fill naming a walk still waiting on miss_ is judged
   // here. A fill at the same edge as its walk's handshake is accepted,
-  // because the interface sets no minimum walk latency.
+  // because the interface sets no minimum walk latency. The fill is judged
+  // in its first capture cycle from the registered id, which keeps the
+  // fill_id pins off the 64-way select.
   logic [63:0] walk_out;
-  logic        fill_known;
+  logic        capture_fresh;
+  logic        fresh_known;
+  logic [5:0]  capture_id;
 
-  assign fill_known = walk_out[fill_id] || (walk_taken && miss_id == fill_id);
+  assign fresh_known = walk_out[capture_id];
 
   always_ff @(posedge clk) begin
     for (int id = 0; id < 64; id++) begin
       if (!rst_n) begin
         walk_out[id] <= 1'b0;
-      end else if (fill_taken && fill_id == 6'(id)) begin
+      end else if (capture_fresh && capture_id == 6'(id)) begin
         walk_out[id] <= 1'b0;
       end else if (walk_taken && miss_id == 6'(id)) begin
         walk_out[id] <= 1'b1;
@@ -161,6 +165,7 @@ module atc_walker_arbiter (
   // the walker leaves the capture stage as a drop.
   logic        capture_valid;
   logic        capture_known;
+  logic        known_held;
   logic        capture_drop;
   logic [69:0] capture_fill;       // id, frame, attr, fault
   logic        present_valid;
@@ -176,6 +181,8 @@ module atc_walker_arbiter (
   assign present_slice = present_fill[69:68];
   assign present_taken = present_valid && slice_fill_ready[present_slice];
   assign present_free  = !present_valid || present_taken;
+  assign capture_id    = capture_fill[69:64];
+  assign capture_known = capture_fresh ? fresh_known : known_held;
   assign capture_drop  = capture_valid && !capture_known;
   assign capture_move  = capture_valid && capture_known && present_free;
   assign fill_dropped  = capture_drop;
@@ -186,10 +193,12 @@ module atc_walker_arbiter (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       capture_valid <= 1'b0;
+      capture_fresh <= 1'b0;
       present_valid <= 1'b0;
       fill_ready    <= 1'b0;
     end else begin
       capture_valid <= capture_valid_next;
+      capture_fresh <= fill_taken;
       present_valid <= present_valid_next;
       fill_ready    <= open && !(capture_valid_next && present_valid_next);
     end
@@ -197,8 +206,10 @@ module atc_walker_arbiter (
 
   always_ff @(posedge clk) begin
     if (fill_taken) begin
-      capture_known <= fill_known;
-      capture_fill  <= {fill_id, fill_frame, fill_attr, fill_fault};
+      capture_fill <= {fill_id, fill_frame, fill_attr, fill_fault};
+    end
+    if (capture_fresh) begin
+      known_held <= fresh_known;
     end
   end
 
@@ -211,7 +222,7 @@ module atc_walker_arbiter (
   always_comb begin
     for (int index = 0; index < 4; index++) begin
       slice_fill_valid[index] = present_valid && (present_slice == index[1:0]);
-      slice_wake[index]       = slice_fill_valid[index] || (capture_valid && capture_known && (capture_fill[69:68] == index[1:0]));
+      slice_wake[index]       = slice_fill_valid[index] || (capture_valid && (capture_fill[69:68] == index[1:0]));
     end
   end
 
