@@ -19,6 +19,8 @@ top-placement-2             slice   placed     -2.1      -8.9        +14.0    0.
 top-placement-2             top     placed     -26.8     -236.4      +41.1    0.099     none   314.6 x 338.9 um
 sdc-early                   slice   placed     none      none        none     none      none   early sign-off PARTIAL
 sdc-early                   top     placed     none      none        none     none      none   early sign-off PARTIAL
+depth16-placement           slice   placed     -5.8      -12.8       +13.7    none      none   54.6% of 155.1 x 116.1 um
+depth16-placement           top     placed     -16.3     -36.7       +40.7    none      none   die as before
 =========================== ======= ========== ========= =========== ======== ========= ====== ==================
 
 The placed layouts of the last run:

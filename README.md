@@ -18,12 +18,12 @@ spine with the table macros and the bus stages.
 
 | target | limit | result | run | commit |
 |---|---|---|---|---|
-| clock at SS, placed (trial netlist) | WNS no worse than -45 ps | slice -2.1 ps, top -26.8 ps (MISSQ_DEPTH 12) | runs/top-placement-2.rst | 343b2c0 |
+| clock at SS, placed (trial netlist) | WNS no worse than -45 ps | slice -5.8 ps, top -16.3 ps (MISSQ_DEPTH 16) | runs/depth16-placement.rst | this landing |
 | hit translations per cycle | at least 1.98 | 1.995 | bench `test=hit_stream` | d3dac90 |
 | hit latency | at most 12 cycles | 12 | bench `test=latency` | d3dac90 |
 | partition cells | about 24,000 planned | 22,000 at synthesis (MISSQ_DEPTH 16) | runs/slice-size.rst | 87709ae |
-| top own cells | about 16,000 planned | 22,645 at synthesis | runs/trial-top-placement.rst | 343b2c0 |
-| partition utilization | 53% | 54.3% placed | runs/top-placement-2.rst | 343b2c0 |
+| top own cells | about 16,000 planned | 22,249 at synthesis | runs/depth16-placement.rst | this landing |
+| partition utilization | 53% | 54.6% placed | runs/depth16-placement.rst | this landing |
 | top channels | at most 12 um | 12 um, floorplan check passes | runs/floorplan-check.rst | 343b2c0 |
 | bench mutants, top | 85% and 70% caught | 93.3% and 90.0% | `signoff run --only mutants` | e20fc2e |
 | bench mutants, slice | 85% and 70% caught | 83.3% (miss, listed in signoff/pending) and 75% | `signoff run --only bench,mutants` | this landing |
