@@ -5,13 +5,16 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 export TMPDIR ?= /tmp
 
-.PHONY: all ci model sim test-model bench-signoff early-slice early-top floorplan-slice clean
+.PHONY: all ci model sim test-model bench-signoff early-slice early-top floorplan-slice clean signoff signoff-slice signoff-top own-checks
 
 all: bench-signoff
 
 -include model/murphi/model.mk
 -include tb/bench.mk
 -include flow/flow.mk
+-include scripts/sim.mk
+-include scripts/power.mk
+-include scripts/static.mk
 
 # REFERENCE MODEL
 test-model:
@@ -34,6 +37,23 @@ floorplan-slice: slice-place
 
 # CONTINUOUS INTEGRATION
 ci: test-model bench-signoff flow-check floorplan-slice early-slice early-top
+
+# FULL SIGN-OFF
+# Both levels from a clean checkout to GDS, the sign-off command at each level,
+# then the project's own checks. Run it with make -k so that every check runs
+# after a miss; its failures are the next work.
+SIGNOFF_CORES ?= 8
+
+signoff-slice: slice-final
+	$(SIGNOFF) run signoff/atc_slice.toml -j $(SIGNOFF_CORES)
+
+signoff-top: top-final signoff-slice
+	$(SIGNOFF) run signoff/atc_top.toml -j $(SIGNOFF_CORES)
+
+own-checks: scan-flush-slice scan-flush-top reset-sim sram-enable-check power-ratio \
+  flat-timing slvt-share utilization ir-sum
+
+signoff: signoff-slice signoff-top own-checks
 
 clean:
 	rm -rf build/signoff build/tb build/model

@@ -1,6 +1,6 @@
 # MODE
 # func and shift are the sign-off modes. The flow runs in neither, so that
-# scan_en and test_mode stay free and the shift paths get hold repair too.
+# scan_en stays free and the shift paths get hold repair too.
 set mode flow
 if {[info exists ::SIGNOFF_MODE]} {
   set mode $::SIGNOFF_MODE
@@ -39,6 +39,12 @@ if {$mode eq "func"} {
 # Shift mode opens every clock gate and takes both resets straight from their pins.
 if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports {scan_en test_mode}]
+}
+# The flow holds the reset bypass off. Left free, it joins test_mode's input
+# budget to the output budgets of the gated ready and valid outputs, paths
+# that neither mode has, and repair spends itself on them.
+if {$mode eq "flow"} {
+  set_case_analysis 0 [get_ports test_mode]
 }
 
 # DRIVERS AND LOADS

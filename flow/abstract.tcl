@@ -8,11 +8,20 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 read_db $::env(RESULTS_DIR)/$::env(ATC_ABSTRACT_DB)
 
 # CONSTRAINTS
-# Flow mode keeps the scan arcs, and the clock port stays undriven.
+# Flow mode keeps the scan arcs, and the clock port stays undriven. A database
+# with a built tree gives the view its own clock latency.
+set routed [string match 6_* $::env(ATC_ABSTRACT_DB)]
 set ::atc_abstract 1
+if {$routed} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(ATC_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {$routed} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+} else {
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 
 # VIEWS
@@ -20,4 +29,13 @@ set views $::env(ATC_LEVEL_DIR)/views
 write_timing_model $views/$::env(DESIGN_NAME)_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
+}
+
+# CLOCK LATENCY
+# The top delays its own leaf nets to this mean arrival at the partition's
+# registers, counted from the partition's clock pin.
+if {$routed} {
+  set latency [open $views/$::env(DESIGN_NAME)_latency_$corner.txt w]
+  puts $latency [format %.1f [mean_clock_arrival clk]]
+  close $latency
 }

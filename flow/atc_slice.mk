@@ -29,7 +29,9 @@ export SYNTH_HDL_FRONTEND = slang
 export SYNTH_SCRIPT = $(ATC_ROOT)/flow/synth.tcl
 export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
-export ABC_CLOCK_PERIOD_IN_PS = 909
+# Mapping aims 260 ps under the period. Clock gate enables lose the gate's
+# own delay and its branch of the tree, and the ICG's 72 ps setup at SS.
+export ABC_CLOCK_PERIOD_IN_PS = 650
 
 # FLOORPLAN
 -include $(ATC_LEVEL_DIR)/floorplan.mk
@@ -52,10 +54,20 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # SUPPLY CONNECTIONS
 # Placement and repair add buffers with open supply pins until the next
 # global_connect, so each of those steps ends with one.
-export POST_GLOBAL_PLACE_TCL = $(ATC_ROOT)/flow/global_connect.tcl
+export POST_GLOBAL_PLACE_TCL = $(ATC_ROOT)/flow/scan_stitch.tcl
 export POST_RESIZE_TCL = $(ATC_ROOT)/flow/global_connect.tcl
 export POST_DETAIL_PLACE_TCL = $(ATC_ROOT)/flow/global_connect.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(ATC_ROOT)/flow/global_connect.tcl
+
+# CLOCK TREE
+# Timing repair runs in POST_CTS_TCL, after the SDC is read again on the
+# built tree.
+export PRE_CTS_TCL = $(ATC_ROOT)/flow/cts_pre.tcl
+export POST_CTS_TCL = $(ATC_ROOT)/flow/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_R
+export CTS_CLUSTER_SIZE = 30
+export CTS_CLUSTER_DIAMETER = 60
 
 # TIMING REPAIR
 export HOLD_SLACK_MARGIN = 10

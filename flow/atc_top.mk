@@ -4,7 +4,7 @@ export PLATFORM = asap7
 
 ATC_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 ATC_LEVEL_DIR ?= $(ATC_ROOT)/build/atc_top
-ATC_SLICE_VIEWS ?= $(ATC_ROOT)/build/atc_slice/views
+export ATC_SLICE_VIEWS ?= $(ATC_ROOT)/build/atc_slice/views
 
 # SOURCES AND CONSTRAINTS
 # The partition comes from its timing view, whose ports stand in for its RTL.
@@ -21,6 +21,7 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
 export ATC_SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
   $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 export ADDITIONAL_LIBS = $(ATC_SRAM_LIBS) $(ATC_SLICE_VIEWS)/atc_slice_slow.lib
+export ADDITIONAL_GDS = $(ATC_SLICE_VIEWS)/atc_slice.gds
 
 # LIBRARIES AND CORNERS
 export ASAP7_USE_VT = RVT LVT SLVT
@@ -34,7 +35,9 @@ export SYNTH_HDL_FRONTEND = slang
 export SYNTH_SCRIPT = $(ATC_ROOT)/flow/synth.tcl
 export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
-export ABC_CLOCK_PERIOD_IN_PS = 909
+# Mapping aims 260 ps under the period. Clock gate enables lose the gate's
+# own delay and its branch of the tree, and the ICG's 72 ps setup at SS.
+export ABC_CLOCK_PERIOD_IN_PS = 650
 
 # FLOORPLAN
 -include $(ATC_LEVEL_DIR)/floorplan.mk
@@ -62,13 +65,23 @@ export ENABLE_DPO = 0
 # SUPPLY CONNECTIONS
 # Placement and repair add buffers with open supply pins until the next
 # global_connect, so each of those steps ends with one.
-export POST_GLOBAL_PLACE_TCL = $(ATC_ROOT)/flow/global_connect.tcl
+export POST_GLOBAL_PLACE_TCL = $(ATC_ROOT)/flow/scan_stitch.tcl
 export POST_RESIZE_TCL = $(ATC_ROOT)/flow/global_connect.tcl
 export POST_DETAIL_PLACE_TCL = $(ATC_ROOT)/flow/global_connect.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(ATC_ROOT)/flow/global_connect.tcl
 
 # REPORTS
 export PRE_FINAL_REPORT_TCL = $(ATC_ROOT)/flow/layer_rc.tcl
+
+# CLOCK TREE
+# Timing repair runs in POST_CTS_TCL, after the SDC is read again on the
+# built tree.
+export PRE_CTS_TCL = $(ATC_ROOT)/flow/cts_pre.tcl
+export POST_CTS_TCL = $(ATC_ROOT)/flow/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_R
+export CTS_CLUSTER_SIZE = 30
+export CTS_CLUSTER_DIAMETER = 60
 
 # TIMING REPAIR
 export HOLD_SLACK_MARGIN = 10

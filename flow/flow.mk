@@ -41,7 +41,9 @@ $(FLOW_STAMPS)/top-synth.sha: $(TOP_RTL) flow/synth.tcl flow/atc_top.mk FORCE
 	$(content_stamp)
 $(FLOW_STAMPS)/top-floorplan.sha: constraints/atc_top.sdc flow/floorplan.py flow/scan_swap.tcl flow/atc_top_pdn.tcl FORCE
 	$(content_stamp)
-$(FLOW_STAMPS)/place.sha: flow/global_connect.tcl FORCE
+$(FLOW_STAMPS)/place.sha: flow/global_connect.tcl flow/scan_stitch.tcl FORCE
+	$(content_stamp)
+$(FLOW_STAMPS)/cts.sha: flow/cts_pre.tcl flow/cts_post.tcl flow/clock_balance.tcl FORCE
 	$(content_stamp)
 $(FLOW_STAMPS)/abstract.sha: flow/abstract.tcl FORCE
 	$(content_stamp)
@@ -69,20 +71,43 @@ $(SLICE_RESULTS)/3_3_place_gp.odb: $(SLICE_RESULTS)/2_floorplan.odb $(FLOW_STAMP
 $(SLICE_RESULTS)/3_6_place_repair_timing.odb: $(SLICE_RESULTS)/3_3_place_gp.odb
 	$(SLICE_ORFS) place place_repair_timing
 
-$(SLICE_DIR)/views/atc_slice.lef: $(SLICE_RESULTS)/3_6_place_repair_timing.odb $(FLOW_STAMPS)/abstract.sha
-	$(SLICE_ORFS) ATC_ABSTRACT_DB=3_6_place_repair_timing.odb ATC_VIEW_CORNER=slow do-atc-abstract
-	$(SLICE_ORFS) ATC_ABSTRACT_DB=3_6_place_repair_timing.odb ATC_VIEW_CORNER=typical do-atc-abstract
-	$(SLICE_ORFS) ATC_ABSTRACT_DB=3_6_place_repair_timing.odb ATC_VIEW_CORNER=fast do-atc-abstract
+# The tree starts from the repaired placement, not the stock flow's copy of
+# detailed placement.
+$(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_6_place_repair_timing.odb $(FLOW_STAMPS)/cts.sha
+	cp $(SLICE_RESULTS)/3_6_place_repair_timing.odb $(SLICE_RESULTS)/3_place.odb
+	$(SLICE_ORFS) clean_cts
+	$(SLICE_ORFS) do-cts
 
-.PHONY: slice-synth slice-floorplan slice-gp slice-place slice-abstract
+$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/4_cts.odb
+	$(SLICE_ORFS) clean_route
+	$(SLICE_ORFS) do-route
+
+$(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/5_route.odb
+	$(SLICE_ORFS) clean_finish
+	$(SLICE_ORFS) do-finish
+	$(SLICE_ORFS) do-gds
+
+$(SLICE_DIR)/views/atc_slice.lef: $(SLICE_RESULTS)/6_final.gds $(FLOW_STAMPS)/abstract.sha
+	$(SLICE_ORFS) ATC_ABSTRACT_DB=6_final.odb ATC_VIEW_CORNER=slow do-atc-abstract
+	$(SLICE_ORFS) ATC_ABSTRACT_DB=6_final.odb ATC_VIEW_CORNER=typical do-atc-abstract
+	$(SLICE_ORFS) ATC_ABSTRACT_DB=6_final.odb ATC_VIEW_CORNER=fast do-atc-abstract
+	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_DIR)/views/atc_slice.gds
+
+.PHONY: slice-synth slice-floorplan slice-gp slice-place slice-cts slice-route slice-final slice-abstract
 slice-synth: $(SLICE_RESULTS)/1_synth.odb
 slice-floorplan: $(SLICE_RESULTS)/2_floorplan.odb
 slice-gp: $(SLICE_RESULTS)/3_3_place_gp.odb
 slice-place: $(SLICE_RESULTS)/3_6_place_repair_timing.odb
+slice-cts: $(SLICE_RESULTS)/4_cts.odb
+slice-route: $(SLICE_RESULTS)/5_route.odb
+slice-final: $(SLICE_RESULTS)/6_final.gds
 slice-abstract: $(SLICE_DIR)/views/atc_slice.lef
 
 # TOP
-$(TOP_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/top-synth.sha $(SLICE_DIR)/views/atc_slice.lef
+# An early top run may take the partition's views as they stand, with
+# TOP_SLICE_VIEW empty.
+TOP_SLICE_VIEW ?= $(SLICE_DIR)/views/atc_slice.lef
+$(TOP_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/top-synth.sha $(TOP_SLICE_VIEW)
 	$(TOP_ORFS) clean_synth
 	$(TOP_ORFS) synth
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.v
@@ -98,10 +123,27 @@ $(TOP_RESULTS)/3_6_place_repair_timing.odb: $(TOP_RESULTS)/2_floorplan.odb $(FLO
 	$(TOP_ORFS) clean_place
 	$(TOP_ORFS) place place_repair_timing
 
-.PHONY: top-synth top-floorplan top-place
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_6_place_repair_timing.odb $(FLOW_STAMPS)/cts.sha
+	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb
+	$(TOP_ORFS) clean_cts
+	$(TOP_ORFS) do-cts
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb
+	$(TOP_ORFS) clean_route
+	$(TOP_ORFS) do-route
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb
+	$(TOP_ORFS) clean_finish
+	$(TOP_ORFS) do-finish
+	$(TOP_ORFS) do-gds
+
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final
 top-synth: $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place: $(TOP_RESULTS)/3_6_place_repair_timing.odb
+top-cts: $(TOP_RESULTS)/4_cts.odb
+top-route: $(TOP_RESULTS)/5_route.odb
+top-final: $(TOP_RESULTS)/6_final.gds
 
 # CHECKS
 .PHONY: flow-check floorplan-check timing-report

@@ -20,3 +20,8 @@ do-atc-flow-check:
 do-atc-timing:
 	$(OPENROAD_CMD) $(ATC_ROOT)/flow/timing_report.tcl > $(REPORTS_DIR)/atc_timing_$(basename $(ATC_REPORT_DB)).rpt 2>&1; \
 	  status=$$?; grep -E "^(wns|tns|hold|worst)" $(REPORTS_DIR)/atc_timing_$(basename $(ATC_REPORT_DB)).rpt; exit $$status
+
+# A script of one's own in the level's flow settings, for triage.
+.PHONY: do-atc-script
+do-atc-script:
+	$(OPENROAD_CMD) $(ATC_SCRIPT)

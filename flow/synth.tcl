@@ -13,11 +13,14 @@ renames -wire
 opt -purge
 
 # CLOCK GATES
-# Every register group that shares an enable gets one ICG. clockgate ties the
-# test enable low, so each new gate is then hung on scan_en for shift.
+# Every register group of eight or more that shares an enable gets one ICG.
+# Smaller groups keep their enable as a mux, because a gate and its branch
+# of the tree cost more than they save, and each branch is one more for the
+# tree builder to balance. clockgate ties the test enable low, so each new
+# gate is then hung on scan_en for shift.
 set gate_cell ICGx1_ASAP7_75t_R
 set kept_gates [tee -q -s result.string select -list t:$gate_cell]
-clockgate -pos $gate_cell ENA:CLK:GCLK -tie_lo SE
+clockgate -pos $gate_cell ENA:CLK:GCLK -tie_lo SE -min_net_size 8
 set new_gates 0
 foreach gate [tee -q -s result.string select -list t:$gate_cell] {
   if {[lsearch -exact $kept_gates $gate] >= 0} {

@@ -126,7 +126,94 @@ def check_scan(block, checks):
             problems.append(f"{inst.getName()} is an asynchronous flop outside a reset synchronizer")
     if flops == 0:
         problems.append("no scan flop")
-    checks.report("scan swap", problems, f"{flops} SDFH flops, chains not yet stitched")
+    checks.report("scan swap", problems, f"{flops} SDFH flops")
+
+
+def scan_loads(net, depth=0):
+    # Scan inputs and output ports that a net reaches, through repair buffers.
+    found = []
+    if net is None or depth > 12:
+        return found
+    for bterm in net.getBTerms():
+        if bterm.getIoType() == "OUTPUT":
+            found.append(("port", bterm.getName()))
+    for iterm in net.getITerms():
+        if not iterm.isInputSignal():
+            continue
+        inst = iterm.getInst()
+        master = inst.getMaster().getName()
+        if master.startswith("SDFH") and iterm.getMTerm().getName() == "SI":
+            found.append(("flop", inst))
+        elif re.match(r"(BUF|HB)", master):
+            found.extend(scan_loads(inst.findITerm("Y").getNet(), depth + 1))
+    return found
+
+
+def clock_port(inst):
+    # The clock port behind a flop, through clock gates and buffers.
+    net = inst.findITerm("CLK").getNet()
+    for _ in range(16):
+        if net is None:
+            return None
+        for bterm in net.getBTerms():
+            if bterm.getIoType() == "INPUT":
+                return bterm.getName()
+        drivers = [iterm.getInst() for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if not drivers:
+            return None
+        master = drivers[0].getMaster().getName()
+        if master.startswith("ICG"):
+            net = drivers[0].findITerm("CLK").getNet()
+        elif re.match(r"(BUF|HB)", master):
+            net = drivers[0].findITerm("A").getNet()
+        else:
+            return None
+    return None
+
+
+def check_chains(block, checks, expected):
+    # expected: chain number -> clock port; each chain is traced from its
+    # scan input through SI pins to its scan output.
+    problems = []
+    seen = set()
+    lengths = []
+    for chain, clock in sorted(expected.items()):
+        scan_in = block.findBTerm(f"scan_in[{chain}]")
+        if scan_in is None or scan_in.getNet() is None:
+            problems.append(f"chain {chain}: no scan_in[{chain}] net")
+            continue
+        loads = scan_loads(scan_in.getNet())
+        length = 0
+        last = None
+        while True:
+            flops = [item for kind, item in loads if kind == "flop"]
+            ports = [item for kind, item in loads if kind == "port"]
+            if len(flops) + len(ports) != 1:
+                where = last.getName() if last else f"scan_in[{chain}]"
+                problems.append(f"chain {chain}: {where} reaches {len(flops)} scan inputs and {len(ports)} ports")
+                break
+            if ports:
+                if ports[0] != f"scan_out[{chain}]":
+                    problems.append(f"chain {chain} ends on {ports[0]}")
+                break
+            flop = flops[0]
+            if flop.getName() in seen:
+                problems.append(f"chain {chain}: {flop.getName()} reached twice")
+                break
+            seen.add(flop.getName())
+            if clock_port(flop) != clock:
+                problems.append(f"chain {chain}: {flop.getName()} is clocked from {clock_port(flop)}, not {clock}")
+            length += 1
+            last = flop
+            loads = scan_loads(flop.findITerm("QN").getNet())
+        if last is not None and re.search(r"sync[^/.]*[/.]stage1", last.getName()):
+            problems.append(f"chain {chain} ends on the synchronizer stage {last.getName()}")
+        lengths.append(f"{chain}:{length}")
+    scan_flops = [inst.getName() for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")]
+    missing = [name for name in scan_flops if name not in seen]
+    if missing:
+        problems.append(f"{len(missing)} scan flops in no chain, e.g. {missing[0]}")
+    checks.report("scan chains", problems, "lengths " + " ".join(lengths))
 
 
 def scan_enable_buffered(net):
@@ -236,6 +323,7 @@ def check_slice(block, config, checks):
     checks.report("pin sides", problems, "south edge, grouped east to west")
 
     check_scan(block, checks)
+    check_chains(block, checks, {chain: "clk" for chain in range(4)})
     check_layers(block, "slice", config, checks)
 
 
@@ -330,6 +418,7 @@ def check_top(block, config, checks):
     checks.report("pin sides", problems, "north requests, south walks, register and test, west and east bus")
 
     check_scan(block, checks)
+    check_chains(block, checks, {0: "clk", 1: "clk", 2: "clk", 3: "clk", 4: "cfg_clk"})
     check_layers(block, "top", config, checks)
 
 

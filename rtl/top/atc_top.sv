@@ -656,8 +656,8 @@ module atc_top
     .clk          (slice_clk[0]),
     .rst_n        (slice_rst_n[0]),
     .scan_en      (scan_en),
-    .scan_in      (4'd0),
-    .scan_out     (),
+    .scan_in      (scan_in[8:5]),
+    .scan_out     (scan_out[8:5]),
     .lkp_valid    (lkp_valid[0]),
     .lkp_ready    (lkp_ready[0]),
     .lkp_port     (lkp_port[0]),
@@ -710,8 +710,8 @@ module atc_top
     .clk          (slice_clk[1]),
     .rst_n        (slice_rst_n[1]),
     .scan_en      (scan_en),
-    .scan_in      (4'd0),
-    .scan_out     (),
+    .scan_in      (scan_in[12:9]),
+    .scan_out     (scan_out[12:9]),
     .lkp_valid    (lkp_valid[1]),
     .lkp_ready    (lkp_ready[1]),
     .lkp_port     (lkp_port[1]),
@@ -764,8 +764,8 @@ module atc_top
     .clk          (slice_clk[2]),
     .rst_n        (slice_rst_n[2]),
     .scan_en      (scan_en),
-    .scan_in      (4'd0),
-    .scan_out     (),
+    .scan_in      (scan_in[16:13]),
+    .scan_out     (scan_out[16:13]),
     .lkp_valid    (lkp_valid[2]),
     .lkp_ready    (lkp_ready[2]),
     .lkp_port     (lkp_port[2]),
@@ -818,8 +818,8 @@ module atc_top
     .clk          (slice_clk[3]),
     .rst_n        (slice_rst_n[3]),
     .scan_en      (scan_en),
-    .scan_in      (4'd0),
-    .scan_out     (),
+    .scan_in      (scan_in[20:17]),
+    .scan_out     (scan_out[20:17]),
     .lkp_valid    (lkp_valid[3]),
     .lkp_ready    (lkp_ready[3]),
     .lkp_port     (lkp_port[3]),
@@ -970,7 +970,8 @@ module atc_top
   assign cfg_ack       = cfg_ack_q && cfg_rst_n_sync;
 
   // SCAN
-  // Chains are stitched after synthesis.
-  assign scan_out = 21'd0;
+  // The top's own chains (0 to 3 on clk, 4 on cfg_clk) are stitched after
+  // placement. Each slice's four chains pass straight through.
+  assign scan_out[4:0] = 5'd0;
 
 endmodule

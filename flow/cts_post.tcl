@@ -1,0 +1,33 @@
+# SRAM CLOCK PINS
+global atc_sram_clocks
+foreach entry $atc_sram_clocks {
+  lassign $entry inst net
+  [$inst findITerm clk] connect $net
+}
+utl::info FLW 32 "cts: [llength $atc_sram_clocks] SRAM clock pins hung back on"
+
+# BRANCH BALANCE
+# Before the SDC is read again, since a port budget's reference register can
+# be chosen only once.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+if {[info commands ::clock_arrival::latencies] eq ""} {
+  source /opt/signoff/sdc.tcl
+}
+source [file join [file dirname [info script]] clock_balance.tcl]
+
+# PORT BUDGETS ON THE BUILT TREE
+# The port delays count from the registers' mean clock arrival, which exists
+# only now, so the constraints are read again before timing repair.
+set ::clock_tree_built 1
+source $::env(ATC_SDC)
+estimate_parasitics -placement
+
+# TIMING REPAIR
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
