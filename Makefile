@@ -22,8 +22,8 @@ test-model:
 
 # SIGN-OFF, SOURCES ONLY
 bench-signoff:
-	$(SIGNOFF) run signoff/atc_slice.toml --only lock,design,bench,mutants
-	$(SIGNOFF) run signoff/atc_top.toml --only lock,design,bench,mutants
+	$(SIGNOFF) run signoff/atc_slice.toml --only lock,design,bench,mutants,coverage
+	$(SIGNOFF) run signoff/atc_top.toml --only lock,design,bench,mutants,coverage
 
 # EARLY SIGN-OFF AND FLOORPLAN TARGETS
 early-slice: slice-place

@@ -1,4 +1,4 @@
-include = "signoff/atc_top.limits.toml"
+include = ["signoff/atc_top.limits.toml", "signoff/atc_top.bumps.toml"]
 design = "design.json"
 patience = 4
 
@@ -44,3 +44,9 @@ scheme = "reset"
 from = ["cfg_rst_n"]
 modes = ["func"]
 reason = "cfg_rst_n asserts asynchronously and is released through atc_reset_sync"
+
+# COVERAGE EXCLUSIONS
+[[coverage.exclude]]
+module = "atc_invalidate"
+text = ["default: begin"]
+reason = "state resets to IDLE and every arm assigns one of the six listed states, so no input reaches the two unused state codes"

@@ -106,6 +106,7 @@ module atc_tb;
   localparam int           INIT_LIMIT       = INIT_CYCLES + 48;
   localparam int           HIT_LATENCY_LIMIT = 12;
   localparam int           FAULT_LATENCY    = 7;
+  localparam int           WALK_ENTRIES     = 16;   // MISSQ_DEPTH in force
   localparam int           INIT_EDGES       = 2 + 2 + INIT_CYCLES;   // synchronizer, top and slice reset registers, init
   localparam real          CFG_PERIOD_NS    = 5.0;
   localparam logic [127:0] GENERATION_FIELD = {12'h000, 16'hFFFF, 100'd0};
@@ -118,6 +119,7 @@ module atc_tb;
   localparam logic [7:0] REGION_E    = 8'h81;   // 1 GiB pages
   localparam logic [7:0] REGION_F    = 8'hEE;   // 4 KiB pages ending at the top of the IOVA space
   localparam logic [7:0] REGION_NONE = 8'h33;   // never written
+  localparam logic [7:0] REGION_SWEEP = 8'h96;  // its neighbours one bit away, and those of its complement
   localparam logic [7:0] EP_A0       = 8'h17;
   localparam logic [7:0] EP_A1       = 8'hE8;
   localparam logic [7:0] EP_B0       = 8'h2C;
@@ -131,6 +133,7 @@ module atc_tb;
   localparam logic [7:0] EP_NOREGION = 8'h0D;
   localparam logic [7:0] EP_UNSET    = 8'hC8;
   localparam logic [7:0] EP_SPARE    = 8'h99;   // used only by the register reset sweeps
+  localparam logic [7:0] EP_SWEEP    = 8'hD0;   // D0 to D7, one per neighbour region
 
   // TYPES
   typedef struct packed {
@@ -490,6 +493,8 @@ module atc_tb;
     longint release_cycle;
     bit     init_open [3];
     bit     clk_ready;          // init has ended since the last rst_n
+    int     init_edges;
+    longint init_delay;         // rst_n release to tx_req_ready, last reset
     real    clk_reset_time;
     bit     cfg_rst_at_edge;
     int     cfg_reset_edges;
@@ -632,6 +637,8 @@ module atc_tb;
       rst_at_edge = 1'b1;
       prev_rst_at_edge = 1'b1;
       release_cycle = 0;
+      init_edges = INIT_EDGES;
+      init_delay = 0;
       init_open[0] = 1'b0;
       init_open[1] = 1'b0;
       init_open[2] = 1'b0;
@@ -1112,9 +1119,12 @@ module atc_tb;
       if (ready) begin
         init_open[index] = 1'b0;
         // release_cycle falls after the first of these edges
-        if (cycle - release_cycle < INIT_EDGES - 1)
+        if (cycle - release_cycle < init_edges - 1)
           fail($sformatf("%s high %0d cycles after rst_n release, before the synchronizer, reset registers and %0d-cycle init", name, cycle - release_cycle, INIT_CYCLES));
-        if (index == 0) clk_ready = 1'b1;
+        if (index == 0) begin
+          clk_ready = 1'b1;
+          init_delay = cycle - release_cycle;
+        end
       end else if (bounded && cycle - release_cycle > INIT_LIMIT) begin
         init_open[index] = 1'b0;
         fail($sformatf("%s still low %0d cycles after rst_n release", name, cycle - release_cycle));
@@ -1677,17 +1687,20 @@ module atc_tb;
         history_commit(TABLE_REGION, region, entry & ~GENERATION_FIELD);
         if (test_ctrl_generation) generation_end(region);
       end else if (aligned == REG_INV_CMD) begin
-        region = data[7:0];
-        rg_now[region][115:100] = rg_now[region][115:100] + 16'd1;
-        history_commit(TABLE_MAP, region, 128'(map_version[region]));
-        generation_end(region);
-        invalidations_acked++;
-        if (trace_on) $display("TRACE INV %0h", region);
+        invalidation_started(data[7:0]);
       end else if (aligned == REG_TEST_CTRL) begin
         test_ctrl_generation = data[0];
       end else if (aligned == REG_GATE_HOLDOFF) begin
         gate_holdoff = data[7:0];
       end
+    endfunction
+
+    function void invalidation_started(logic [7:0] region);
+      rg_now[region][115:100] = rg_now[region][115:100] + 16'd1;
+      history_commit(TABLE_MAP, region, 128'(map_version[region]));
+      generation_end(region);
+      invalidations_acked++;
+      if (trace_on) $display("TRACE INV %0h", region);
     endfunction
 
     function void access_cut(bit write, logic [15:0] address, logic [63:0] data);
@@ -2134,7 +2147,11 @@ module atc_tb;
 
     // INVALIDATION
     task test_invalidate();
+      target_t     target;
       target_t     targets [$];
+      target_t     kept [$];
+      logic [9:0]  index;
+      logic [7:0]  kept_set;
       longint      older [$];
       longint      walks_before;
       logic [63:0] status;
@@ -2266,6 +2283,47 @@ module atc_tb;
       walk_delay_min = 10;
       walk_delay_max = 40;
 
+      // THE NO-INSTALL MARK TAKES ONLY THE INVALIDATED REGION
+      // Every walk entry of every slice waits for a page of a region one bit away
+      // from the invalidated one, and those fills must still install. The regions
+      // rotate over the entries, and the second base is the complement of the
+      // first, so that each entry sees every region bit at 0 and at 1. Each slice
+      // is fed from one port, so that its entries are taken in issue order.
+      for (int round = 0; round < 16; round++) begin
+        logic [7:0] base;
+        logic [7:0] region;
+        logic [7:0] first_set;
+        target_t    neighbours [$];
+        base = (round < 8) ? REGION_SWEEP : ~REGION_SWEEP;
+        if (round % 8 == 0) begin
+          for (int k = 0; k < 8; k++) begin
+            region = base ^ (8'd1 << k);
+            program_region(region, REGION_B_BASE, REGION_B_LENGTH, 2'd0, 16'd0, 1'b1);
+            program_endpoint(EP_SWEEP + 8'(k), region, 48'd0, 4'hF, 1'b1);
+          end
+        end
+        walker_hold = 1'b1;
+        neighbours.delete();
+        first_set = 8'($urandom);
+        for (int entry = 0; entry < WALK_ENTRIES; entry++) begin
+          for (int slice = 0; slice < 4; slice++) begin
+            target = fresh_target(EP_SWEEP + 8'((entry + round) % 8), INDEX_EXACT, {first_set + 8'(entry), 2'(slice)});
+            neighbours.push_back(target);
+            issue_target(slice / 2, target, 64, 8'h01);
+          end
+        end
+        wait_walks(4 * WALK_ENTRIES, 600);
+        cfg_write_register(REG_INV_CMD, {56'd0, base});
+        walker_hold = 1'b0;
+        drain();
+        wait_invalidation_idle();
+        walks_before = walks_taken;
+        foreach (neighbours[i]) issue_target(i % 2, neighbours[i], 64, 8'h02);
+        drain();
+        if (walks_taken != walks_before)
+          fail($sformatf("%0d pages of regions one bit away from region %h walked again after its invalidation", walks_taken - walks_before, base));
+      end
+
       // INVALIDATIONS WHILE A FEW PAGES ARE HAMMERED
       // Lookups that read their region just before a bump reach the slices after
       // newer ones, so older fills meet ways installed in the newer generation.
@@ -2299,6 +2357,18 @@ module atc_tb;
         if (ep_now[hot_pages[i].endpoint][55:48] == REGION_B) issue_target(i % 2, hot_pages[i], 64, 8'h01);
       end
       drain();
+
+      // region A pages in sets of their own
+      // The scrub must leave them alone. Set 0 of each slice is among them, since
+      // the scrub's set counter wraps to it after the last set.
+      kept.delete();
+      index = 10'($urandom);
+      for (int i = 0; i < 16; i++) begin
+        kept_set = (i < 4) ? 8'd0 : {1'b0, index[6:0] + 7'(9 * i)};
+        kept.push_back(fresh_target((i % 2) ? EP_A1 : EP_A0, INDEX_EXACT, {kept_set, 2'(i)}));
+        issue_target(i % 2, kept[i], 64, 8'h01);
+      end
+      drain();
       walker_hold_until = cycle + 400;
       for (int i = 0; i < 6; i++) issue_target(i % 2, fresh_target((i % 2) ? EP_B1 : EP_B0, INDEX_COLD, 10'd0), 64, 8'h01);
       wait_walks(6, 300);
@@ -2311,6 +2381,11 @@ module atc_tb;
       end
       cfg_check(REG_REGION + 16'(REGION_B) * 16'd16 + 16'd8);
       $display("invalidate: wrap scrub %0s in INV_STATUS", wrap_seen ? "seen" : "not seen");
+      walks_before = walks_taken;
+      foreach (kept[i]) issue_target(i % 2, kept[i], 64, 8'h02);
+      drain();
+      if (walks_taken != walks_before)
+        fail($sformatf("%0d of %0d pages of region A walked after the wrap of region B, the scrub cleared them", walks_taken - walks_before, kept.size()));
       walks_before = walks_taken;
       count = 0;
       foreach (hot_pages[i]) begin
@@ -2363,6 +2438,7 @@ module atc_tb;
       logic [7:0]  access;
       logic [7:0]  sized [3];
       logic [5:0]  id;
+      logic [9:0]  index;
       int          low_count;
       int          waited;
       int          shift;
@@ -2492,7 +2568,7 @@ module atc_tb;
       walk_delay_max = 24;
 
       // FILL BESIDE A VALID PARTNER WAY, THEN HITS ON THE PARTNER
-      same_set_targets(EP_A0, 5, targets);
+      same_set_targets(EP_A0, 6, targets);
       walks_before = walks_taken;
       issue_target(0, targets[0], 64, 8'h01);
       drain();
@@ -2517,7 +2593,17 @@ module atc_tb;
       if (walks_taken - walks_before != 1)
         fail($sformatf("after a fifth page filled a full set, %0d of its four older pages missed", walks_taken - walks_before));
       drain();
-      for (int i = 0; i < 10; i++) issue_target(i % 2, targets[i % 5], 64, 8'h01);
+
+      // the round-robin counter has moved on, so a sixth page leaves the fifth in place
+      issue_target(0, targets[5], 64, 8'h01);
+      drain();
+      walks_before = walks_taken;
+      issue_target(1, targets[4], 64, 8'h01);
+      issue_target(0, targets[5], 64, 8'h01);
+      drain();
+      if (walks_taken != walks_before)
+        fail($sformatf("the fifth and sixth pages of a full set took %0d walks, the victim counter did not advance", walks_taken - walks_before));
+      for (int i = 0; i < 12; i++) issue_target(i % 2, targets[i % 6], 64, 8'h01);
       drain();
 
       // BACK-TO-BACK LOOKUPS OF ONE SET AROUND A FILL
@@ -2558,34 +2644,94 @@ module atc_tb;
       walk_delay_min = 4;
       walk_delay_max = 24;
 
-      // A FILL ANSWERS ONE PORT WHILE THAT PORT STREAMS HITS
-      // The answers come on top of a full stream of responses, so the port's
-      // output queues back up and answers must wait for room.
-      for (int port = 0; port < 2; port++) begin
-        target = fresh_target(EP_A1, INDEX_ANY, 10'd0);
-        walk_delay_min = 40;
-        walk_delay_max = 40;
-        for (int i = 0; i < 16; i++) issue_target(port, target, 64, 8'h01);
-        for (int i = 0; i < 400; i++) issue(port, hot_request());
-        for (int i = 0; i < 200; i++) issue(1 - port, hot_request());
-        drain();
+      // A FILL ANSWERS ONE PORT WHILE THAT PORT STREAMS HITS AND FAULTS
+      // The answers come on top of a full stream of responses from every slice and
+      // the fault queue, so the slice's queue of that port backs up and answers
+      // must wait for room. Ten merged requests leave enough request slots for
+      // lookups to flow into that slice at full rate.
+      walk_delay_min = 30;
+      walk_delay_max = 30;
+      for (int slice = 0; slice < 4; slice++) begin
+        for (int port = 0; port < 2; port++) begin
+          target = fresh_target(EP_A1, INDEX_EXACT, {8'($urandom), 2'(slice)});
+          for (int i = 0; i < 10; i++) issue_target(port, target, 64, 8'h01);
+          for (int i = 0; i < 200; i++) begin
+            if ($urandom_range(4) == 0) issue(port, fault_request($urandom_range(4)));
+            else issue(port, hot_request());
+          end
+          for (int i = 0; i < 60; i++) issue(1 - port, hot_request());
+          drain();
+        end
       end
       walk_delay_min = 4;
       walk_delay_max = 24;
 
+      // EVERY WALK ENTRY INSTALLS A 1 GIB PAGE
+      // Pages of 4 KiB take the lower entries of each slice first, so that the
+      // large page of round N is walked from entry N. They use other sets, so
+      // they never evict it.
+      for (int round = 0; round < WALK_ENTRIES; round++) begin
+        target_t large_pages [$];
+        large_pages.delete();
+        for (int slice = 0; slice < 4; slice++) large_pages.push_back(fresh_target(EP_E, INDEX_EXACT, {8'($urandom), 2'(slice)}));
+        walker_hold = 1'b1;
+        for (int entry = 0; entry < round; entry++) begin
+          for (int slice = 0; slice < 4; slice++) begin
+            index = page_index(ep_now[EP_E][55:48], large_pages[slice].page);
+            index[9:2] = index[9:2] + 8'(1 + entry);
+            issue_target(slice / 2, fresh_target(EP_B0, INDEX_EXACT, index), 64, 8'h01);
+          end
+        end
+        wait_walks(4 * round, 600);
+        foreach (large_pages[slice]) issue_target(slice / 2, large_pages[slice], 4096, 8'h01);
+        wait_walks(4 * round + 4, 300);
+        walker_hold = 1'b0;
+        drain();
+        walks_before = walks_taken;
+        foreach (large_pages[i]) issue_target(i % 2, large_pages[i], 4096, 8'h02);
+        drain();
+        if (walks_taken != walks_before)
+          fail($sformatf("%0d of four 1 GiB pages walked from entry %0d missed right after their fill", walks_taken - walks_before, round));
+      end
+
+      // MISS QUEUES KEPT FULL, MERGES AND FILLS IN ANY ORDER
+      // Long and scattered walk delays keep nearly every walk entry taken and
+      // free the entries and request slots out of order. Walker faults answer at
+      // once, so that several entries answer together.
+      walk_delay_min = 150;
+      walk_delay_max = 500;
+      map_fault_percent = 25;
+      for (int i = 0; i < 1000; i++) begin
+        target = fresh_target((i % 2) ? EP_B0 : EP_A0, INDEX_ANY, 10'd0);
+        choice = ($urandom_range(9) == 0) ? 1 : 0;
+        for (int j = 0; j <= choice; j++) issue_target((i + j) % 2, target, 64, 8'h01);
+      end
+      drain();
+      map_fault_percent = 0;
+      walk_delay_min = 4;
+      walk_delay_max = 24;
+
       // PAGES ABOVE 4 KIB WITH UNALIGNED OFFSETS
+      // Every page has a set of its own, so the second round must hit throughout.
       sized = '{EP_C, EP_D, EP_E};
       targets.delete();
+      index = 10'($urandom);
       foreach (sized[i]) begin
-        for (int j = 0; j < 6; j++) targets.push_back(fresh_target(sized[i], INDEX_ANY, 10'd0));
+        for (int j = 0; j < 6; j++) begin
+          targets.push_back(fresh_target(sized[i], INDEX_EXACT, index));
+          index = index + 10'd41;
+        end
       end
       walk_delay_min = 5;
       walk_delay_max = 40;
       for (int round = 0; round < 2; round++) begin
+        walks_before = walks_taken;
         foreach (targets[i]) begin
           for (int j = 0; j < 6; j++) issue_target((i + j) % 2, targets[i], 4096, 8'h01 << $urandom_range(3));
         end
         drain();
+        if (walks_taken - walks_before != ((round == 0) ? targets.size() : 0))
+          fail($sformatf("%0d pages of 64 KiB, 2 MiB and 1 GiB took %0d walks in round %0d", targets.size(), walks_taken - walks_before, round));
       end
 
       // PAGE BOUNDARIES OF EVERY SIZE
@@ -2763,6 +2909,26 @@ module atc_tb;
       wait_invalidation_idle();
       drain();
 
+      // CFG_RST_N CUTS AN INV_CMD THAT WAITS FOR THE RUNNING ONE
+      // The clk side has taken the second write, so it is done in full but never
+      // acknowledged, and the port takes nothing new until that side is idle.
+      walker_hold = 1'b1;
+      for (int i = 0; i < 4; i++) issue_target(i % 2, fresh_target((i % 2) ? EP_A1 : EP_A0, INDEX_COLD, 10'd0), 64, 8'h01);
+      wait_walks(4, 400);
+      remap_region(REGION_A);
+      cfg_write_register(REG_INV_CMD, {56'd0, REGION_A});
+      side_access(1'b1, REG_INV_CMD, {56'd0, REGION_B});
+      wait_cycles(120);
+      cfg_reset_pulse(4);
+      wait_side(100);
+      if (side_acked) fail("an INV_CMD that waited for the running invalidation was acknowledged across cfg_rst_n");
+      invalidation_started(REGION_B);
+      wait_cycles(100);
+      walker_hold = 1'b0;
+      wait_invalidation_idle();
+      cfg_check(REG_REGION + 16'(REGION_B) * 16'd16 + 16'd8);
+      drain();
+
       // CFG_RST_N SWEPT OVER A REGISTER WRITE, A TABLE WRITE AND A READ
       for (int step = 0; step < 14; step++) begin
         old_value = {56'd0, gate_holdoff};
@@ -2821,6 +2987,25 @@ module atc_tb;
           if (data != 64'hC3 && data != 64'h4) fail($sformatf("a write pending during rst_n left GATE_HOLDOFF at %h", data));
           gate_holdoff = data[7:0];
         end
+      end
+
+      // RST_N IN TEST_MODE
+      // The synchronizer is bypassed, so the release reaches the reset registers
+      // two edges sooner than in functional mode.
+      begin
+        longint functional_delay;
+        clk_reset_pulse(4);
+        wait_clk_ready(INIT_LIMIT + 20);
+        functional_delay = init_delay;
+        bus.test_mode = 1'b1;
+        init_edges = INIT_EDGES - 2;
+        clk_reset_pulse(4);
+        wait_clk_ready(INIT_LIMIT + 20);
+        if (init_delay != functional_delay - 2)
+          fail($sformatf("tx_req_ready rose %0d cycles after rst_n in test_mode and %0d in functional mode", init_delay, functional_delay));
+        bus.test_mode = 1'b0;
+        init_edges = INIT_EDGES;
+        wait_cycles(4);
       end
 
       // BOTH RESETS TOGETHER FROM A RANDOM START
