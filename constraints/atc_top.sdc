@@ -126,8 +126,16 @@ if {$mode eq "shift"} {
   set_output_delay {*}$cfg_outside -max 2000 [atc_outputs $cfg_data_outputs]
   set_output_delay {*}$cfg_outside -min 0 [atc_outputs $cfg_data_outputs]
 
-  # Resets and test, half a period
-  set_input_delay {*}$clk_outside -max [expr {$clk_period / 2.0}] [atc_inputs $clk_test_inputs]
+  # Resets and test, half a period. In the flow, scan_en and the scan inputs
+  # get no setup budget, since their setup is shift mode's, at 10 ns; at the
+  # flow's period any budget is arbitrary, and only their hold is repaired.
+  set test_budget [expr {$clk_period / 2.0}]
+  if {$mode eq "flow"} {
+    set_input_delay {*}$clk_outside -max $test_budget [atc_inputs {rst_n test_mode}]
+    set_input_delay {*}$clk_outside -max 0 [atc_inputs [concat scan_en $clk_scan_in]]
+  } else {
+    set_input_delay {*}$clk_outside -max $test_budget [atc_inputs $clk_test_inputs]
+  }
   set_input_delay {*}$clk_outside -min 0 [atc_inputs $clk_test_inputs]
   set_output_delay {*}$clk_outside -max [expr {$clk_period / 2.0}] [atc_outputs $clk_scan_out]
   set_output_delay {*}$clk_outside -min 0 [atc_outputs $clk_scan_out]

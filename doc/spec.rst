@@ -409,6 +409,63 @@ slice's clock energy for every idle cycle, and each close and reopen costs the
 gate's enable logic and the first edge of the tree. We take the reset value as
 4 cycles. This is an estimate until the power run gives the two energies.
 
+Clock trees
+-----------
+
+Register groups of eight or more flops that share an enable get an ICG at
+synthesis. Smaller groups keep their enable as a mux, because a gate and its
+branch of the tree cost more than the gate saves, and every branch is one more
+for the tree builder to balance.
+
+The tree builder gives clock gates and free registers separate trees and
+balances them only coarsely. The first slice tree left 99 to 117 ps between
+registers behind different gates, against the 30 ps budget. Three steps
+follow the tree builder:
+
+- Each SRAM's own clock gate is moved beside the macro's clock pin before the
+  tree is built. Placed by its enable logic it stood up to 80 um away, and the
+  ICGx1 then drove the pin with a 500 ps slew.
+- The SRAM clock pins are taken off their nets before the tree and hung back
+  on after it, so that the SRAMs join the register tree through their gates.
+- A balance step (``flow/clock_balance.tcl``) measures the mean arrival of
+  every branch at SS: a gated branch ahead of its gate, a free leaf net ahead
+  of its leaf buffer, an SRAM's gate at the macro pin. Each early branch gets
+  buffers ahead of its root pin up to the latest branch. At the top, each
+  partition's clock pin is a branch too, counted with the partition's own
+  latency from its routed database (``atc_slice_latency_slow.txt`` beside the
+  views), which matches the top's registers to the slice's.
+
+Delaying a gated branch ahead of its gate also gives the gate's enable more
+time. The buffers step in about 30 ps, so branch means stay within one step
+plus 6 ps of each other.
+
+Scan
+----
+
+Every flop is an SDFH. The flow swaps each DFFHQN for the SDFH of the same
+drive and threshold after the floorplan (``flow/scan_swap.tcl``) and stitches
+the chains by location after global placement (``flow/scan_stitch.tcl``). A
+level's flops of one clock are cut into equal chains by vertical strips, and
+each chain runs up one half of its strip and back down the other, so both ends
+lie near the scan pins on the south edge. SDFH has only QN, so every stage
+inverts.
+
+========= ===== ========= ====================== ===================
+level     chain clock     flops (first trial)    ports
+========= ===== ========= ====================== ===================
+slice     0-3   clk       1,501 to 1,502         ``scan_in/out[3:0]``
+top       0-3   clk       1,633                  ``scan_in/out[3:0]``
+top       4     cfg_clk   152                    ``scan_in/out[4]``
+top       5-20  slice clk through the slices     ``scan_in/out[20:5]``
+========= ===== ========= ====================== ===================
+
+A slice has 6,005 flops, so its chains are about 1,500 long, half again the
+plan's 1,000, with the 21 scan ports of the top kept. A shift of every chain
+takes 1,633 cycles, 16.3 us at 100 MHz. No chain ends on a synchronizer's
+first stage: the stitch moves such a flop one place inward. The scan outputs
+are tied low in the RTL and reach their ports through buffers, and the stitch
+hangs the chain's last flop on the first of them.
+
 Floorplan
 ---------
 

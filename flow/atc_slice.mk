@@ -72,5 +72,8 @@ export CTS_CLUSTER_DIAMETER = 60
 # TIMING REPAIR
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
+# Repair works on the worst tenth of the failing endpoints each time, which
+# bounds its run time after the tree.
+export TNS_END_PERCENT = 10
 
 include $(ATC_ROOT)/flow/orfs_extra.mk

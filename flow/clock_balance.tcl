@@ -8,7 +8,7 @@
 # branch too, counted with the partition's own latency from its routed view,
 # so that the top's registers and the partition's meet.
 global atc_balance_corner atc_balance_block atc_balance_cell atc_balance_step
-global atc_balance_slack atc_balance_previous atc_balance_added
+global atc_balance_slack atc_balance_previous atc_balance_added atc_balance_count
 set atc_balance_block [ord::get_db_block]
 set atc_balance_corner slow
 set atc_balance_cell BUFx4_ASAP7_75t_R
@@ -75,7 +75,7 @@ proc atc_balance_branches {level} {
     if {$level eq "gates"} {
       set gate [atc_balance_gate $inst]
       if {$gate ne ""} {
-        set root "[$gate getName]/CLK"
+        set root [$gate findITerm CLK]
       } else {
         set root [atc_balance_leaf_root $inst]
       }
@@ -90,19 +90,48 @@ proc atc_balance_branches {level} {
   return $branches
 }
 
+# A free register's branch is its leaf net, when that net feeds registers
+# only, and otherwise the register's own clock pin.
 proc atc_balance_leaf_root {inst} {
-  set driver [atc_balance_driver [$inst findITerm CLK]]
+  set clock_pin [$inst findITerm CLK]
+  set driver [atc_balance_driver $clock_pin]
   if {$driver eq ""} {
     return ""
   }
   set master [[$driver getMaster] getName]
   if {[string match ICG* $master]} {
-    return "[$driver getName]/CLK"
+    return [$driver findITerm CLK]
   }
-  if {[regexp {^BUF} $master]} {
-    return "[$driver getName]/A"
+  if {![regexp {^BUF} $master]} {
+    return $clock_pin
   }
-  return ""
+  foreach load [[$clock_pin getNet] getITerms] {
+    if {[$load isOutputSignal]} {
+      continue
+    }
+    set load_master [[$load getInst] getMaster]
+    if {[regexp {^(BUF|ICG)} [$load_master getName]] || [$load_master isBlock]} {
+      return $clock_pin
+    }
+  }
+  return [$driver findITerm A]
+}
+
+# One buffer between a pin and the net that fed it, beside the pin.
+proc atc_balance_insert {iterm x y} {
+  global atc_balance_block atc_balance_cell atc_balance_count
+  incr atc_balance_count
+  set master [[ord::get_db] findMaster $atc_balance_cell]
+  set buffer [odb::dbInst_create $atc_balance_block $master clkbal_$atc_balance_count]
+  set feed [$iterm getNet]
+  set net [odb::dbNet_create $atc_balance_block clkbal_net_$atc_balance_count]
+  $net setSigType CLOCK
+  $iterm disconnect
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
 }
 
 proc atc_balance_mean {values} {
@@ -111,7 +140,7 @@ proc atc_balance_mean {values} {
 
 # One round: every branch is raised toward the latest branch mean, or toward
 # the target when one is given.
-proc atc_balance_round {level partitions} {
+proc atc_balance_round {level partitions {nearest 0}} {
   global atc_balance_block atc_balance_cell atc_balance_step atc_balance_slack
   estimate_parasitics -placement
   set branches [atc_balance_branches $level]
@@ -141,22 +170,25 @@ proc atc_balance_round {level partitions} {
   set atc_balance_previous $means
   set atc_balance_added {}
   set target [tcl::mathfunc::max {*}[dict values $means]]
+  set ranked [lsort -real -stride 2 -index 1 $means]
+  foreach {root mean} [concat [lrange $ranked 0 5] [lrange $ranked end-5 end]] {
+    puts [format "  %-50s %.1f ps" "[[$root getInst] getName]/[[$root getMTerm] getName]" $mean]
+  }
   set inserted 0
   dict for {root mean} $means {
-    set count [expr {int(($target - $mean - $atc_balance_slack) / $atc_balance_step)}]
+    if {$nearest} {
+      set count [expr {int(($target - $mean) / $atc_balance_step + 0.5)}]
+    } else {
+      set count [expr {int(($target - $mean - $atc_balance_slack) / $atc_balance_step)}]
+    }
     if {$count <= 0} {
       continue
     }
     dict set atc_balance_added $root $count
-    set pin [get_pins $root]
-    set net [get_nets -of_objects $pin]
-    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
-    set scale [$atc_balance_block getDbUnitsPerMicron]
+    set iterm $root
+    lassign [[$iterm getInst] getLocation] x y
     for {set index 0} {$index < $count} {incr index} {
-      insert_buffer -buffer_cell $atc_balance_cell -net $net -load_pins [list $pin] \
-        -location [list [expr {$x / double($scale)}] [expr {$y / double($scale)}]] \
-        -buffer_name clkbal -net_name clkbal
-      set net [get_nets -of_objects $pin]
+      atc_balance_insert $iterm $x $y
       incr inserted
     }
   }
@@ -178,7 +210,7 @@ foreach inst [$atc_balance_block getInsts] {
     if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
       utl::error FLW 44 "clock balance: SRAM [$inst getName] is not clocked by its own gate"
     }
-    dict set atc_balance_partitions "[$gate getName]/CLK" [list "[$inst getName]/clk" 0.0]
+    dict set atc_balance_partitions [$gate findITerm CLK] [list "[$inst getName]/clk" 0.0]
   } elseif {$master eq "atc_slice"} {
     set latency_file $::env(ATC_SLICE_VIEWS)/atc_slice_latency_slow.txt
     if {![file exists $latency_file]} {
@@ -187,15 +219,17 @@ foreach inst [$atc_balance_block getInsts] {
     set handle [open $latency_file]
     set latency [string trim [read $handle]]
     close $handle
-    dict set atc_balance_partitions "[$inst getName]/clk" [list "[$inst getName]/clk" $latency]
+    dict set atc_balance_partitions [$inst findITerm clk] [list "[$inst getName]/clk" $latency]
   }
 }
 
 set atc_balance_previous {}
 set atc_balance_added {}
-foreach round {1 2 3 4} {
+set atc_balance_count 0
+foreach round {1 2 3} {
   if {[atc_balance_round gates $atc_balance_partitions] == 0} {
     break
   }
 }
+estimate_parasitics -placement
 global_connect

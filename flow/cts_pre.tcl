@@ -13,6 +13,30 @@ foreach inst [[ord::get_db_block] getInsts] {
     utl::error FLW 30 "cts: SRAM [$inst getName] has no clock net"
   }
   lappend atc_sram_clocks [list $inst [$pin getNet]]
+
+  # The wrapper's clock gate is placed by its enable logic, up to 80 um
+  # away. An ICGx1 then drives that wire with a 500 ps slew, so the gate is
+  # moved beside the clock pin, on the logic side of the macro.
+  set gate ""
+  foreach other [[$pin getNet] getITerms] {
+    if {[$other isOutputSignal] && [string match ICG* [[[$other getInst] getMaster] getName]]} {
+      set gate [$other getInst]
+    }
+  }
+  if {$gate eq ""} {
+    utl::error FLW 33 "cts: SRAM [$inst getName] is not clocked by its own gate"
+  }
+  set scale [[ord::get_db_block] getDbUnitsPerMicron]
+  set macro [$inst getBBox]
+  set pin_box [$pin getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  if {$pin_x - [$macro xMin] < [$macro xMax] - $pin_x} {
+    set x [expr {[$macro xMin] - int(3.0 * $scale)}]
+  } else {
+    set x [expr {[$macro xMax] + int(2.0 * $scale)}]
+  }
+  $gate setLocation $x [$pin_box yMin]
+  $gate setPlacementStatus PLACED
   $pin disconnect
 }
 utl::info FLW 31 "cts: [llength $atc_sram_clocks] SRAM clock pins taken off"

@@ -105,15 +105,21 @@ slice-abstract: $(SLICE_DIR)/views/atc_slice.lef
 
 # TOP
 # An early top run may take the partition's views as they stand, with
-# TOP_SLICE_VIEW empty.
+# TOP_SLICE_VIEW empty. Synthesis needs only the partition's ports, so new
+# views rerun the top from its floorplan.
 TOP_SLICE_VIEW ?= $(SLICE_DIR)/views/atc_slice.lef
-$(TOP_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/top-synth.sha $(TOP_SLICE_VIEW)
+$(FLOW_STAMPS)/top-views.sha: $(TOP_SLICE_VIEW) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(SLICE_DIR)/views/atc_slice.lef $(SLICE_DIR)/views/atc_slice_*.lib $(SLICE_DIR)/views/atc_slice_latency_*.txt > $@.new 2>/dev/null || true
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(TOP_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/top-synth.sha | $(TOP_SLICE_VIEW)
 	$(TOP_ORFS) clean_synth
 	$(TOP_ORFS) synth
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.v
 	grep -E "cells$$|Chip area" $(TOP_DIR)/reports/synth_stat.txt
 
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(FLOW_STAMPS)/top-floorplan.sha
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(FLOW_STAMPS)/top-floorplan.sha $(FLOW_STAMPS)/top-views.sha
 	python3 flow/floorplan.py top $(TOP_RESULTS)/1_synth.odb $(TOP_DIR) --slice-lef $(SLICE_DIR)/views/atc_slice.lef
 	cp constraints/atc_top.sdc $(TOP_RESULTS)/1_synth.sdc
 	$(TOP_ORFS) clean_floorplan
