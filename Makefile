@@ -18,7 +18,7 @@ all: bench-signoff
 
 # REFERENCE MODEL
 test-model:
-	$(PYTHON) -m pytest -q tests/model
+	$(PYTHON) -m pytest -q tests/model tests/scan tests/reset
 
 # SIGN-OFF, SOURCES ONLY
 bench-signoff:
