@@ -185,8 +185,12 @@ proc atc_balance_round {level partitions {nearest 0}} {
       continue
     }
     dict set atc_balance_added $root $count
+    # Buffers go on the pin itself, not on the instance's origin, which for
+    # a partition is up to 160 um away.
     set iterm $root
-    lassign [[$iterm getInst] getLocation] x y
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
     for {set index 0} {$index < $count} {incr index} {
       atc_balance_insert $iterm $x $y
       incr inserted
