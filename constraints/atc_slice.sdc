@@ -64,7 +64,15 @@ if {$mode eq "shift"} {
 } else {
   set budget 360
 }
-set_input_delay {*}$outside -max $budget $data_inputs
+# In the flow, scan_en and the scan inputs get no setup budget, since their
+# setup is shift mode's, at 10 ns; only their hold is repaired.
+if {$mode eq "flow"} {
+  set scan_inputs [get_ports {scan_en scan_in[*]}]
+  set_input_delay {*}$outside -max $budget [get_ports -filter "direction == input" {rst_n lkp_* tx_rsp_* rx_rsp_* miss_* fill_* inv_* scrub_*}]
+  set_input_delay {*}$outside -max 0 $scan_inputs
+} else {
+  set_input_delay {*}$outside -max $budget $data_inputs
+}
 set_input_delay {*}$outside -min 0 $data_inputs
 set_output_delay {*}$outside -max $budget $outputs
 set_output_delay {*}$outside -min 0 $outputs

@@ -24,6 +24,22 @@ source $::env(ATC_SDC)
 estimate_parasitics -placement
 
 # TIMING REPAIR
+# Repair swapped clock buffers to SLVT in the first pass, which moved the
+# fast corner's arrivals apart, so the tree's cells are kept as built.
+set clock_cells 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && [regexp {^(BUF|ICG|INV)} [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      incr clock_cells
+    }
+  }
+}
+utl::info FLW 34 "cts: $clock_cells clock tree cells kept as built"
 repair_timing_helper
 detailed_placement
 check_placement -verbose

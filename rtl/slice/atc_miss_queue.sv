@@ -599,13 +599,20 @@ module atc_miss_queue
     end
   end
 
+  // The late allocate and miss only select between two sums made ahead.
+  logic [4:0] entries_after_release;
+  logic [4:0] requests_after_answer;
+
+  assign entries_after_release = free_entries + released_entries;
+  assign requests_after_answer = free_requests + 5'(answer_pick_valid);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       free_entries  <= 5'(MISSQ_DEPTH);
       free_requests <= 5'(REQUESTS);
     end else begin
-      free_entries  <= free_entries + released_entries - 5'(allocate);
-      free_requests <= free_requests + 5'(answer_pick_valid) - 5'(lookup_miss);
+      free_entries  <= allocate ? entries_after_release - 5'd1 : entries_after_release;
+      free_requests <= lookup_miss ? requests_after_answer - 5'd1 : requests_after_answer;
     end
   end
 

@@ -806,7 +806,12 @@ module atc_slice
   end
 
   // STATUS
-  assign busy = init_active
+  // busy leaves the slice from a flop, because at the top it reaches the root
+  // clock gate's enable. The top keeps the gate open for the cycle after a
+  // wake-up, while this register catches up.
+  logic busy_next;
+
+  assign busy_next = init_active
                 || scrub_active
                 || scrub_done
                 || e5_lookup || e5_fill_read || e5_fill_write || e5_scrub_read || e5_scrub_write
@@ -816,6 +821,14 @@ module atc_slice
                 || tx_rsp_valid
                 || rx_rsp_valid
                 || miss_queue_busy;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      busy <= 1'b0;
+    end else begin
+      busy <= busy_next;
+    end
+  end
 
   // SCAN
   assign scan_out = '0;
