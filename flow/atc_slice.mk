@@ -70,7 +70,9 @@ export CTS_CLUSTER_SIZE = 30
 export CTS_CLUSTER_DIAMETER = 60
 
 # TIMING REPAIR
-export HOLD_SLACK_MARGIN = 10
+# The hold margin covers the gap between the flow's parasitics and extraction,
+# which left 15 ps of hold misses at ports in the first routed slice.
+export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
 # Repair works on the worst tenth of the failing endpoints each time, which
 # bounds its run time after the tree.

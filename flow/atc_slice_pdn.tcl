@@ -6,11 +6,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CELL GRID
 # Rails on M1 and M2, straps on M5 and M6. The M6 straps are the partition's
-# supply pins, which the top reaches from its M7 straps.
+# supply pins, which the top reaches from its M7 straps. M5 straps every
+# 2.7 um keep the thin rails' runs short: at 5.4 um the first routed slice
+# dropped 0.45% against its 0.32% share.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -6,6 +6,21 @@ foreach entry $atc_sram_clocks {
 }
 utl::info FLW 32 "cts: [llength $atc_sram_clocks] SRAM clock pins hung back on"
 
+# An ICGx1 drove the SRAM clock pin with a 382 ps slew at SS in the first
+# routed slice, over the 320 ps limit, so each SRAM's gate becomes an ICGx3.
+# Timing repair may not size clock gates, since the flow keeps ICG* out of
+# its cell list.
+set stronger_gate [[ord::get_db] findMaster ICGx3_ASAP7_75t_R]
+foreach entry $atc_sram_clocks {
+  lassign $entry inst net
+  foreach iterm [$net getITerms] {
+    set gate [$iterm getInst]
+    if {[$iterm isOutputSignal] && [string match ICG* [[$gate getMaster] getName]]} {
+      $gate swapMaster $stronger_gate
+    }
+  }
+}
+
 # BRANCH BALANCE
 # Before the SDC is read again, since a port budget's reference register can
 # be chosen only once.
@@ -24,22 +39,6 @@ source $::env(ATC_SDC)
 estimate_parasitics -placement
 
 # TIMING REPAIR
-# Repair swapped clock buffers to SLVT in the first pass, which moved the
-# fast corner's arrivals apart, so the tree's cells are kept as built.
-set clock_cells 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isOutputSignal] && [regexp {^(BUF|ICG|INV)} [[$inst getMaster] getName]]} {
-      $inst setDoNotTouch 1
-      incr clock_cells
-    }
-  }
-}
-utl::info FLW 34 "cts: $clock_cells clock tree cells kept as built"
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -215,6 +215,19 @@ foreach entry $plan {
     set chain [lreplace $chain [expr {$last - 1}] $last [lindex $chain $last] [lindex $chain [expr {$last - 1}]]]
     incr last -1
   }
+  # The scan output shows the last flop outside shift too, so that flop is
+  # one the synchronous reset clears, and the output is known after reset.
+  # The nearest such flop to the end is moved there.
+  for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
+    set name [[lindex $chain $index] getName]
+    if {[regexp {\$_SDFFE?_} $name] && ![regexp {sync[^/.]*[/.]stage1} $name]} {
+      break
+    }
+  }
+  if {$index < 0} {
+    utl::error FLW 29 "scan stitch: chain $port has no flop that the reset clears"
+  }
+  set chain [concat [lreplace $chain $index $index] [list [lindex $chain $index]]]
   set last_index [expr {[llength $chain] - 1}]
   if {[regexp {sync[^/.]*[/.]stage1} [[lindex $chain end] getName]]} {
     utl::error FLW 21 "scan stitch: chain $port ends on a synchronizer"
