@@ -699,8 +699,19 @@ module atc_miss_queue
     end
   end
 
+  // CHECK ARMING
+  // The checks start once reset has been seen, so that a run from a random
+  // start state is not judged before reset acts.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && !reset) begin
       assert (merge_count <= 4'd1);
       assert (free_entries == free_entry_count);
       assert (free_requests == free_request_count);

@@ -833,9 +833,20 @@ module atc_slice
   // SCAN
   assign scan_out = '0;
 
+  // CHECK ARMING
+  // The checks start once reset has been seen, so that a run from a random
+  // start state is not judged before reset acts.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // CHECKS
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (checks_armed && !reset) begin
       assert (32'(lookup_take) + 32'(install_valid) + 32'(scrub_read_slot || scrub_write_slot) <= 1);
       assert (!(install_valid && lkp_ready));
       assert (!(e5_tag_read && init_write));

@@ -165,9 +165,20 @@ module atc_invalidate (
   assign wrap_ready   = (state == READY);
   assign slice_wake   = bump || inv_valid || (state == SCRUB_WAKE) || scrub_valid;
 
+  // CHECK ARMING
+  // The checks start once reset has been seen, so that a run from a random
+  // start state is not judged before reset acts.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // INVARIANTS
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_armed && rst_n) begin
       assert (!(tx_leave && (tx_count[tx_leave_epoch] == 8'd0)));
       assert (!(rx_leave && (rx_count[rx_leave_epoch] == 8'd0)));
       assert (!(bump && (state != IDLE) && (state != READY)));

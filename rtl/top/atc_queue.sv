@@ -62,9 +62,20 @@ module atc_queue #(
     end
   end
 
+  // CHECK ARMING
+  // The checks start once reset has been seen, so that a run from a random
+  // start state is not judged before reset acts.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // INVARIANTS
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_armed && rst_n) begin
       assert (!(push && full && !pop));
       assert (!(pop && !not_empty));
     end

@@ -623,9 +623,20 @@ module atc_top
     .gated_clk   (slice_clk[3])
   );
 
+  // CHECK ARMING
+  // The checks start once reset has been seen, so that a run from a random
+  // start state is not judged before reset acts.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // GATE OPEN FOR EVERY CAPTURE
   always_ff @(posedge clk) begin
-    if (rst_n_sync) begin
+    if (checks_armed && rst_n_sync) begin
       for (int slice = 0; slice < 4; slice++) begin
         assert (!lkp_valid[slice] || gate_enable[slice]);
         assert (!slice_fill_valid[slice] || gate_enable[slice]);
