@@ -1,11 +1,11 @@
 Runs
 ====
 
-Each row is one run of the flow at the trial netlist. Timing is at SS in
+Each row is one run of the flow. Up to depth16-placement, timing is at SS in
 ``func`` mode with 5% derates, the uncertainty, the scan flops and the clock
 gates, with ideal clocks and placement parasitics. Area is the core
-utilization of the partition and the die of the top. No run has been routed,
-so no DRC count exists yet.
+utilization of the partition and the die of the top. DRC is the router's
+count after detailed routing.
 
 =========================== ======= ========== ========= =========== ======== ========= ====== ==================
 record                      level   stage      WNS (ps)  TNS (ps)    hold     overflow  DRC    area
@@ -21,10 +21,20 @@ sdc-early                   slice   placed     none      none        none     no
 sdc-early                   top     placed     none      none        none     none      none   early sign-off PARTIAL
 depth16-placement           slice   placed     -5.8      -12.8       +13.7    none      none   54.6% of 155.1 x 116.1 um
 depth16-placement           top     placed     -16.3     -36.7       +40.7    none      none   die as before
+slice-first-route           slice   GDS        -24.1     -24.1       -15.0    0         0      57.6% of 156.9 x 116.1 um
+top-first-tree              top     tree       -446.9    -25762.6    none     none      none   stopped in repair
 =========================== ======= ========== ========= =========== ======== ========= ====== ==================
+
+From slice-first-route on, timing is sign-off's (extracted, propagated
+clocks, SS; hold the worst of SS and FF) for routed runs, and the flow's own
+repair log for the top's tree.
 
 The placed layouts of the last run:
 
 .. image:: atc_slice_placed.png
 
 .. image:: atc_top_placed.png
+
+The routed slice of slice-first-route:
+
+.. image:: atc_slice_routed.png

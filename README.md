@@ -9,43 +9,51 @@ slice (`atc_slice`, hardened once and placed four times) is a 4-way cache of
 DMA write-data bus crosses the die in two pipeline stages. The design is in
 ASAP7 at 1.1 GHz (SS, 0.63 V, 100 C), with 20 SRAMs.
 
-![placed top level](runs/atc_top_placed.png)
+![routed slice](runs/atc_slice_routed.png)
 
-The top level after placement: four slice partitions around the west-east
-spine with the table macros and the bus stages.
+The routed `atc_slice` partition: the four SRAMs on the far (north) edge in
+back-to-back pairs, the logic toward the pins on the south edge.
 
 ## Targets and results
 
-| target | limit | result | run | commit |
-|---|---|---|---|---|
-| clock at SS, placed (trial netlist) | WNS no worse than -45 ps | slice -5.8 ps, top -16.3 ps (MISSQ_DEPTH 16) | runs/depth16-placement.rst | this landing |
-| hit translations per cycle | at least 1.98 | 1.995 | bench `test=hit_stream` | d3dac90 |
-| hit latency | at most 12 cycles | 12 | bench `test=latency` | d3dac90 |
-| partition cells | about 24,000 planned | 22,000 at synthesis (MISSQ_DEPTH 16) | runs/slice-size.rst | 87709ae |
-| top own cells | about 16,000 planned | 22,249 at synthesis | runs/depth16-placement.rst | this landing |
-| partition utilization | 53% | 54.6% placed | runs/depth16-placement.rst | this landing |
-| top channels | at most 12 um | 12 um, floorplan check passes | runs/floorplan-check.rst | 343b2c0 |
-| bench mutants, top | 85% and 70% caught | 93.3% and 90.0% | `signoff run --only mutants` | e20fc2e |
-| bench mutants, slice | 85% and 70% caught | 83.3% (miss, listed in signoff/pending) and 75% | `signoff run --only bench,mutants` | this landing |
-| setup and hold, both modes, routed | closed at SS, hold at FF | not run (no clock tree or routing yet) | | |
-| IR drop | 2.08% top, 0.32% partition | not run | | |
-| idle power | at most 15% of full load | not run | | |
-| quarter-load power | at most 40% of full load | not run | | |
-| clk skew | at most 100 ps | not run | | |
-| SLVT share | at most 35% of cells | 0.5% placed, both levels | runs/top-placement-2.rst | 343b2c0 |
+Slice figures come from `signoff run signoff/atc_slice.toml` on the first
+routed slice (flow and netlist of commit 39a1754, RTL checks of commit
+55dae74, run record `runs/slice-first-route.rst`). The top has not been
+routed yet.
 
-Placed timing is with ideal clocks and placement parasitics, and rests on the
-fakeram's typical-only timing view (an estimate). Mutants that survive at
-the top (the gate hold-off counter, the register port's address capture, a
-slice's answer room and `entry_has_request`) and in the slice (listed in
-`signoff/pending`) still need sharper bench cases.
+| target | limit | result | run |
+|---|---|---|---|
+| setup at SS, slice | closed | -24 ps (`busy` output, 1 endpoint) | runs/slice-first-route.rst |
+| hold at SS and FF, slice | closed | -15 ps (SS), -5 ps (FF), input ports | runs/slice-first-route.rst |
+| setup and hold, top | closed | not run (no routed top) | runs/top-first-tree.rst |
+| IR drop, slice share | 0.32% | 0.45% VDD, 0.39% VSS | runs/slice-first-route.rst |
+| IR drop, top share | 2.08% | not run | |
+| skew inside the slice | 30 ps budget | 135 ps (clock_skew_ns); port registers 76 ps from the mean | runs/slice-first-route.rst |
+| flat clk skew | at most 100 ps | not run (no routed top) | |
+| idle and quarter-load power | 15% and 40% of full load | not run (no routed top) | |
+| slice workload power | (figure only) | 22.2 mW, 18.1 mW of it in the SRAMs | runs/slice-first-route.rst |
+| partition utilization | 53% | 57.6% (cells, taps and macros over the core) | runs/slice-first-route.rst |
+| DRC, LVS, routing, antennas, slice | clean | clean (DRC sampled on 39 of 192 windows) | runs/slice-first-route.rst |
+| scan flush, slice | every chain | pass: 4 chains, 6,005 flops, longest 1,502 | `make scan-flush-slice` |
+| reset simulation (Icarus) | no control output unknown | RTL pass at both levels; routed slice fails on `scan_out` | `make reset-sim` |
+| hit translations per cycle | at least 1.98 | 1.995 | bench `test=hit_stream` |
+| hit latency | at most 12 cycles | 12 | bench `test=latency` |
+| mutants, top | 85% and 70% | 96.7% and 90% | `signoff run --only mutants` |
+| mutants, slice | 85% and 70% | 90% and 85% | `signoff run` (full) |
+| coverage | 90% lines and branches | top 99.8% and 99.8%, slice 100% and 100% | `signoff run --only coverage` |
+| partition cells | about 24,000 planned | 22,782 at synthesis, 30,765 placed | `signoff run` (full) |
 
-The design is not signed off: the trial netlist is placed at both levels, and
-clock trees, scan stitching, routing and the full sign-off run are the next
-work. Scan chains are not stitched yet, and the RTL's `scan_out` ports are
-tied low until they are. No full `signoff run` has been made yet.
-`signoff/pending` lists the slice's mutant score, the one miss of the checks
-that CI runs.
+Placed and routed timing rests on the fakeram's typical-only timing view, so
+paths through the SRAMs are estimates.
+
+The design is not signed off. The slice's full run ends SIGNOFF FAIL on
+slack, clocks, electrical and IR, each listed in `signoff/pending` with its
+figure. The top's first clock tree, built on the first slice's views, missed
+the root clock gate enables by up to 447 ps and was stopped before routing,
+so every top check that needs a routed database is listed too. A second slice
+pass (registered `busy`, stronger SRAM clock gates, denser M5 straps, a 20 ps
+hold margin and scan chains that end on reset flops) is in the flow and RTL
+but has not been routed yet. The RTL is not frozen.
 
 ## Documents
 
@@ -67,8 +75,10 @@ rumur (`apt-get install rumur`).
 
 | command | what it does |
 |---|---|
-| `make ci` | what CI runs: model tests, bench and mutants sign-off of both levels, the slice's flow check to global placement, the slice placed and held to its floorplan targets, early sign-off of both levels |
-| `make slice-place`, `make top-place` | the flow of each level through placement |
+| `make ci` | what CI runs: model, scan and reset script tests, bench, mutants and coverage sign-off of both levels, the slice's flow check to global placement, the slice placed and held to its floorplan and scan targets, early sign-off of both levels |
+| `make slice-final`, `make slice-abstract`, `make top-final` | each level to GDS; the partition's LEF, Liberty (one corner a session), GDS and clock latency for the top |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level, then the project's own checks (use `make -k`) |
+| `make scan-flush-slice`, `make scan-flush-top`, `make reset-sim` | scan flush and four-state reset simulation on the final netlists |
 | `make floorplan-check`, `make timing-report` | floorplan targets and placed timing of both levels |
 | `make sim` | the testbench locally with Verilator |
 | `make model` | the Murphi models (outside CI) |
