@@ -396,7 +396,10 @@ Each slice's clock comes from a root gate (``atc_clock_gate``) at the top,
 placed beside that partition's clock pin. The gate opens one cycle before work
 arrives (a lookup at the head of a queue for that slice, a fill for it in the
 walker arbiter, an invalidation or a scrub), and closes after the slice has
-reported ``busy`` low for ``GATE_HOLDOFF`` cycles. Register accesses do not
+reported ``busy`` low for ``GATE_HOLDOFF`` cycles. ``busy`` leaves the slice
+from a register, because it reaches the root gate's enable, which is clocked a
+slice latency ahead of the slice's registers. The gate stays open for the
+cycle after a wake-up while that register catches up. Register accesses do not
 wake the slices, since no register lives in a slice. Inside both levels every
 register group with an enable is clock gated at synthesis, and each SRAM
 wrapper gates its macro's clock with its enable.
@@ -462,7 +465,10 @@ top       5-20  slice clk through the slices     ``scan_in/out[20:5]``
 A slice has 6,005 flops, so its chains are about 1,500 long, half again the
 plan's 1,000, with the 21 scan ports of the top kept. A shift of every chain
 takes 1,633 cycles, 16.3 us at 100 MHz. No chain ends on a synchronizer's
-first stage: the stitch moves such a flop one place inward. The scan outputs
+first stage: the stitch moves such a flop one place inward. Each chain ends
+on a flop that the synchronous reset clears, so that a scan output is known
+after reset outside shift. A strip without such a flop takes the nearest one
+from another chain. The scan outputs
 are tied low in the RTL and reach their ports through buffers, and the stitch
 hangs the chain's last flop on the first of them.
 
