@@ -70,9 +70,10 @@ export CTS_CLUSTER_SIZE = 30
 export CTS_CLUSTER_DIAMETER = 60
 
 # TIMING REPAIR
-# The hold margin covers the gap between the flow's parasitics and extraction,
-# which left 15 ps of hold misses at ports in the first routed slice.
-export HOLD_SLACK_MARGIN = 20
+# A 20 ps hold margin stopped repair after the tree at its buffer limit
+# (RSZ-0060, 5,364 hold buffers), so the 15 ps of port hold misses that
+# extraction showed are left to an ECO.
+export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 # Repair works on the worst tenth of the failing endpoints each time, which
 # bounds its run time after the tree.

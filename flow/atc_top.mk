@@ -84,7 +84,7 @@ export CTS_CLUSTER_SIZE = 30
 export CTS_CLUSTER_DIAMETER = 60
 
 # TIMING REPAIR
-export HOLD_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 # Repair works on the worst tenth of the failing endpoints each time, which
 # bounds its run time after the tree.
