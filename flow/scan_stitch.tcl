@@ -203,6 +203,60 @@ foreach clock [dict keys $flops_by_clock] {
   }
 }
 
+# CHAIN ENDS
+# Each chain must end on a flop that the reset clears (see below). A strip
+# of registers without reset takes the nearest cleared flop from another
+# chain that has more than one.
+proc atc_scan_cleared {inst} {
+  set name [$inst getName]
+  return [expr {[regexp {\$_SDFFE?_} $name] && ![regexp {sync[^/.]*[/.]stage1} $name]}]
+}
+
+for {set target 0} {$target < [llength $plan]} {incr target} {
+  lassign [lindex $plan $target] port clock chain
+  set cleared 0
+  foreach inst $chain {
+    incr cleared [atc_scan_cleared $inst]
+  }
+  if {$cleared > 0} {
+    continue
+  }
+  lassign [[lindex $chain end] getLocation] end_x end_y
+  set best ""
+  for {set donor 0} {$donor < [llength $plan]} {incr donor} {
+    lassign [lindex $plan $donor] donor_port donor_clock donor_chain
+    if {$donor_clock ne $clock} {
+      continue
+    }
+    set cleared 0
+    foreach inst $donor_chain {
+      incr cleared [atc_scan_cleared $inst]
+    }
+    if {$cleared < 2} {
+      continue
+    }
+    foreach inst $donor_chain {
+      if {![atc_scan_cleared $inst]} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set distance [expr {abs($x - $end_x) + abs($y - $end_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $inst
+        set best_distance $distance
+        set best_donor $donor
+      }
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 29 "scan stitch: no flop that the reset clears for chain $port"
+  }
+  lassign [lindex $plan $best_donor] donor_port donor_clock donor_chain
+  set position [lsearch -exact $donor_chain $best]
+  lset plan $best_donor [list $donor_port $donor_clock [lreplace $donor_chain $position $position]]
+  lset plan $target [list $port $clock [concat $chain [list $best]]]
+}
+
 # STITCH
 # A synchronizer's first stage may go metastable, so it never drives a scan
 # output: it is swapped with the flop before it.
@@ -219,8 +273,7 @@ foreach entry $plan {
   # one the synchronous reset clears, and the output is known after reset.
   # The nearest such flop to the end is moved there.
   for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
-    set name [[lindex $chain $index] getName]
-    if {[regexp {\$_SDFFE?_} $name] && ![regexp {sync[^/.]*[/.]stage1} $name]} {
+    if {[atc_scan_cleared [lindex $chain $index]]} {
       break
     }
   }
