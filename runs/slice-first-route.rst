@@ -76,10 +76,11 @@ What follows
 
 - The RTL checks now arm once reset has been seen (commit 55dae74), which
   clears the gatesim failure without touching the netlist.
-- A second pass (branch ``pass2``) registers ``busy`` and selects the free
-  counts from sums made ahead, makes each SRAM gate an ICGx3, doubles the M5
-  straps, raises the hold margin to 20 ps and ends each scan chain on a flop
-  that the reset clears. It had not reached routing when this record was
-  written.
+- A second pass registers ``busy`` and selects the free counts from sums
+  made ahead, makes each SRAM gate an ICGx3, doubles the M5 straps and ends
+  each scan chain on a flop that the reset clears. With a 20 ps hold margin
+  its repair after the tree stopped at the buffer limit (RSZ-0060, 5,364 hold
+  buffers), so the margin stays at 10 ps. It had not reached routing when
+  this record was written.
 - Keeping the clock cells out of repair stalled repair at -127 ps after the
   tree, against -45 ps when repair may size them; that setting was dropped.

@@ -51,9 +51,10 @@ slack, clocks, electrical and IR, each listed in `signoff/pending` with its
 figure. The top's first clock tree, built on the first slice's views, missed
 the root clock gate enables by up to 447 ps and was stopped before routing,
 so every top check that needs a routed database is listed too. A second slice
-pass (registered `busy`, stronger SRAM clock gates, denser M5 straps, a 20 ps
-hold margin and scan chains that end on reset flops) is in the flow and RTL
-but has not been routed yet. The RTL is not frozen.
+pass (registered `busy`, stronger SRAM clock gates, denser M5 straps and scan
+chains that end on reset flops) is in the flow and RTL but has not been
+routed yet; a 20 ps hold margin tried in it stopped repair at the buffer
+limit and was dropped. The RTL is not frozen.
 
 ## Documents
 
