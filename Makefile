@@ -18,7 +18,7 @@ all: bench-signoff
 
 # REFERENCE MODEL
 test-model:
-	$(PYTHON) -m pytest -q tests/model tests/scan tests/reset
+	$(PYTHON) -m pytest -q tests/model tests/scan tests/reset tests/sram tests/power tests/static
 
 # SIGN-OFF, SOURCES ONLY
 bench-signoff:
@@ -51,7 +51,7 @@ signoff-top: top-final signoff-slice
 	$(SIGNOFF) run signoff/atc_top.toml -j $(SIGNOFF_CORES)
 
 own-checks: scan-flush-slice scan-flush-top reset-sim sram-enable-check power-ratio \
-  flat-timing slvt-share utilization ir-sum
+  flat-timing flat-skew slvt-share utilization ir-sum
 
 signoff: signoff-slice signoff-top own-checks
 
