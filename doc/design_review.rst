@@ -96,8 +96,10 @@ First round
      - high
      - SRAM wrappers gate the macro clock with the enable. IR split 2.6% top
        and 0.4% partition.
-     - ``signoff run`` ir at both levels and the IR-sum script. State: not run
-       yet (needs a routed database).
+     - ``signoff run`` ir at both levels and the IR-sum script. State: the
+       routed slice drops 0.45% (VDD) against its 0.32% share, so M5 straps
+       are doubled for the next pass; the top and the sum are not run (run
+       record "Slice: first pass to GDS").
    * - R10
      - A macro output followed by a 48-bit and a 52-bit add in one cycle.
      - medium
@@ -111,7 +113,11 @@ First round
      - medium
      - Skew budget 30 ps partition, 40 ps top, 30 ps boundary. SRAM clock pins
        on the register tree.
-     - Flat skew and timing script. State: not run yet (needs clock trees).
+     - Flat skew and timing script. State: SRAM pins are taken off the tree
+       and hung back after it, and a balance step evens the branches. The
+       routed slice alone spreads 135 ps, over its 30 ps share, and the top's
+       first tree lost up to 447 ps at the root gate enables; flat skew is not
+       run (run records "Slice: first pass to GDS", "Top: first clock tree").
 
 Second reading
 --------------
