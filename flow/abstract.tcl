@@ -26,6 +26,9 @@ set_clock_latency -source 0 [all_clocks]
 
 # VIEWS
 set views $::env(ATC_LEVEL_DIR)/views
+if {[info exists ::env(ATC_VIEWS_DIR)] && $::env(ATC_VIEWS_DIR) ne ""} {
+  set views $::env(ATC_VIEWS_DIR)
+}
 write_timing_model $views/$::env(DESIGN_NAME)_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef

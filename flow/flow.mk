@@ -105,17 +105,23 @@ slice-abstract: $(SLICE_DIR)/views/atc_slice.lef
 
 # TOP
 # An early top run may take the partition's views as they stand, with
-# TOP_SLICE_VIEW empty. Synthesis needs only the partition's ports, so new
-# views rerun the top from its floorplan.
+# TOP_SLICE_VIEW empty. New views rerun the top from its floorplan.
 TOP_SLICE_VIEW ?= $(SLICE_DIR)/views/atc_slice.lef
 $(FLOW_STAMPS)/top-views.sha: $(TOP_SLICE_VIEW) FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(SLICE_DIR)/views/atc_slice.lef $(SLICE_DIR)/views/atc_slice_*.lib $(SLICE_DIR)/views/atc_slice_latency_*.txt > $@.new 2>/dev/null || true
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(TOP_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/top-synth.sha | $(TOP_SLICE_VIEW)
-	$(TOP_ORFS) clean_synth
-	$(TOP_ORFS) synth
+# Synthesis takes the partition as a black box from the placed partition's
+# timing view, so that the top's netlist exists without a routed slice.
+SLICE_PLACED_VIEWS := $(SLICE_DIR)/views-placed
+$(SLICE_PLACED_VIEWS)/atc_slice_slow.lib: $(SLICE_RESULTS)/3_6_place_repair_timing.odb $(FLOW_STAMPS)/abstract.sha
+	$(SLICE_ORFS) ATC_ABSTRACT_DB=3_6_place_repair_timing.odb ATC_VIEW_CORNER=slow ATC_VIEWS_DIR=$(CURDIR)/$(SLICE_PLACED_VIEWS) do-atc-abstract
+	$(SLICE_ORFS) ATC_ABSTRACT_DB=3_6_place_repair_timing.odb ATC_VIEW_CORNER=fast ATC_VIEWS_DIR=$(CURDIR)/$(SLICE_PLACED_VIEWS) do-atc-abstract
+
+$(TOP_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/top-synth.sha | $(SLICE_PLACED_VIEWS)/atc_slice_slow.lib
+	$(TOP_ORFS) ATC_SLICE_VIEWS=$(CURDIR)/$(SLICE_PLACED_VIEWS) clean_synth
+	$(TOP_ORFS) ATC_SLICE_VIEWS=$(CURDIR)/$(SLICE_PLACED_VIEWS) synth
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.v
 	grep -E "cells$$|Chip area" $(TOP_DIR)/reports/synth_stat.txt
 

@@ -1,10 +1,12 @@
 # OWN STEPS
 # These run inside the ORFS make session, so every flow variable is set.
 .PHONY: do-atc-abstract do-atc-flow-check do-atc-timing
+ATC_VIEWS_DIR ?= $(ATC_LEVEL_DIR)/views
+export ATC_VIEWS_DIR
 do-atc-abstract:
-	mkdir -p $(ATC_LEVEL_DIR)/views
-	$(OPENROAD_CMD) $(ATC_ROOT)/flow/abstract.tcl > $(ATC_LEVEL_DIR)/views/$(ATC_VIEW_CORNER).log 2>&1; \
-	  status=$$?; tail -20 $(ATC_LEVEL_DIR)/views/$(ATC_VIEW_CORNER).log; exit $$status
+	mkdir -p $(ATC_VIEWS_DIR)
+	$(OPENROAD_CMD) $(ATC_ROOT)/flow/abstract.tcl > $(ATC_VIEWS_DIR)/$(ATC_VIEW_CORNER).log 2>&1; \
+	  status=$$?; tail -20 $(ATC_VIEWS_DIR)/$(ATC_VIEW_CORNER).log; exit $$status
 
 do-atc-flow-check:
 	failed=0; \
