@@ -14,7 +14,7 @@ SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.27
 MARGIN = 1.08                  # core inset on every side, four rows
 TARGET_UTILIZATION = 0.53
-GROWTH = 1.10                  # buffers and sizing added by placement repair
+GROWTH = 1.40                  # scan, repair, tree and hold buffers, from synthesis to the routed slice
 TAP_AREA_PER_UM2 = 0.006       # taps every 25 um on every row
 M4_PITCH = 0.048
 M5_PITCH = 0.048
@@ -116,6 +116,10 @@ def snap(value, step, offset=0.0):
 
 def snap_up(value, step):
     return round(math.ceil(value / step - 1e-9) * step, 4)
+
+
+def snap_down(value, step):
+    return round(math.floor(value / step + 1e-9) * step, 4)
 
 
 def load(path):
@@ -223,8 +227,9 @@ def slice_floorplan(block, out_dir):
         tcl.add(f"place_macro -macro_name {{{inst.getName()}}} -location {{{x:.3f} {y:.3f}}} -orientation {orientation}")
         x += width
         if index == 1:
-            x += SLICE_MACRO_CHANNEL
-        x = snap_up(x, SITE_WIDTH)
+            x = snap_down(x + SLICE_MACRO_CHANNEL, SITE_WIDTH)
+        else:
+            x = snap_up(x, SITE_WIDTH)
 
     tcl.add("")
     tcl.add("# PARTITION PINS")
@@ -282,14 +287,23 @@ def top_floorplan(block, slice_size, slice_clock_x, out_dir):
     tcl.add("")
     tcl.add("# SPINE MACROS")
     middle = (spine_low + spine_high) / 2
-    spine_macros = [("u_ep_tab_tx", 24.0, "MY"), ("u_rgn_tab_tx", 24.0 + 16.72 + PARTITION_GAP, "MY"),
-                    ("u_ep_tab_rx", -24.0, "R0"), ("u_rgn_tab_rx", -(24.0 + 16.72 + PARTITION_GAP), "R0")]
-    for name, offset, orientation in spine_macros:
-        inst = find_macro(macros, name)
-        width, height = macro_size(block, inst)
-        x = MARGIN + offset if offset > 0 else die_width - MARGIN + offset - width
-        y = snap(middle - height / 2, M4_PITCH)
-        tcl.add(f"place_macro -macro_name {{{inst.getName()}}} -location {{{snap(x, SITE_WIDTH):.3f} {y:.3f}}} -orientation {orientation}")
+    # The region table stands one channel inside the endpoint table, counted
+    # from the endpoint table's placed edge, so that the channel never exceeds
+    # PARTITION_GAP.
+    for side, orientation in (("tx", "MY"), ("rx", "R0")):
+        outer = find_macro(macros, f"u_ep_tab_{side}")
+        inner = find_macro(macros, f"u_rgn_tab_{side}")
+        outer_width, outer_height = macro_size(block, outer)
+        inner_width, inner_height = macro_size(block, inner)
+        if side == "tx":
+            outer_x = snap(MARGIN + 24.0, SITE_WIDTH)
+            inner_x = snap_down(outer_x + outer_width + PARTITION_GAP, SITE_WIDTH)
+        else:
+            outer_x = snap(die_width - MARGIN - 24.0 - outer_width, SITE_WIDTH)
+            inner_x = snap_up(outer_x - PARTITION_GAP - inner_width, SITE_WIDTH)
+        for inst, x, height in ((outer, outer_x, outer_height), (inner, inner_x, inner_height)):
+            y = snap(middle - height / 2, M4_PITCH)
+            tcl.add(f"place_macro -macro_name {{{inst.getName()}}} -location {{{x:.3f} {y:.3f}}} -orientation {orientation}")
 
     gates = Script()
     gates.add(GATE_PROCS)

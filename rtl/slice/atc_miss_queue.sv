@@ -352,29 +352,47 @@ module atc_miss_queue
   end
 
   // a walk queued into an empty queue goes straight to the head
+  // Both outcomes of the walk handshake are prepared before miss_ready
+  // settles, because miss_ready arrives late from the walker arbiter.
+  logic [3:0]             walk_step_read;
+  logic [3:0]             walk_stay_index;
+  logic [3:0]             walk_stay_access;
+  logic [3:0]             walk_step_index;
+  logic [3:0]             walk_step_access;
+  logic [MISSQ_DEPTH-1:0] walk_stay_head;
+  logic [MISSQ_DEPTH-1:0] walk_step_head;
+
+  assign walk_step_read = walk_read == 4'(MISSQ_DEPTH - 1) ? '0 : walk_read + 4'd1;
+
   always_comb begin
-    if (walk_remaining == '0) begin
-      walk_next_index  = first_free_index;
-      walk_next_access = lookup_access;
-    end else begin
-      walk_next_index  = '0;
-      walk_next_access = '0;
-      for (int index = 0; index < MISSQ_DEPTH; index++) begin
-        if (walk_next_read == 4'(index)) begin
-          walk_next_index  = walk_queue_entry[index];
-          walk_next_access = walk_queue_access[index];
-        end
+    walk_stay_index  = first_free_index;
+    walk_stay_access = lookup_access;
+    walk_step_index  = first_free_index;
+    walk_step_access = lookup_access;
+    for (int index = 0; index < MISSQ_DEPTH; index++) begin
+      if (walk_count != '0 && walk_read == 4'(index)) begin
+        walk_stay_index  = walk_queue_entry[index];
+        walk_stay_access = walk_queue_access[index];
+      end
+      if (walk_count > 5'd1 && walk_step_read == 4'(index)) begin
+        walk_step_index  = walk_queue_entry[index];
+        walk_step_access = walk_queue_access[index];
       end
     end
+    for (int e = 0; e < MISSQ_DEPTH; e++) begin
+      walk_stay_head[e] = walk_stay_index == ENTRY_W'(e);
+      walk_step_head[e] = walk_step_index == ENTRY_W'(e);
+    end
   end
+
+  assign walk_next_index  = walk_load ? walk_step_index : walk_stay_index;
+  assign walk_next_access = walk_load ? walk_step_access : walk_stay_access;
 
   always_ff @(posedge clk) begin
     if (walk_head_load) begin
       walk_head_index  <= walk_next_index;
       walk_head_access <= walk_next_access;
-      for (int e = 0; e < MISSQ_DEPTH; e++) begin
-        walk_head[e] <= walk_next_index == ENTRY_W'(e);
-      end
+      walk_head        <= walk_load ? walk_step_head : walk_stay_head;
     end
   end
 
