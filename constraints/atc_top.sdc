@@ -133,6 +133,11 @@ if {$mode eq "shift"} {
   if {$mode eq "flow"} {
     set_input_delay {*}$clk_outside -max $test_budget [atc_inputs {rst_n test_mode}]
     set_input_delay {*}$clk_outside -max 0 [atc_inputs [concat scan_en $clk_scan_in]]
+    # Flow only: scan_en and the scan inputs are held by case analysis or
+    # timed at 10 ns in both sign-off modes, so their setup at the flow's
+    # period is no path of either mode. Left in, the scan_en tree to the
+    # early root and cfg_clk gates showed -900 ps after the first top tree.
+    set_false_path -setup -from [atc_inputs [concat scan_en $clk_scan_in {scan_in[4]}]]
   } else {
     set_input_delay {*}$clk_outside -max $test_budget [atc_inputs $clk_test_inputs]
   }

@@ -74,11 +74,13 @@ First round
      - Root gates closed during reset and init leave slice flops unreset and
        the tag macros uncleared.
      - high
-     - Root gates held open from reset assertion until init ends. Init and
-       scrubs count as busy.
+     - Root gates held open from the first edge of a reset until init ends
+       (through the init flag, so that the enables stay off the reset tree).
+       Init and scrubs count as busy.
      - Four-state reset simulation, gate-level runs from random starts, bench
-       ``test=reset``. State: the bench run passes. The four-state simulation
-       and gate-level runs are not run yet.
+       ``test=reset``. State: the bench run and the four-state simulation of
+       both levels' RTL pass. Gate-level runs from random starts passed in the
+       slice's sign-off run; the top's wait for its routed netlist.
    * - R8
      - A walk from before ``rst_n`` or before a generation wrap installs a
        wrong or stale translation under a reused entry.

@@ -342,13 +342,13 @@ by ``test_mode``.
 
 After ``rst_n`` is released, an init sequence writes zero to every table row and
 every tag row (256 cycles, all macros in parallel). The root clock gates are
-held open from the assertion of ``rst_n`` until init ends. Every ready and
+held open from the first ``clk`` edge of a reset until init ends. Every ready and
 ``cfg_ack`` is low while the domain behind it is in reset or in init.
 
 Minimum lengths. ``rst_n`` must be low for at least 4 ``clk`` cycles: one edge
-for the synchronizer output (asserted asynchronously) to reach the root gate
-enables and the top's flops, one for the clock gates' latches, and one each for
-the reset registers at the top and in the slice. ``cfg_rst_n`` must be low for
+for the top's flops, which sets the init flag that opens the root gates and the
+top's reset register of each slice, one for the clock gates' latches, one for
+the reset register in the slice, and one for the slice's flops. ``cfg_rst_n`` must be low for
 at least 4 ``cfg_clk`` cycles, which clears the two-flop synchronizers of the
 register handshake.
 

@@ -17,10 +17,12 @@ module atc_gate_control (
   // The enable is an OR of registers and the slice's busy flag, because it
   // ends at the partition's clock pin. The cycle after a wake-up is kept open
   // as well, so that the gate stays open while the slice's busy register
-  // catches up.
+  // catches up. The reset reaches the enable through init_active, which is
+  // set at the first edge of a reset, because the synchronizer's own output
+  // fans out to every register and arrived 670 ps late at the gates.
   always_comb begin
     for (int slice = 0; slice < 4; slice++) begin
-      enable[slice] = !rst_n || init_active || wake[slice] || wake_before[slice] || busy[slice]
+      enable[slice] = init_active || wake[slice] || wake_before[slice] || busy[slice]
                       || holdoff_running[slice];
     end
   end
