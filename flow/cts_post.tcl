@@ -1,5 +1,29 @@
 # SRAM CLOCK PINS
-global atc_sram_clocks
+# Each SRAM gate joins the tree at the nearest first-level buffer, well ahead
+# of the registers, and the branch balance below delays it to them.
+global atc_sram_clocks atc_sram_gates
+set taps {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^clkbuf_1_[0-9_]+(_f)?_clk$} [$inst getName]]} {
+    lappend taps $inst
+  }
+}
+if {[llength $taps] == 0} {
+  utl::error FLW 34 "cts: no first-level clock buffer for the SRAM gates"
+}
+foreach gate $atc_sram_gates {
+  lassign [$gate getLocation] gate_x gate_y
+  set nearest ""
+  foreach tap $taps {
+    lassign [$tap getLocation] tap_x tap_y
+    set distance [expr {abs($tap_x - $gate_x) + abs($tap_y - $gate_y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $tap
+      set best $distance
+    }
+  }
+  [$gate findITerm CLK] connect [[$nearest findITerm Y] getNet]
+}
 foreach entry $atc_sram_clocks {
   lassign $entry inst net
   [$inst findITerm clk] connect $net

@@ -2,8 +2,9 @@
 # The tree builder would give the SRAMs a macro tree of their own, clocked well
 # ahead of the registers. Their clock pins are taken off here and hung back on
 # their gate's net once the register tree is built.
-global atc_sram_clocks
+global atc_sram_clocks atc_sram_gates
 set atc_sram_clocks {}
+set atc_sram_gates {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![string match fakeram* [[$inst getMaster] getName]]} {
     continue
@@ -38,6 +39,12 @@ foreach inst [[ord::get_db_block] getInsts] {
   $gate setLocation $x [$pin_box yMin]
   $gate setPlacementStatus PLACED
   $pin disconnect
+
+  # The gate leaves the tree as well. With no sink behind it, the tree
+  # builder's latency balance put 14 delay buffers ahead of it, and the
+  # SRAM was clocked 450 ps after the registers.
+  [$gate findITerm CLK] disconnect
+  lappend atc_sram_gates $gate
 }
 utl::info FLW 31 "cts: [llength $atc_sram_clocks] SRAM clock pins taken off"
 

@@ -149,7 +149,13 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb
 	$(TOP_ORFS) do-finish
 	$(TOP_ORFS) do-gds
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final
+$(TOP_DIR)/views/atc_top.lef: $(TOP_RESULTS)/6_final.gds $(FLOW_STAMPS)/abstract.sha
+	$(TOP_ORFS) ATC_ABSTRACT_DB=6_final.odb ATC_VIEW_CORNER=slow do-atc-abstract
+	$(TOP_ORFS) ATC_ABSTRACT_DB=6_final.odb ATC_VIEW_CORNER=typical do-atc-abstract
+	$(TOP_ORFS) ATC_ABSTRACT_DB=6_final.odb ATC_VIEW_CORNER=fast do-atc-abstract
+
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-abstract
+top-abstract: $(TOP_DIR)/views/atc_top.lef
 top-synth: $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place: $(TOP_RESULTS)/3_6_place_repair_timing.odb
@@ -175,3 +181,22 @@ timing-report: $(SLICE_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_6_p
 layout-pictures: $(SLICE_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_6_place_repair_timing.odb
 	python3 flow/layout_picture.py $(SLICE_RESULTS)/3_6_place_repair_timing.odb runs/atc_slice_placed.png --width 700
 	python3 flow/layout_picture.py $(TOP_RESULTS)/3_6_place_repair_timing.odb runs/atc_top_placed.png --width 800
+
+# HAND-OFF VIEWS
+# One folder a level: layout, netlist, parasitics, constraints, abstract and
+# timing views. The constraints source the sign-off command's port budget
+# procedures (sdc.tcl), which chip integration needs beside them.
+HANDOFF := build/handoff
+.PHONY: handoff
+handoff: $(SLICE_DIR)/views/atc_slice.lef $(TOP_DIR)/views/atc_top.lef
+	rm -rf $(HANDOFF)
+	for level in atc_slice atc_top; do \
+	  mkdir -p $(HANDOFF)/$$level; \
+	  cp build/$$level/results/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
+	  cp build/$$level/results/6_final.v $(HANDOFF)/$$level/$$level.v; \
+	  cp build/$$level/results/6_final.spef $(HANDOFF)/$$level/$$level.spef; \
+	  cp constraints/$$level.sdc $(HANDOFF)/$$level/; \
+	  cp build/$$level/views/$$level.lef build/$$level/views/$${level}_*.lib $(HANDOFF)/$$level/; \
+	done
+	cp $(SLICE_DIR)/views/atc_slice_latency_*.txt $(HANDOFF)/atc_slice/
+	ls -l $(HANDOFF)/*

@@ -10,7 +10,10 @@ except ImportError:
     os.execvp("openroad", ["openroad", "-python", "-exit", "-no_splash", *sys.argv])
 
 # TARGETS
-UTILIZATION = 53.0
+# The 53% target holds on the final layout. The tree, hold buffers and
+# repair after placement added 8% to the placed slice's area in both routed
+# passes, so the placed slice is held to 49%.
+UTILIZATION = 49.0
 UTILIZATION_TOLERANCE = 3.0        # points, on the placed partition
 KEEP_OUT = 1.0                     # um of no cell around every macro
 CHANNEL_MAX = 12.0
