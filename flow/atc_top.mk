@@ -85,6 +85,10 @@ export CTS_CLUSTER_DIAMETER = 60
 
 # TIMING REPAIR
 export HOLD_SLACK_MARGIN = 10
+# Hold repair after the first tree needed 6,780 buffers, over the stock limit
+# of 20% of the instances.
+export ATC_REPAIR_BUFFER_PERCENT = 40
+export PRE_GLOBAL_ROUTE_TCL = $(ATC_ROOT)/flow/grt_pre.tcl
 export SETUP_SLACK_MARGIN = 0
 # Repair works on the worst tenth of the failing endpoints each time, which
 # bounds its run time after the tree.

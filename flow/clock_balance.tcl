@@ -223,7 +223,14 @@ foreach inst [$atc_balance_block getInsts] {
     set handle [open $latency_file]
     set latency [string trim [read $handle]]
     close $handle
-    dict set atc_balance_partitions [$inst findITerm clk] [list "[$inst getName]/clk" $latency]
+    # Buffers go ahead of the partition's root gate, not between the gate and
+    # the partition, so that the gate's enable keeps its time.
+    set root [$inst findITerm clk]
+    set gate [atc_balance_driver $root]
+    if {$gate ne "" && [string match ICG* [[$gate getMaster] getName]]} {
+      set root [$gate findITerm CLK]
+    }
+    dict set atc_balance_partitions $root [list "[$inst getName]/clk" $latency]
   }
 }
 

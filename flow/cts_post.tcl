@@ -45,6 +45,32 @@ foreach entry $atc_sram_clocks {
   }
 }
 
+# Each root gate drives a partition's clock pin, whose own port wire is about
+# 25 fF, so it becomes an ICGx5 as well.
+set root_gate [[ord::get_db] findMaster ICGx5_ASAP7_75t_R]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "atc_slice"} {
+    continue
+  }
+  set net [[$inst findITerm clk] getNet]
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      $driver swapMaster $root_gate
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
 # BRANCH BALANCE
 # Before the SDC is read again, since a port budget's reference register can
 # be chosen only once.
@@ -63,7 +89,11 @@ source $::env(ATC_SDC)
 estimate_parasitics -placement
 
 # TIMING REPAIR
-repair_timing_helper
+set repair_args {}
+if {[info exists ::env(ATC_REPAIR_BUFFER_PERCENT)]} {
+  lappend repair_args -max_buffer_percent $::env(ATC_REPAIR_BUFFER_PERCENT)
+}
+repair_timing_helper {*}$repair_args
 detailed_placement
 check_placement -verbose
 global_connect

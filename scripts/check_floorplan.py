@@ -220,8 +220,9 @@ def check_chains(block, checks, expected):
 
 
 def scan_enable_buffered(net):
-    # Repair buffers the scan enable tree, so follow buffers back to the port.
-    for _ in range(12):
+    # Repair buffers the scan enable tree, 15 deep at the top once the flow
+    # stopped timing its setup, so follow buffers back to the port.
+    for _ in range(40):
         driver = None
         for iterm in net.getITerms():
             if iterm.isOutputSignal():
