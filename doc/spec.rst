@@ -428,15 +428,30 @@ follow the tree builder:
 - Each SRAM's own clock gate is moved beside the macro's clock pin before the
   tree is built. Placed by its enable logic it stood up to 80 um away, and the
   ICGx1 then drove the pin with a 500 ps slew.
-- The SRAM clock pins are taken off their nets before the tree and hung back
-  on after it, so that the SRAMs join the register tree through their gates.
+- The SRAM clock pins, and their gates' clock pins, are taken off their nets
+  before the tree. With no sink behind it, an SRAM gate left on the tree got
+  14 delay buffers from the tree builder's latency balance, and the SRAM was
+  clocked 450 ps after the registers. After the tree each gate joins it at the
+  nearest first-level buffer, well ahead of the registers, and the SRAM pin is
+  hung back on the gate.
 - A balance step (``flow/clock_balance.tcl``) measures the mean arrival of
   every branch at SS: a gated branch ahead of its gate, a free leaf net ahead
   of its leaf buffer, an SRAM's gate at the macro pin. Each early branch gets
   buffers ahead of its root pin up to the latest branch. At the top, each
   partition's clock pin is a branch too, counted with the partition's own
   latency from its routed database (``atc_slice_latency_slow.txt`` beside the
-  views), which matches the top's registers to the slice's.
+  views), which matches the top's registers to the slice's. The buffers of a
+  partition's branch go ahead of its root gate, so that the gate is clocked
+  as late as the partition allows.
+- Each root gate drives a partition's clock pin, about 25 fF with the
+  partition's port wire, and is an ICGx5. Each SRAM gate is an ICGx3.
+
+The root gate is clocked one partition latency (gate, port wire and the
+slice's own tree) ahead of the top's registers, so its enable has the period
+less that latency, the gate's setup and the launching flop's clock to output.
+On the third slice's tree views (latency 444 ps at SS by placement estimate)
+that leaves about 140 ps for the enable's logic and wire, which the top's
+first trees missed by 300 ps after repair.
 
 Delaying a gated branch ahead of its gate also gives the gate's enable more
 time. The buffers step in about 30 ps, so branch means stay within one step
@@ -475,8 +490,12 @@ hangs the chain's last flop on the first of them.
 Floorplan
 ---------
 
-- Die about 332 x 332 um. Partition core about 160 x 116 um, sized for 53%
-  utilization counted as standard cells, taps and macros over the core.
+- Die 365.9 x 338.9 um. Partition core 173.7 x 116.1 um, sized for 53%
+  utilization on the final layout, counted as standard cells, taps and macros
+  over the core. The floorplan script sizes it from the synthesized cell area
+  times 1.40, the growth from synthesis to the routed slice in the first pass
+  (scan flops, repair, the tree and hold buffers). Placement stands about 8%
+  below the final figure.
 - Upper row NW (R0) and NE (MY), lower row SW (MX) and SE (R180). Partition pins
   are on the spine-facing edge, grouped by interface, toward the die's vertical
   centre line. The gaps between NW and NE and between SW and SE are 12 um and

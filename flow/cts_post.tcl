@@ -88,6 +88,25 @@ set ::clock_tree_built 1
 source $::env(ATC_SDC)
 estimate_parasitics -placement
 
+# TREE CELLS
+# Repair swapped the top's tree buffers to SLVT on the launch paths through
+# the partitions' clock pins, which moved the partitions 100 ps off the
+# balance. The tree is kept out of repair from here on.
+set kept 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      $inst setDoNotTouch 1
+      incr kept
+      break
+    }
+  }
+}
+utl::info FLW 35 "cts: $kept tree cells kept out of repair"
+
 # TIMING REPAIR
 set repair_args {}
 if {[info exists ::env(ATC_REPAIR_BUFFER_PERCENT)]} {
