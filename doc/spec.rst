@@ -258,7 +258,13 @@ walked after the invalidation.
 Fills
 ~~~~~
 
-The walker arbiter at the top routes each fill by ``fill_id`` to its slice. A
+The walker arbiter at the top takes the slices' walks onto ``miss_`` by round
+robin. Its grant is a register, chosen a cycle ahead among the walks that stay
+valid, so that a slice's ``miss_ready`` does not depend on the other slices'
+walks, which come from across the die. A new walk therefore waits at least one
+cycle, and a slice whose walk was just taken sits out the next grant.
+
+The walker arbiter routes each fill by ``fill_id`` to its slice. A
 fill naming an entry that is not in WAIT, or whose walk the walker has not yet
 taken, is dropped and counted (``FILL_DROPPED``). The slice registers a fill and
 judges it a cycle later, so it takes at most one fill every two cycles. The

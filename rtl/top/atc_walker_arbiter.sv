@@ -48,8 +48,11 @@ module atc_walker_arbiter (
   // WALK ARBITRATION
   logic [3:0]  after_last;
   logic [3:0]  masked;
-  logic [3:0]  grant;
+  logic [3:0]  grant;                // registered, a subset of the valid walks
+  logic [3:0]  waiting;              // valid walks that stay valid at the next edge
+  logic [3:0]  next_grant;
   logic [1:0]  last;
+  logic [1:0]  last_next;
   logic [1:0]  grant_index;
   logic        take;
   logic        incoming;
@@ -59,18 +62,32 @@ module atc_walker_arbiter (
   logic [59:0] out_walk;
   logic        out_free;
 
-  assign take     = !skid_valid;
-  assign incoming = take && (slice_miss_valid != 4'd0);
+  // The grant is chosen one cycle ahead among the walks that will still be
+  // valid, so that a slice's ready never waits for the other slices' valids,
+  // which come from across the die. A walk taken at this edge leaves its
+  // slice out of the next grant, and a new walk waits one cycle.
+  assign take      = !skid_valid;
+  assign incoming  = take && (grant != 4'd0);
+  assign waiting   = slice_miss_valid & ~slice_miss_ready;
+  assign last_next = incoming ? grant_index : last;
 
   always_comb begin
     for (int index = 0; index < 4; index++) begin
-      after_last[index] = (index[1:0] > last);
+      after_last[index] = (index[1:0] > last_next);
     end
-    masked = slice_miss_valid & after_last;
+    masked = waiting & after_last;
     if (masked != 4'd0) begin
-      grant = masked & (~masked + 4'd1);
+      next_grant = masked & (~masked + 4'd1);
     end else begin
-      grant = slice_miss_valid & (~slice_miss_valid + 4'd1);
+      next_grant = waiting & (~waiting + 4'd1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant <= 4'd0;
+    end else begin
+      grant <= next_grant;
     end
   end
 
@@ -91,8 +108,8 @@ module atc_walker_arbiter (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       last <= 2'd3;
-    end else if (incoming) begin
-      last <= grant_index;
+    end else begin
+      last <= last_next;
     end
   end
 
