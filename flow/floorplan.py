@@ -72,6 +72,13 @@ TOP_PROCS = """proc atc_fence {stage x1 y1 x2 y2} {
   }
   utl::info FLW 12 "floorplan: $members cells of $stage fenced"
 }
+
+proc atc_placement_blockage {x1 y1 x2 y2} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  odb::dbBlockage_create $block [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+    [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+}
 """
 
 
@@ -283,6 +290,16 @@ def top_floorplan(block, slice_size, slice_clock_x, out_dir):
         pin_x = x + (slice_width - slice_clock_x if mirrored_x else slice_clock_x)
         pin_y = y if place in ("NW", "NE") else y + slice_height
         clock_pins[name] = (pin_x, pin_y, place)
+
+    tcl.add("")
+    tcl.add("# CHANNEL BLOCKAGES")
+    tcl.add("# Nothing is placed between the partitions. The hold buffers of the north and")
+    tcl.add("# south ports landed there, nearest their pins, and their wires then ran along")
+    tcl.add("# the die edge to the channel, which global routing could not carry.")
+    channel_x1 = MARGIN + slice_width
+    channel_x2 = east_x + M5_PITCH
+    tcl.add(f"atc_placement_blockage {channel_x1:.3f} {spine_high:.3f} {channel_x2:.3f} {MARGIN + core_height:.3f}")
+    tcl.add(f"atc_placement_blockage {channel_x1:.3f} {MARGIN:.3f} {channel_x2:.3f} {spine_low:.3f}")
 
     tcl.add("")
     tcl.add("# SPINE MACROS")
