@@ -58,7 +58,7 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.55
 # With the channels blocked, global placement diverged at the stock step
 # limit (GPL-0307), which the placer itself suggests lowering.
-export GLOBAL_PLACEMENT_ARGS = -max_phi_cof 1.02
+export GLOBAL_PLACEMENT_ARGS = -max_phi_coef 1.02
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 # The placement optimizer ignores fences and moves bus flops out of their
