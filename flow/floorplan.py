@@ -76,8 +76,34 @@ TOP_PROCS = """proc atc_fence {stage x1 y1 x2 y2} {
 proc atc_placement_blockage {x1 y1 x2 y2} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  odb::dbBlockage_create $block [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
-    [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+  set left [expr {round($x1 * $dbu)}]
+  set right [expr {round($x2 * $dbu)}]
+  set bottom [expr {round($y1 * $dbu)}]
+  set top [expr {round($y2 * $dbu)}]
+  # Rows are cut around the channel, which the placer treats like a macro.
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $top || [$box yMax] <= $bottom || [$box xMax] <= $left || [$box xMin] >= $right} {
+      continue
+    }
+    set site [$row getSite]
+    set width [$site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set row_x [$box xMin]
+    set row_y [$box yMin]
+    set row_end [$box xMax]
+    odb::dbRow_destroy $row
+    set west [expr {($left - $row_x) / $width}]
+    if {$west > 0} {
+      odb::dbRow_create $block ${name}_west $site $row_x $row_y $orient HORIZONTAL $west $width
+    }
+    set east_x [expr {$row_x + (($right - $row_x + $width - 1) / $width) * $width}]
+    set east [expr {($row_end - $east_x) / $width}]
+    if {$east > 0} {
+      odb::dbRow_create $block ${name}_east $site $east_x $row_y $orient HORIZONTAL $east $width
+    }
+  }
 }
 """
 
