@@ -98,10 +98,10 @@ First round
      - high
      - SRAM wrappers gate the macro clock with the enable. IR split 2.6% top
        and 0.4% partition.
-     - ``signoff run`` ir at both levels and the IR-sum script. State: the
-       routed slice drops 0.45% (VDD) against its 0.32% share, so M5 straps
-       are doubled for the next pass; the top and the sum are not run (run
-       record "Slice: first pass to GDS").
+     - ``signoff run`` ir at both levels and the IR-sum script. State: with
+       the M5 straps doubled, the third routed slice drops 0.147% (VDD) and
+       0.159% (VSS) against its 0.32% share and passes (run record "Slice:
+       third pass to GDS"); the top and the sum are not run yet.
    * - R10
      - A macro output followed by a 48-bit and a 52-bit add in one cycle.
      - medium
@@ -115,11 +115,13 @@ First round
      - medium
      - Skew budget 30 ps partition, 40 ps top, 30 ps boundary. SRAM clock pins
        on the register tree.
-     - Flat skew and timing script. State: SRAM pins are taken off the tree
-       and hung back after it, and a balance step evens the branches. The
-       routed slice alone spreads 135 ps, over its 30 ps share, and the top's
-       first tree lost up to 447 ps at the root gate enables; flat skew is not
-       run (run records "Slice: first pass to GDS", "Top: first clock tree").
+     - Flat skew and timing script. State: SRAM pins and their gates are
+       taken off the tree and joined after it, and a balance step evens the
+       branches, at the top ahead of each root gate. The third routed slice
+       reads 49.8 ps of clock skew (over its 30 ps share) and 22.2 ps of port
+       register skew. On the routed slice's views the top's tree met setup
+       within 4.2 ps in the flow; flat skew is not run yet (run records
+       "Slice: third pass to GDS", "Top tree trials").
 
 Second reading
 --------------

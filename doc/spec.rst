@@ -574,3 +574,14 @@ The specification comes with a Python reference model (``model/``) and two
 Murphi models (``model/murphi``), described in the model-checking notes
 (Josselin-ATC model checking). The testbench is written from this document and
 the interface document.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit a3957ab, the RTL of the third slice pass and of
+the first routed top. From here on an RTL change needs a reason from a
+report, a review finding or a failing test, named in its commit. Two such
+reasons are already known from the top's clock-tree trials: the return
+handshake (``tx_rsp_ready`` and ``rx_rsp_ready``, a grant that waits for the
+other slices' valids) and the root gate enables, whose worst path starts at
+the slice's ``busy`` pin at the far end of its pin row.

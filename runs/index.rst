@@ -23,6 +23,10 @@ depth16-placement           slice   placed     -5.8      -12.8       +13.7    no
 depth16-placement           top     placed     -16.3     -36.7       +40.7    none      none   die as before
 slice-first-route           slice   GDS        -24.1     -24.1       -15.0    0         0      57.6% of 156.9 x 116.1 um
 top-first-tree              top     tree       -446.9    -25762.6    none     none      none   stopped in repair
+slice-third-pass            slice   GDS        -35.1     -735.3      -1.6     none      0      57% (second pass, flow report)
+slice-third-pass            slice   GDS        -14.0     -104.1      +0.7     none      0      51.6% of 173.7 x 116.1 um
+top-tree-trials             top     tree       -210.8    -21488.1    +1.8     none      none   365.9 x 338.9 um
+top-first-route             top     global     -4.2      -15924.7    +6.7     24560     none   365.9 x 338.9 um, flow figures
 =========================== ======= ========== ========= =========== ======== ========= ====== ==================
 
 From slice-first-route on, timing is sign-off's (extracted, propagated

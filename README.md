@@ -16,45 +16,51 @@ back-to-back pairs, the logic toward the pins on the south edge.
 
 ## Targets and results
 
-Slice figures come from `signoff run signoff/atc_slice.toml` on the first
-routed slice (flow and netlist of commit 39a1754, RTL checks of commit
-55dae74, run record `runs/slice-first-route.rst`). The top has not been
-routed yet.
+Slice figures come from `signoff run signoff/atc_slice.toml` on the third
+routed slice (slice RTL of commit e6feb48, flow of commit f652904, run record
+`runs/slice-third-pass.rst`). The top has not been
+routed yet: its first global route overflowed (run record
+`runs/top-first-route.rst`), and its second build was in progress when these
+figures were taken.
 
 | target | limit | result | run |
 |---|---|---|---|
-| setup at SS, slice | closed | -24 ps (`busy` output, 1 endpoint) | runs/slice-first-route.rst |
-| hold at SS and FF, slice | closed | -15 ps (SS), -5 ps (FF), input ports | runs/slice-first-route.rst |
-| setup and hold, top | closed | not run (no routed top) | runs/top-first-tree.rst |
-| IR drop, slice share | 0.32% | 0.45% VDD, 0.39% VSS | runs/slice-first-route.rst |
-| IR drop, top share | 2.08% | not run | |
-| skew inside the slice | 30 ps budget | 135 ps (clock_skew_ns); port registers 76 ps from the mean | runs/slice-first-route.rst |
-| flat clk skew | at most 100 ps | not run (no routed top) | |
-| idle and quarter-load power | 15% and 40% of full load | not run (no routed top) | |
-| slice workload power | (figure only) | 22.2 mW, 18.1 mW of it in the SRAMs | runs/slice-first-route.rst |
-| partition utilization | 53% | 57.6% (cells, taps and macros over the core) | runs/slice-first-route.rst |
-| DRC, LVS, routing, antennas, slice | clean | clean (DRC sampled on 39 of 192 windows) | runs/slice-first-route.rst |
-| scan flush, slice | every chain | pass: 4 chains, 6,005 flops, longest 1,502 | `make scan-flush-slice` |
-| reset simulation (Icarus) | no control output unknown | RTL pass at both levels; routed slice fails on `scan_out` | `make reset-sim` |
-| hit translations per cycle | at least 1.98 | 1.995 | bench `test=hit_stream` |
+| setup at SS, slice | closed | -14.0 ps (22 endpoints, miss queue free counts) | runs/slice-third-pass.rst |
+| hold at SS and FF, slice | closed | met (+12.9 ps SS, +0.7 ps FF) | runs/slice-third-pass.rst |
+| setup and hold, top | closed | not run (no routed top); the top's tree met setup within 4.2 ps in the flow | runs/top-first-route.rst |
+| IR drop, slice share | 0.32% | 0.147% VDD, 0.159% VSS | runs/slice-third-pass.rst |
+| IR drop, top share | 2.08% | not run (no routed top) | |
+| IR drop, levels added | 3% at 1.25 times full load | not run (no top IR figure) | `make ir-sum` |
+| skew inside the slice | 30 ps budget | 49.8 ps (clock_skew_ns); port registers 22.2 ps from the mean | runs/slice-third-pass.rst |
+| flat clk skew | at most 100 ps | not run (no routed top) | `make flat-skew` |
+| idle and quarter-load power | 15% and 40% of full load | not run on the final top; 4.0% and 39.5% on the first placed top with the first routed slice | `make power-ratio` |
+| slice workload power | (figure only) | 22.4 mW, 18.3 mW of it in the SRAMs | runs/slice-third-pass.rst |
+| SLVT share | at most 35% of cells | not run on the final top | `make slvt-share` |
+| partition utilization | 53% | 51.6% (cells, taps and macros over the core) | runs/slice-third-pass.rst |
+| channels | at most 12 um | slice 11.954 um; the top's 12 um gap is rowless since commit fde7ad1, not measured routed | `make utilization` |
+| DRC, LVS, routing, slice | clean | clean | runs/slice-third-pass.rst |
+| scan flush, slice | every chain | pass: 4 chains, 6,006 flops, longest 1,502 | `make scan-flush-slice` |
+| scan flush, top | every chain | not run on a routed top; passed on the first placed top (21 chains, 30,704 flops) | `make scan-flush-top` |
+| reset simulation (Icarus) | no control output unknown | RTL pass at both levels; netlists not run (no routed top) | `make reset-sim` |
+| SRAM enables without an access | none | not run on the final top; 0 on the first placed top | `make sram-enable-check` |
+| hit translations per cycle | at least 1.98 | 1.998 | bench `test=hit_stream` |
 | hit latency | at most 12 cycles | 12 | bench `test=latency` |
-| mutants, top | 85% and 70% | 96.7% and 90% | `signoff run --only mutants` |
-| mutants, slice | 85% and 70% | 90% and 85% | `signoff run` (full) |
-| coverage | 90% lines and branches | top 99.8% and 99.8%, slice 100% and 100% | `signoff run --only coverage` |
-| partition cells | about 24,000 planned | 22,782 at synthesis, 30,765 placed | `signoff run` (full) |
+| mutants, slice | 85% and 70% | 90% and 80% | runs/slice-third-pass.rst |
+| mutants, top | 85% and 70% | 100% and 90% | `signoff run --only mutants` |
+| coverage | 90% lines and branches | slice 100% and 100%, top 99.8% and 99.8% | `signoff run --only coverage` |
+| partition cells | about 24,000 planned | 22,495 at synthesis, 29,951 placed | runs/slice-third-pass.rst |
 
 Placed and routed timing rests on the fakeram's typical-only timing view, so
 paths through the SRAMs are estimates.
 
-The design is not signed off. The slice's full run ends SIGNOFF FAIL on
-slack, clocks, electrical and IR, each listed in `signoff/pending` with its
-figure. The top's first clock tree, built on the first slice's views, missed
-the root clock gate enables by up to 447 ps and was stopped before routing,
-so every top check that needs a routed database is listed too. A second slice
-pass (registered `busy`, stronger SRAM clock gates, denser M5 straps and scan
-chains that end on reset flops) is in the flow and RTL but has not been
-routed yet; a 20 ps hold margin tried in it stopped repair at the buffer
-limit and was dropped. The RTL is not frozen.
+The design is not signed off. The slice's full run ends SIGNOFF OPEN: 24
+checks pass, and setup (-14.0 ps), clock-pin slew (64 ps at TT) and data slew
+(365 ps on 11 pins) stand in `signoff/pending` with their figures. The top has
+no routed database yet, so its full sign-off run, flat timing, flat skew, the
+IR sum and the netlist simulations of the final top have not been run. The
+RTL is frozen at commit a3957ab (see the specification); two reasons for a
+change are already known from the top's tree trials, the return handshake and
+the root gate enable path from the slice's `busy` pin.
 
 ## Documents
 
@@ -78,6 +84,7 @@ rumur (`apt-get install rumur`).
 |---|---|
 | `make ci` | what CI runs: model, scan and reset script tests, bench, mutants and coverage sign-off of both levels, the slice's flow check to global placement, the slice placed and held to its floorplan and scan targets, early sign-off of both levels |
 | `make slice-final`, `make slice-abstract`, `make top-final` | each level to GDS; the partition's LEF, Liberty (one corner a session), GDS and clock latency for the top |
+| `make top-abstract`, `make handoff` | the top's LEF and Liberty; both levels' GDS, LEF, Liberty, netlist, SPEF and SDC in `build/handoff` (not run yet: no routed top) |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level, then the project's own checks (use `make -k`) |
 | `make scan-flush-slice`, `make scan-flush-top`, `make reset-sim` | scan flush and four-state reset simulation on the final netlists |
 | `make floorplan-check`, `make timing-report` | floorplan targets and placed timing of both levels |
