@@ -579,7 +579,7 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit a3957ab, the RTL of the third slice pass and of
-the first routed top. From here on an RTL change needs a reason from a
+the top's builds on it. From here on an RTL change needs a reason from a
 report, a review finding or a failing test, named in its commit. Two such
 reasons are already known from the top's clock-tree trials: the return
 handshake (``tx_rsp_ready`` and ``rx_rsp_ready``, a grant that waits for the

@@ -26,7 +26,7 @@ top-first-tree              top     tree       -446.9    -25762.6    none     no
 slice-third-pass            slice   GDS        -35.1     -735.3      -1.6     none      0      57% (second pass, flow report)
 slice-third-pass            slice   GDS        -14.0     -104.1      +0.7     none      0      51.6% of 173.7 x 116.1 um
 top-tree-trials             top     tree       -210.8    -21488.1    +1.8     none      none   365.9 x 338.9 um
-top-first-route             top     global     -4.2      -15924.7    +6.7     24560     none   365.9 x 338.9 um, flow figures
+top-first-route             top     global     -4.2      -15924.7    +6.7     24560     none   365.9 x 338.9 um, flow figures; second build stopped in placement
 =========================== ======= ========== ========= =========== ======== ========= ====== ==================
 
 From slice-first-route on, timing is sign-off's (extracted, propagated

@@ -48,7 +48,14 @@ as the floorplan intends for the ports' first buffers.
 
 Placement blockages over the channels made global placement diverge
 (GPL-0307 at the stock step limit, GPL-0305 at ``-max_phi_coef 1.02``). The
-floorplan now cuts the rows around both channels instead (commit fde7ad1),
-which the placer treats like a macro, and the top placed with the step limit
-kept at 1.02. The second build was in its tree step when this record was
-written; its routing and the top's sign-off run are still to come.
+floorplan now cuts the rows around both channels instead (commit fde7ad1).
+Global placement then converged, but detailed placement stopped after
+``optimize_mirroring`` with an index error in its placement check::
+
+  Error: detail_place.tcl, 38 vector::_M_range_check: __n (which is 731) >= this->size() (which is 372)
+
+The rows that the floorplan script splits are not what the detailed placer
+expects. The next attempt is to keep the rows whole and block the channels
+only after global placement, before the legalizer and the tree step place
+cells. The top therefore has no routed database, and its sign-off run has not
+been made.
