@@ -68,7 +68,7 @@ export ENABLE_DPO = 0
 # SUPPLY CONNECTIONS
 # Placement and repair add buffers with open supply pins until the next
 # global_connect, so each of those steps ends with one.
-export POST_GLOBAL_PLACE_TCL = $(ATC_ROOT)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(ATC_ROOT)/flow/top_post_global_place.tcl
 export POST_RESIZE_TCL = $(ATC_ROOT)/flow/global_connect.tcl
 export POST_DETAIL_PLACE_TCL = $(ATC_ROOT)/flow/global_connect.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(ATC_ROOT)/flow/global_connect.tcl

@@ -73,37 +73,14 @@ TOP_PROCS = """proc atc_fence {stage x1 y1 x2 y2} {
   utl::info FLW 12 "floorplan: $members cells of $stage fenced"
 }
 
-proc atc_placement_blockage {x1 y1 x2 y2} {
+"""
+
+
+CHANNEL_PROCS = """proc atc_placement_blockage {x1 y1 x2 y2} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set left [expr {round($x1 * $dbu)}]
-  set right [expr {round($x2 * $dbu)}]
-  set bottom [expr {round($y1 * $dbu)}]
-  set top [expr {round($y2 * $dbu)}]
-  # Rows are cut around the channel, which the placer treats like a macro.
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box yMin] >= $top || [$box yMax] <= $bottom || [$box xMax] <= $left || [$box xMin] >= $right} {
-      continue
-    }
-    set site [$row getSite]
-    set width [$site getWidth]
-    set name [$row getName]
-    set orient [$row getOrient]
-    set row_x [$box xMin]
-    set row_y [$box yMin]
-    set row_end [$box xMax]
-    odb::dbRow_destroy $row
-    set west [expr {($left - $row_x) / $width}]
-    if {$west > 0} {
-      odb::dbRow_create $block ${name}_west $site $row_x $row_y $orient HORIZONTAL $west $width
-    }
-    set east_x [expr {$row_x + (($right - $row_x + $width - 1) / $width) * $width}]
-    set east [expr {($row_end - $east_x) / $width}]
-    if {$east > 0} {
-      odb::dbRow_create $block ${name}_east $site $east_x $row_y $orient HORIZONTAL $east $width
-    }
-  }
+  odb::dbBlockage_create $block [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \\
+    [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
 }
 """
 
@@ -317,15 +294,18 @@ def top_floorplan(block, slice_size, slice_clock_x, out_dir):
         pin_y = y if place in ("NW", "NE") else y + slice_height
         clock_pins[name] = (pin_x, pin_y, place)
 
-    tcl.add("")
-    tcl.add("# CHANNEL BLOCKAGES")
-    tcl.add("# Nothing is placed between the partitions. The hold buffers of the north and")
-    tcl.add("# south ports landed there, nearest their pins, and their wires then ran along")
-    tcl.add("# the die edge to the channel, which global routing could not carry.")
+    # The channels between the partitions are blocked only after global
+    # placement (flow/top_post_global_place.tcl): with blockages from the
+    # floorplan on, the placer diverged, and rows split around the channels
+    # broke the legalizer.
     channel_x1 = MARGIN + slice_width
     channel_x2 = east_x + M5_PITCH
-    tcl.add(f"atc_placement_blockage {channel_x1:.3f} {spine_high:.3f} {channel_x2:.3f} {MARGIN + core_height:.3f}")
-    tcl.add(f"atc_placement_blockage {channel_x1:.3f} {MARGIN:.3f} {channel_x2:.3f} {spine_low:.3f}")
+    channels = Script()
+    channels.add(CHANNEL_PROCS)
+    channels.add("# CHANNEL BLOCKAGES")
+    channels.add(f"atc_placement_blockage {channel_x1:.3f} {spine_high:.3f} {channel_x2:.3f} {MARGIN + core_height:.3f}")
+    channels.add(f"atc_placement_blockage {channel_x1:.3f} {MARGIN:.3f} {channel_x2:.3f} {spine_low:.3f}")
+    channels.write(os.path.join(out_dir, "channels.tcl"))
 
     tcl.add("")
     tcl.add("# SPINE MACROS")
