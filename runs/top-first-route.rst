@@ -55,7 +55,17 @@ Global placement then converged, but detailed placement stopped after
   Error: detail_place.tcl, 38 vector::_M_range_check: __n (which is 731) >= this->size() (which is 372)
 
 The rows that the floorplan script splits are not what the detailed placer
-expects. The next attempt is to keep the rows whole and block the channels
-only after global placement, before the legalizer and the tree step place
-cells. The top therefore has no routed database, and its sign-off run has not
-been made.
+expects. The channels are now blocked only after global placement (commit
+a2ff363), from a ``channels.tcl`` that the floorplan script writes. Global
+placement then converged, and the legalizer failed in two ways:
+
+- At its stock reach (500 sites, 100 rows), 207 cells that global placement
+  had left deep in the lower channel, most of them walker-arbiter registers
+  near the south ports, found no site (DPL-0036).
+- With ``-max_displacement {500 500}`` tried by hand, every cell moved, but
+  the check then failed on 1,752 row-edge tap cells that stand inside the
+  blockage, 1.0 um in from each partition (DPL-0033, "Placed in rows").
+
+The next attempt insets the blockage past the row-edge taps (about 1.2 um
+each side) and raises the legalizer's reach for the top. The top therefore
+has no routed database, and its sign-off run has not been made.

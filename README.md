@@ -20,8 +20,8 @@ Slice figures come from `signoff run signoff/atc_slice.toml` on the third
 routed slice (slice RTL of commit e6feb48, flow of commit f652904, run record
 `runs/slice-third-pass.rst`). The top has not been
 routed yet: its first global route overflowed (run record
-`runs/top-first-route.rst`), and its second build stopped in detailed
-placement on the rows cut around the channels.
+`runs/top-first-route.rst`), and the builds after it stopped in
+detailed placement around the blocked channels.
 
 | target | limit | result | run |
 |---|---|---|---|
