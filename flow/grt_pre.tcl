@@ -9,3 +9,18 @@ if {[info commands ::atc_stock_repair_timing_helper] eq ""} {
 }
 
 source [file join [file dirname [info script]] legalizer_reach.tcl]
+
+# CLOCK GATES
+# The tree's clock gates were kept out of repair with the rest of the tree,
+# but their enable and scan_en nets still take buffers, which the resizer
+# refuses to put in front of a dont_touch load (RSZ-3006 on bus_valid). The
+# gates are released here. Every ICG master is dont_use, so repair can
+# neither resize nor swap them.
+set released 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch] && [regexp {^ICG} [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 0
+    incr released
+  }
+}
+utl::info FLW 37 "grt: $released clock gates released for repair"
