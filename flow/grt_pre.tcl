@@ -24,3 +24,18 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 utl::info FLW 37 "grt: $released clock gates released for repair"
+
+# PORT NETS
+# A hold buffer put on a port's own net lands at the pin, which for the north
+# and south ports is over a partition, and the legalizer inside repair reaches
+# only 27 um (DPL-0036 on rx_req_access[0]). The port nets are kept as they
+# are, so that repair buffers the input buffer's side in the spine instead.
+set kept 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    incr kept
+  }
+}
+utl::info FLW 38 "grt: $kept port nets kept out of repair"
