@@ -47,7 +47,7 @@ SIGNOFF_CORES ?= 8
 signoff-slice: slice-final
 	$(SIGNOFF) run signoff/atc_slice.toml -j $(SIGNOFF_CORES)
 
-signoff-top: top-final signoff-slice
+signoff-top: top-final top-bumps signoff-slice
 	$(SIGNOFF) run signoff/atc_top.toml -j $(SIGNOFF_CORES)
 
 own-checks: scan-flush-slice scan-flush-top reset-sim sram-enable-check power-ratio \

@@ -40,6 +40,12 @@ if {$mode eq "func"} {
 if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports {scan_en test_mode}]
 }
+# The tester holds both resets inactive while it shifts. Left free, rst_n
+# reaches the gated ready and valid outputs through the reset bypass, a port
+# to port path that cannot meet two half-period budgets.
+if {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports {rst_n cfg_rst_n}]
+}
 # The flow holds the reset bypass off. Left free, it joins test_mode's input
 # budget to the output budgets of the gated ready and valid outputs, paths
 # that neither mode has, and repair spends itself on them.

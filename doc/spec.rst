@@ -344,7 +344,7 @@ Each is asserted asynchronously and released through a two-flop synchronizer
 in its own domain. All other flops take a synchronous reset from that
 synchronizer. The slices get the reset through one register stage at the top
 and one inside the slice. In ``shift`` mode the synchronizer output is bypassed
-by ``test_mode``.
+by ``test_mode``, and the tester holds both resets inactive while it shifts.
 
 After ``rst_n`` is released, an init sequence writes zero to every table row and
 every tag row (256 cycles, all macros in parallel). The root clock gates are

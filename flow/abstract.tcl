@@ -17,8 +17,16 @@ if {$routed} {
 }
 read_sdc $::env(ATC_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
+# The extraction reaches the timer only through a SPEF. Read straight after
+# extract_parasitics, every driver was left without parasitics, and the
+# views of the third slice came out 97 ps short on clock latency.
 if {$routed} {
+  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(OBJECTS_DIR)/abstract_$corner.spef
+  write_spef $spef
+  read_spef $spef
+  report_parasitic_annotation
 } else {
   estimate_parasitics -placement
 }

@@ -182,6 +182,13 @@ top-cts: $(TOP_RESULTS)/4_cts.odb
 top-route: $(TOP_RESULTS)/5_route.odb
 top-final: $(TOP_RESULTS)/6_final.gds
 
+# BUMP FEED POINTS
+# The IR check's bump model follows the top's power grid, so it is written
+# again from every new top floorplan.
+.PHONY: top-bumps
+top-bumps: $(TOP_RESULTS)/2_floorplan.odb
+	python3 flow/bumps.py $(TOP_RESULTS)/2_floorplan.odb signoff/atc_top.bumps.toml
+
 # CHECKS
 .PHONY: flow-check floorplan-check timing-report
 flow-check: $(SLICE_RESULTS)/3_3_place_gp.odb

@@ -198,3 +198,57 @@ Over the partitions M7 carries only straight port wires without pin access,
 so the top's routing set-up now gives M7 its whole track count. A build with
 this setting, detailed routing and the top's sign-off run have not been
 made.
+
+Fifth build, commits dbfbdc1 to c45cce1
+---------------------------------------
+
+From a new floorplan with M7 at no derate (commit dbfbdc1), placement and the
+tree ended at -25.7 ps setup and +7.3 ps hold in the flow, with 6,567 hold
+buffers. The worst endpoint was ``scan_out[9]``. Global routing then ended
+without overflow in 87 s::
+
+  M6              673759        213904           31.75%             0 /  0 /  0
+  M7             1864294        151592            8.13%             0 /  0 /  0
+  Total          6842572       1220458           17.84%             0 /  0 /  0
+  [INFO GRT-0018] Total wirelength: 755102 um
+
+The repair that follows global routing stopped twice before the stage
+wrote its database:
+
+- ``repair_design`` refused to buffer ``bus_valid``, because one of its
+  loads is the enable of a clock gate that the tree step had set
+  ``dont_touch`` with the other tree cells::
+
+    [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin '_33774_/ENA' is dont_touch. Cannot insert a buffer.
+    [ERROR RSZ-3006] Failed to insert buffer before loads for net bus_valid
+
+  The clock gates are released before the stage (commit 8e18781). Every ICG
+  master is ``dont_use``, so repair still cannot resize them.
+- Hold repair found 934 endpoints under the 10 ps margin with global-route
+  parasitics (-30.8 ps at worst, on the receive port's skid buffer), and one
+  of its buffers could not be legalized::
+
+    [INFO DPL-0005] Max displacement: +/- 500 sites horizontally, +/- 100 rows vertically.
+    [INFO DPL-0034] Detailed placement failed on the following 1 instances:
+    [INFO DPL-0035]  hold16443
+    [ERROR DPL-0036] Detailed placement failed.
+
+  A probe that caught the error found ``hold16443`` on the port net
+  ``rx_req_access[0]``, between the pin and its input buffer, at
+  (221.7, 270.3) um, which is over the north-east partition. The legalizer
+  inside repair reaches 27 um, not the 500 um that the flow gives its own
+  legalization calls. Port nets are now kept out of this repair (commit
+  c45cce1), so the hold buffers go on the input buffers' side in the spine.
+
+With both changes the stage completed. Repair added 997 hold buffers and
+left -16.5 ps setup on four endpoints (hold +10.0 ps against its margin)::
+
+  final |       1 |     336 |        0 |      0 |     0 |    +0.0% |  -16.486 |   -17401.4 |      -42.8 |      4 | scan_out[9]
+  final |       0 |     997 |            0 |    +0.1% |  10.002 |   0.000 | u_ingress_rx.skid_entry[1][87]$_DFFE_PP_/D
+
+The worst path runs from ``u_slice1``'s own ``scan_out[0]`` pin straight to
+the top's ``scan_out[9]`` port. The slice's view gives 525 ps from its clock
+pin to that output, and the unbuffered wire to the south edge adds 133 ps
+with a 402 ps slew. ``func`` mode times every scan output against half the
+period, as the locked port limits give for ports without a budget of their
+own.
