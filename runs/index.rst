@@ -30,6 +30,8 @@ top-first-route             top     global     -4.2      -15924.7    +6.7     24
 top-first-route             top     global     -18.7     none        +7.3     23280     none   third build, flow figures; M7 blocked over the partitions
 top-first-route             top     global     -31.3     none        +3.5     1661      none   fourth build, flow figures; M7 counted over the partitions
 slice-eco                   slice   ECO route  -14.0     -92.8       +1.2     none      none   before figures only; stopped in detailed routing
+top-first-route             top     global     -16.5     none        +10.0    0         none   fifth build, flow figures after global-route repair
+top-first-signoff           top     GDS        -9.2      -10.7       -26.1    0         0      365.9 x 338.9 um; slice views without wires; flat -150.2 ps
 =========================== ======= ========== ========= =========== ======== ========= ====== ==================
 
 From slice-first-route on, timing is sign-off's (extracted, propagated
@@ -41,6 +43,10 @@ The placed layouts of the last run:
 .. image:: atc_slice_placed.png
 
 .. image:: atc_top_placed.png
+
+The routed top of top-first-signoff:
+
+.. image:: atc_top_routed.png
 
 The routed slice of slice-first-route:
 

@@ -9,41 +9,45 @@ slice (`atc_slice`, hardened once and placed four times) is a 4-way cache of
 DMA write-data bus crosses the die in two pipeline stages. The design is in
 ASAP7 at 1.1 GHz (SS, 0.63 V, 100 C), with 20 SRAMs.
 
-![routed slice](runs/atc_slice_routed.png)
+![routed top](runs/atc_top_routed.png)
 
-The routed `atc_slice` partition: the four SRAMs on the far (north) edge in
-back-to-back pairs, the logic toward the pins on the south edge.
+The routed `atc_top`: the four slices in two rows around the spine, the tables'
+SRAMs at its ends, the bus stages' fences (yellow) and the top's logic between
+them.
 
 ## Targets and results
 
 Slice figures come from `signoff run signoff/atc_slice.toml` on the third
 routed slice (slice RTL of commit e6feb48, flow of commit f652904, run record
-`runs/slice-third-pass.rst`). The top has not been
-routed yet: its global route overflowed in four builds (run record
-`runs/top-first-route.rst`). The installed global router took M7 as blocked
-over the partitions; with that fixed (commit b05e0fc) 1,661 overflow remained.
-The same database then routed without overflow with M7 at no derate, which the
-flow now sets; a build with it has not been made.
+`runs/slice-third-pass.rst`). Top figures come from the fifth top build, the
+first routed one (flow of commit c45cce1), its full sign-off run and a second
+run of the open checks after the fixes of commit 759d5fb (run record
+`runs/top-first-signoff.rst`). That build was timed on slice views written
+without wire parasitics, which put the slices' registers 135 ps after the
+top's in the flat check. The views are corrected (commit 759d5fb), and a
+build on them has not been routed yet.
 
 | target | limit | result | run |
 |---|---|---|---|
 | setup at SS, slice | closed | -14.0 ps (22 endpoints, miss queue free counts) | runs/slice-third-pass.rst |
 | hold at SS and FF, slice | closed | met (+12.9 ps SS, +0.7 ps FF) | runs/slice-third-pass.rst |
-| setup and hold, top | closed | not run (no routed top); after the tree, -31.3 ps setup and +3.5 ps hold in the flow (fourth build) | runs/top-first-route.rst |
+| setup and hold, top | closed | setup -9.2 ps, hold -26.1 ps at SS on 8 port inputs, removal -7.2 ps, on the old slice views | runs/top-first-signoff.rst |
 | IR drop, slice share | 0.32% | 0.147% VDD, 0.159% VSS | runs/slice-third-pass.rst |
-| IR drop, top share | 2.08% | not run (no routed top) | |
-| IR drop, levels added | 3% at 1.25 times full load | not run (no top IR figure) | `make ir-sum` |
+| IR drop, top share | 2.08% | 1.949% VDD, 1.861% VSS | runs/top-first-signoff.rst |
+| IR drop, levels added | 3% at 1.25 times full load | 2.620% VDD, 2.525% VSS | `make ir-sum`, runs/top-first-signoff.rst |
 | skew inside the slice | 30 ps budget | 49.8 ps (clock_skew_ns); port registers 22.2 ps from the mean | runs/slice-third-pass.rst |
-| flat clk skew | at most 100 ps | not run (no routed top) | `make flat-skew` |
+| flat clk skew | at most 100 ps | 190.3 ps (slices 134.6 ps after the top, old views) | `make flat-skew`, runs/top-first-signoff.rst |
 | idle and quarter-load power | 15% and 40% of full load | not run on the final top; 4.0% and 39.5% on the first placed top with the first routed slice | `make power-ratio` |
 | slice workload power | (figure only) | 22.4 mW, 18.3 mW of it in the SRAMs | runs/slice-third-pass.rst |
-| SLVT share | at most 35% of cells | not run on the final top | `make slvt-share` |
+| SLVT share | at most 35% of cells | 3.4% flat (slice 3.5%, top 2.8%) | `make slvt-share` |
 | partition utilization | 53% | 51.6% (cells, taps and macros over the core) | runs/slice-third-pass.rst |
-| channels | at most 12 um | slice 11.954 um; the top's 12 um gaps are blocked for cells after global placement (commit a2ff363), not measured routed | `make utilization` |
+| channels | at most 12 um | 11.954 um at both levels, routed | `make utilization` |
 | DRC, LVS, routing, slice | clean | clean | runs/slice-third-pass.rst |
+| DRC, LVS, routing, antenna, top | clean | clean | runs/top-first-signoff.rst |
+| flat timing | closed | setup -150.2 ps at SS (slice to slice through the return handshake), hold -46.2 ps in shift, old views | `make flat-timing`, runs/top-first-signoff.rst |
 | scan flush, slice | every chain | pass: 4 chains, 6,006 flops, longest 1,502 | `make scan-flush-slice` |
-| scan flush, top | every chain | not run on a routed top; passed on the first placed top (21 chains, 30,704 flops) | `make scan-flush-top` |
-| reset simulation (Icarus) | no control output unknown | RTL pass at both levels; netlists not run (no routed top) | `make reset-sim` |
+| scan flush, top | every chain | pass: 21 chains, 30,714 flops, longest 1,635 | `make scan-flush-top` |
+| reset simulation (Icarus) | no control output unknown | pass: RTL and final netlists of both levels | `make reset-sim` |
 | SRAM enables without an access | none | not run on the final top; 0 on the first placed top | `make sram-enable-check` |
 | hit translations per cycle | at least 1.98 | 1.998 | bench `test=hit_stream` |
 | hit latency | at most 12 cycles | 12 | bench `test=latency` |
@@ -55,19 +59,21 @@ flow now sets; a build with it has not been made.
 Placed and routed timing rests on the fakeram's typical-only timing view, so
 paths through the SRAMs are estimates.
 
-The design is not signed off. The slice's full run ends SIGNOFF OPEN: 24
-checks pass, and setup (-14.0 ps), clock-pin slew (64 ps at TT) and data slew
-(365 ps on 11 pins) stand in `signoff/pending` with their figures. A
-post-route ECO stage for them (`flow/eco.tcl`, not yet part of `make`) has
-had one run, stopped in detailed routing (`runs/slice-eco.rst`). The top has
-no routed database yet, so its full sign-off run, flat timing, flat skew, the
-IR sum and the netlist simulations of the final top have not been run. The slice figures come from the third pass's flow (commit f652904); the
-current flow also keeps the tree cells out of repair, so `make signoff` from a
-clean checkout would rebuild a slightly different slice, and that full rebuild
-has not been run end to end. The
-RTL is frozen at commit a3957ab (see the specification); two reasons for a
-change are already known from the top's tree trials, the return handshake and
-the root gate enable path from the slice's `busy` pin.
+The design is not signed off. The slice's full run ends SIGNOFF OPEN, with
+setup (-14.0 ps), clock-pin slew (64 ps at TT) and data slew (365 ps on 11
+pins) in `signoff/pending`. A post-route ECO stage for them (`flow/eco.tcl`,
+not yet part of `make`) is recorded in `runs/slice-eco.rst`. The top is
+routed and has had a full run. It ended SIGNOFF FAIL on pending rows written
+before routing (since removed) and open on slack, slew, IR and the slice's
+level. IR passes with the corrected bump model.
+Its flat timing and skew fail, largely because its slice views had no wire
+parasitics. The slice figures come from the third pass's flow (commit
+f652904); the current flow also keeps the tree cells out of repair, so `make
+signoff` from a clean checkout would rebuild a slightly different slice, and
+that full rebuild has not been run end to end. The RTL is frozen at commit
+a3957ab (see the specification); two reasons for a change are known from the
+top, the return handshake and the root gate enable path from the slice's
+`busy` pin, and the flat check's worst paths are these.
 
 ## Documents
 
@@ -91,7 +97,7 @@ rumur (`apt-get install rumur`).
 |---|---|
 | `make ci` | what CI runs: model, scan and reset script tests, bench, mutants and coverage sign-off of both levels, the slice's flow check to global placement, the slice placed and held to its floorplan and scan targets, early sign-off of both levels |
 | `make slice-final`, `make slice-abstract`, `make top-final` | each level to GDS; the partition's LEF, Liberty (one corner a session), GDS and clock latency for the top |
-| `make top-abstract`, `make handoff` | the top's LEF and Liberty; both levels' GDS, LEF, Liberty, netlist, SPEF and SDC in `build/handoff` (not run yet: no routed top) |
+| `make top-abstract`, `make handoff` | the top's LEF and Liberty; both levels' GDS, LEF, Liberty, netlist, SPEF and SDC in `build/handoff` (not run yet) |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level, then the project's own checks (use `make -k`) |
 | `make scan-flush-slice`, `make scan-flush-top`, `make reset-sim` | scan flush and four-state reset simulation on the final netlists |
 | `make floorplan-check`, `make timing-report` | floorplan targets and placed timing of both levels |
