@@ -267,8 +267,11 @@ atc_eco_legalize
 global_route -end_incremental -congestion_report_file $congestion_report
 
 # SLEW
-repair_design -verbose
+# Each repair runs inside an incremental global route. Repair estimates its
+# nets from Steiner trees and never calls the global router itself, so the
+# router sees the nets that it adds only while it is listening.
 global_route -start_incremental -congestion_report_file $congestion_report
+repair_design -verbose
 global_connect
 atc_eco_legalize
 global_route -end_incremental -congestion_report_file $congestion_report
@@ -277,11 +280,11 @@ global_route -end_incremental -congestion_report_file $congestion_report
 # Sizing goes first; buffering follows only where sizing leaves a miss.
 set setup_margin 5                  ;# ps, for routes that differ from their guides
 set hold_margin 4                   ;# ps, the most by which hold here reads over sign-off
+global_route -start_incremental -congestion_report_file $congestion_report
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
   -skip_buffering -skip_gate_cloning -verbose
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
-global_route -start_incremental -congestion_report_file $congestion_report
 global_connect
 atc_eco_legalize
 global_route -end_incremental -congestion_report_file $congestion_report
@@ -331,11 +334,26 @@ foreach net $touched {
     odb::dbWire_destroy $wire
   }
 }
+
+# The router skips a net without guides and says nothing, which showed only
+# as unrouted nets an hour later. Such nets stop the stage here.
+set unguided {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getGuides]] == 0
+      && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend unguided [$net getName]
+  }
+}
+if {[llength $unguided] > 0} {
+  utl::error FLW 77 "eco: [llength $unguided] nets have neither wires nor guides: [lrange $unguided 0 9]"
+}
+
 set route_args {}
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
 detailed_route -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1 {*}$route_args
 set violations 0
@@ -344,10 +362,13 @@ if {[file exists $drc_report]} {
   set violations [llength [regexp -all -inline -line {^\s*violation type:} [read $report]]]
   close $report
 }
+# A failed route is kept for inspection, since it took the longest.
 if {$violations > 0} {
+  write_db [file rootname $eco_out]_failed.odb
   utl::error FLW 74 "eco: $violations routing violations left, see $drc_report"
 }
-if {![design_is_routed]} {
+if {![design_is_routed -verbose]} {
+  write_db [file rootname $eco_out]_failed.odb
   utl::error FLW 75 "eco: nets left unrouted"
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log

@@ -55,6 +55,8 @@ $(FLOW_STAMPS)/slice-place.sha: flow/global_connect.tcl flow/scan_stitch.tcl FOR
 	$(content_stamp)
 $(FLOW_STAMPS)/slice-cts.sha: $(CTS_INPUTS) FORCE
 	$(content_stamp)
+$(FLOW_STAMPS)/slice-route.sha: flow/eco.tcl flow/eco_orfs.mk FORCE
+	$(content_stamp)
 $(FLOW_STAMPS)/top-synth.sha: $(TOP_RTL) flow/synth.tcl flow/atc_top.mk FORCE
 	$(content_stamp)
 $(FLOW_STAMPS)/top-floorplan.sha: $(TOP_RESULTS)/1_synth.odb flow/floorplan.py $(TOP_FLOORPLAN_INPUTS) $(FLOW_STAMPS)/top-views.sha FORCE
@@ -98,9 +100,12 @@ $(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_6_place_repair_timing.odb $(FLOW_
 	$(SLICE_ORFS) clean_cts
 	$(SLICE_ORFS) do-cts
 
-$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/4_cts.odb
+# The post-route ECO repairs the last timing and slew misses on the routed
+# database and writes the result in place of the plain route.
+$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/4_cts.odb $(FLOW_STAMPS)/slice-route.sha
 	$(SLICE_ORFS) clean_route
 	$(SLICE_ORFS) do-route
+	$(SLICE_ORFS) ATC_ECO_OUT=5_route.odb do-atc-eco
 
 $(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/5_route.odb
 	$(SLICE_ORFS) clean_finish

@@ -27,3 +27,5 @@ do-atc-timing:
 .PHONY: do-atc-script
 do-atc-script:
 	$(OPENROAD_CMD) $(ATC_SCRIPT)
+
+include $(ATC_ROOT)/flow/eco_orfs.mk

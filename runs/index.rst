@@ -30,6 +30,7 @@ top-first-route             top     global     -4.2      -15924.7    +6.7     24
 top-first-route             top     global     -18.7     none        +7.3     23280     none   third build, flow figures; M7 blocked over the partitions
 top-first-route             top     global     -31.3     none        +3.5     1661      none   fourth build, flow figures; M7 counted over the partitions
 slice-eco                   slice   ECO route  -14.0     -92.8       +1.2     none      none   before figures only; stopped in detailed routing
+slice-eco                   slice   GDS        +0.8      0           +4.1     none      0      second run, sign-off of the checks the ECO changes
 top-first-route             top     global     -16.5     none        +10.0    0         none   fifth build, flow figures after global-route repair
 top-first-signoff           top     GDS        -9.2      -10.7       -26.1    0         0      365.9 x 338.9 um; slice views without wires; flat -150.2 ps
 =========================== ======= ========== ========= =========== ======== ========= ====== ==================

@@ -1,144 +1,200 @@
-Slice: first post-route ECO
-===========================
+Slice: post-route ECO
+=====================
 
-The third routed slice ends sign-off with three open checks: setup at SS,
-clock-pin slew at TT and data slew at SS. We wrote a post-route ECO stage
-(``flow/eco.tcl``, make target ``do-atc-eco``) that repairs them on the routed
-database instead of placing again, and ran it on a copy of the third slice's
-``6_final.odb`` in a build folder of its own. The run was stopped in
-detailed routing at the end of the working session, so the after figures,
-``do-finish``, the GDS and the sign-off run are still missing.
+The third routed slice ended sign-off with three open checks: setup at SS,
+clock-pin slew at TT and data slew at SS. The post-route ECO stage
+(``flow/eco.tcl``, make target ``do-atc-eco``) repairs them on the routed
+database instead of placing again. We ran it on a copy of the third slice's
+``6_final.odb`` in a build folder of its own, then ran ORFS ``do-finish`` and
+``do-gds`` on the result and signed off the checks that the ECO can change.
+All three misses are closed there, and hold, clock skew and port register
+skew still pass.
 
 Causes
 ------
-
-The three misses come from a few nets each:
 
 - Setup (-14.0 ps at SS, 22 endpoints) runs from the miss queue's entry
   pages through the compare into ``free_entries``, ``entry_no_install``,
   ``entry_sent`` and one clock gate enable (``lkp_valid``). On the worst
   path the launch register is clocked at 494 ps and the capture register at
-  421 ps, so the path loses 73 ps of skew.
+  421 ps.
 - Clock-pin slew (64.0 ps at TT, limit 60) is on two leaf nets. The BUFx12
   that drives ``clknet_3_5_0__20982_`` stands 30 to 45 um from its ten
-  ``e6_page`` registers. ``clknet_leaf_4_clk_regs`` drives 30 sinks over
+  ``e6_page`` registers, and ``clknet_leaf_4_clk_regs`` drives 30 sinks over
   about 40 um.
 - Data slew (up to 365 ps at SS, limit 320) is on the ``QN`` nets of
   ``e6_gen[11]`` and ``e6_page[34]``. Each SDFHx1 drives a 40 um wire to an
   XNOR of the compare.
 
-The ECO session reproduces sign-off's figures on the unchanged database: WNS
--14.0 ps, the same 11 slew pins, 64.0 ps on the same 9 clock pins, and a mean
-clock arrival of 435.1 ps at SS with 49.8 ps spread. Hold reads up to 3 ps
-more optimistic than sign-off's one-corner sessions (1.2 ps against 0.7 ps
-at FF), so hold repair keeps a 4 ps margin.
-
 The stage
 ---------
 
-Each step is a stock OpenROAD command unless noted:
-
-- The input is extracted with the platform's RCX rules and via resistances
-  in a second OpenROAD session, and the SPEF is read for the slow, typical
-  and fast corners. The constraints are read after that, since the port
-  budgets count from the mean clock arrival as timed when they are read.
-- ``remove_fillers``. The third slice's ``6_final.odb`` holds 53,515 filler
-  cells and no metal fill, because the platform sets no density fill rules
-  and ``do-finish`` copies the routed database.
-- Clock leaves with a sink over 57 ps at TT are split in two by location.
-  A copy of the leaf buffer hangs on the same input net and takes the half
-  further from the original (own odb code).
+- The input is extracted with the platform's RCX rules in a second OpenROAD
+  session, since ``extract_parasitics`` rewrites the wires that it reads and
+  drops the router's patches. The SPEF is read for the slow, typical and
+  fast corners, and the constraints after it, because the port budgets count
+  from the mean clock arrival as timed when they are read.
+- ``remove_fillers``. The input holds 53,515 filler cells and no metal fill.
+- Clock leaves with a sink over 57 ps at TT are split in two by location. A
+  copy of the leaf buffer hangs on the same input net and takes the half
+  further from the original, so that every sink keeps its number of stages.
 - ``repair_design``, then ``repair_timing -setup`` with sizing only, then
-  with buffering, then ``repair_timing -hold``. Margins are 5 ps for setup
-  and 4 ps for hold.
-- ``detailed_placement`` with every unchanged cell locked, between
-  ``global_route -start_incremental`` and ``-end_incremental``, after each
-  repair. ``check_placement`` must pass.
-- Wires are destroyed on every net whose pins changed or whose cells moved
-  or changed size. ``detailed_route`` routes them again, and the stage fails
-  on any violation left or any unrouted net.
-- ``check_antennas``, ``filler_placement``, ``global_connect``, and the
-  database is written. The result is then extracted again in a second
-  session and the same figures are printed.
+  with buffering, then ``repair_timing -hold``, with margins of 5 ps for
+  setup and 4 ps for hold. Repair estimates the nets that it changes from
+  Steiner trees; every other net keeps its extracted parasitics.
+- Each edit runs between ``global_route -start_incremental`` and
+  ``-end_incremental``, with ``detailed_placement`` on the new and resized
+  cells only (the others are locked). ``check_placement`` must pass.
+- Nets whose pins changed, or whose cells moved or changed size, lose their
+  wires. The stage stops if a net has neither wires nor guides, then runs
+  ``detailed_route``, and fails on any violation left or any unrouted net.
+  A failed route is written to ``5_4_eco_failed.odb``.
+- ``check_antennas``, ``filler_placement``, ``global_connect``,
+  ``check_placement``, and ``5_4_eco.odb`` is written. The result is
+  extracted again and the same figures are printed.
 
-Findings on the way
+Incremental routing
 -------------------
 
-- ``extract_parasitics`` rewrites the wires that it reads. After it, a DEF
-  of the third slice held 449 patch rectangles against 55,595 before, so
-  extraction never runs in the session that writes the database.
-- With the global routes as parasitics source, ``repair_design`` stopped::
+The installed router (OpenROAD 26Q2) treats every net that has wires in the
+database as already routed, and its first three iterations leave those nets
+alone. The iterations still work over the whole die. We tried it on the
+input with the wires of 176 random nets removed, capped at
+``-droute_end_iter 1`` on 6 threads:
 
-    [ERROR RSZ-0074] Failed to build tree from global routes for pin '_33053_/Y' and net '_18024_' at grid (154755, 30495): found route to 1 pins, expected 2
+======================================= =================== ==================
+figure                                  guides on all nets  guides on the
+                                                            176 nets only
+======================================= =================== ==================
+track assignment, vertical wires        143,623             513
+memory after track assignment           3.4 GB              0.9 GB
+iteration 0                             about 19 min        18 min 50 s
+violations after iteration 0            1,731 (ECO run)     933
+peak memory                             16.2 GB             13.8 GB
+======================================= =================== ==================
 
-  It did the same after a fresh ``global_route``. Repair now estimates the
-  nets that it changes from Steiner trees, and every other net keeps its
-  extracted parasitics.
-- ``est::estimate_parasitic_net`` crashed (SIGSEGV in
-  ``computeAverageCutResistance``) on the split clock nets. Those three nets
-  go without parasitics until the final extraction, so repair timed them too
-  fast.
-- The incremental global route reported overflow on the split clock's input
-  net, ``clknet_0__20982_`` (capacity 4, usage 200, three cells at
-  x = 132 um). Without ``-congestion_report_file`` it wrote that report under
-  stray file names into the working folder, so every call now names one.
-- With the constraints read before the SPEF, the session read -30.7 ps
-  through ``lkp_valid``, because the port budgets had been timed without
-  wires.
+Clearing the guides of the other nets only shortens track assignment, which
+took 11 s anyway, so the stage keeps every guide and accepts the whole-die
+pass. Most of the violations after iteration 0 are M1 and M2 spacing (265
+and 478), which the incremental iterations can't touch. The first
+iteration that rips up existing wires (the fourth) removes them.
 
 Run
 ---
 
-::
+The run that produced the result (``do-atc-eco`` with
+``ATC_ECO_IN=6_final.odb``, ``NUM_CORES=6``)::
 
   ECO before: setup WNS -14.0 ps, TNS -92.8 ps at slow
   ECO before: hold 1.2 ps at fast
+  ECO before: 11 max slew violations
   ECO before: clock-pin slew over 60 ps at typical on 9 of 6006 pins
   [INFO FLW-0072] eco: clock net clknet_3_5_0__20982_ split, 10 of 11 sinks to eco_clock_buffer_0
   [INFO FLW-0072] eco: clock net clknet_leaf_4_clk_regs split, 4 of 30 sinks to eco_clock_buffer_1
   [INFO RSZ-0038] Inserted 1 buffers in 2 nets.
   [INFO RSZ-0051] Resized 18 instances: 1 up, 0 up match, 0 down, 17 VT
-  [INFO RSZ-0046] Found 42 endpoints with hold violations.
   [INFO RSZ-0032] Inserted 48 hold buffers.
   [INFO FLW-0073] eco: 51 cells added, 19 resized, 1 moved, 176 nets to route again
+  [INFO DRT-0199]   Number of violations = 1764.
+  [INFO DRT-0199]   Number of violations = 792.
+  [INFO DRT-0199]   Number of violations = 770.
+  [INFO DRT-0199]   Number of violations = 24.
+  [INFO DRT-0199]   Number of violations = 4.
+  [INFO DRT-0199]   Number of violations = 4.
+  [INFO DRT-0199]   Number of violations = 0.
+  ECO after: setup WNS 0.0 ps, TNS 0.0 ps at slow
+  ECO after: hold 4.1 ps at fast
+  ECO after: 0 max slew violations
+  ECO after: clock-pin slew over 60 ps at typical on 0 of 6006 pins
+  ECO after: clock arrival at slow mean 435.7 ps, spread 50.1 ps
 
-Hold repair started from -21.0 ps on scan inputs of ``u_miss_queue``, which
-the unchanged database did not show. It followed the clock split, while the
-split nets had no parasitics, and may not be real. Only the final extraction
-can tell.
+Detailed routing took 67 minutes on 6 threads and peaked at 16.3 GB. Hold
+repair started from -21.0 ps on scan inputs of ``u_miss_queue``, which the
+unchanged database did not show. These misses followed the clock split,
+whose nets had no parasitics during repair, so some of the 48 buffers may be
+more than was needed. They cost no setup at sign-off.
 
-Detailed routing worked over the whole die although 176 nets had lost their
-wires. After 14 minutes on 4 threads its first iteration was 60% through with
-915 violations and 14 GB of memory.
+The session ended with exit 2 after the last figure (``invalid command name
+"r.spef"`` at line 387). The script had been edited during the run, and the
+session read the end of the new file at the old offset. The database had
+been written before that point and is the one signed off below.
 
-========================== ================= ================ ==========
-figure                     before (sign-off) before (ECO)     after
-========================== ================= ================ ==========
-setup WNS at SS            -14.0 ps          -14.0 ps         not yet
-setup TNS at SS            -104.1 ps         -92.8 ps         not yet
-hold at FF                 +0.7 ps           +1.2 ps          not yet
-hold at SS                 +12.9 ps          +15.4 ps         not yet
-clock-pin slew at TT       64.0 ps, 9 pins   64.0 ps, 9 pins  not yet
-data slew at SS            365 ps, 11 pins   365 ps, 11 pins  not yet
-clock skew                 49.8 ps           49.8 ps          not yet
-router violations          0                                  not yet
-cells added / resized                                         51 / 19
-========================== ================= ================ ==========
+Sign-off
+--------
 
-The ECO's TNS is in the flow's own mode with ``scan_en`` free, and sign-off's
-in ``func``. Its skew is the spread of register clock arrivals at SS.
+``signoff run build/eco/atc_slice.toml --only slack,clocks,electrical,parasitics,routing,antenna,drc,lvs,placement,grid,equiv -j 3 --out build/eco/signoff``
+on the ``do-finish`` and ``do-gds`` result ended SIGNOFF FAIL. Every
+item measured on the design passes. The three fails are the pending rows of
+slack, clocks and electrical, under which nothing fails any longer.
+
+=========================== ================= =================
+figure                      before            after
+=========================== ================= =================
+setup WNS at SS             -14.0 ps          +0.8 ps
+setup TNS at SS             -104.1 ps         0
+hold at FF                  +0.7 ps           +4.1 ps
+hold at SS                  +12.9 ps          +13.3 ps
+clock-pin slew at TT        64.0 ps, 9 pins   46.3 ps, 0 pins
+data slew at SS             365 ps, 11 pins   309 ps, 0 pins
+clock skew                  49.8 ps           50.1 ps
+port register skew at SS    22.2 ps           22.7 ps
+mean clock arrival at SS    435.1 ps          435.7 ps
+router violations           0                 0
+placed cells                29,951            30,002
+utilization                 51.6%             51.6%
+cells added / resized                         51 / 19
+=========================== ================= =================
+
+The before column is the third slice's full sign-off run. Routing, drc,
+lvs, placement, grid, parasitics and equiv pass. Antenna is not applicable
+on this kit, and ``check_antennas`` in the stage found 0 violations.
+
+What each fix gained:
+
+- The two leaf splits took the worst clock pin from 64.0 to 46.3 ps and
+  moved the mean arrival by 0.6 ps.
+- One buffer and one resize on the two long ``QN`` nets took the worst data
+  slew from 365 to 309 ps.
+- 17 Vt swaps and one upsize took setup at SS from -14.0 to +0.8 ps.
+- 48 hold buffers took hold at FF from +0.7 to +4.1 ps, against the 4 ps
+  margin.
+
+Failure exits
+-------------
+
+Each exit was seen to fail once on a bad input, with the make target
+returning exit 2:
+
+============= ===================================================== ==========================
+exit          input                                                 seen as
+============= ===================================================== ==========================
+missing input no ``5_3_fillcell.odb`` in the results folder         ORD-0007
+placement     a NAND2x1 placed on top of another (``overlap.odb``)  DPL-0033 after timing repair
+unguided net  one net with its wire and guides removed              FLW-0077 before routing
+              (``unguided.odb``)
+unrouted nets the stage before its fix (below), on the real input   FLW-0075 after routing
+============= ===================================================== ==========================
+
+The unrouted exit fired on a real fault. Repair ran before
+``global_route -start_incremental``, so the global router never saw 24 new
+hold-buffer nets and gave them no guides. The detailed router skipped them
+without a message and they were found only after an hour of routing. Repair
+now runs inside the incremental global route, and the check for nets
+without guides was added.
 
 Not run or not checked
 ----------------------
 
-- The ECO run was stopped in detailed routing, so there is no
-  ``5_4_eco.odb``, no after figures, no ``do-finish`` or ``do-gds``, and no
-  sign-off run on the result. The three misses stay open.
-- The stage's own failure exit was seen only on a missing input database
-  (ORD-0007, exit 2). Its routing-violation and placement checks have not
-  yet met a bad input.
-- Whether the 48 hold buffers were needed, and whether the split leaves keep
-  the port register skew under 45.5 ps, is open until the result is
-  extracted.
-- A full-die detailed route costs about as much as the first route did.
-  Whether the router can be held to the changed nets is open.
+- The routing-violation exit (FLW-0074) has not been seen to fail. A bad
+  input for it (``blocked.odb``, an M2 obstruction over a routed pin) is in
+  the scratch folder, but each try costs a whole-die routing pass of at
+  least 20 minutes.
+- The last edits to the script (the check for nets without guides made to
+  cover every net, and ``DETAILED_ROUTE_END_ITERATION`` passed to the
+  router) were made after the run started, so the run used the check on
+  the changed nets only. The bad-input runs used the final script.
+- The sign-off run covered only the checks named above. Power, IR drop,
+  gate-level simulation, the RTL proof, structure, SDC, constrained and
+  exceptions were not run on the ECO result.
+- The hold buffers were sized while the split clock nets had no parasitics.
+  Whether fewer would do was not checked.

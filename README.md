@@ -61,8 +61,11 @@ paths through the SRAMs are estimates.
 
 The design is not signed off. The slice's full run ends SIGNOFF OPEN, with
 setup (-14.0 ps), clock-pin slew (64 ps at TT) and data slew (365 ps on 11
-pins) in `signoff/pending`. A post-route ECO stage for them (`flow/eco.tcl`,
-not yet part of `make`) is recorded in `runs/slice-eco.rst`. The top is
+pins) in `signoff/pending`. The post-route ECO stage (`flow/eco.tcl`, now
+part of the slice's route in `make`) met all three on that database: setup
++0.8 ps, clock-pin slew 46.3 ps, data slew 309 ps, with hold, skew, routing,
+DRC and LVS passing (`runs/slice-eco.rst`). Its full sign-off run has not
+been made, and the top was built on the slice before the ECO. The top is
 routed and has had a full run. It ended SIGNOFF FAIL on pending rows written
 before routing (since removed) and open on slack, slew, IR and the slice's
 level. IR passes with the corrected bump model.
