@@ -111,6 +111,8 @@ slvt-share           pass   slice 3.5%, top 2.8%, flat 3.4% (limit 35%)
 ir-sum               pass   VDD 2.620%, VSS 2.525% at 1.25 times full load (run 2)
 flat-timing          fail   -150.2 ps setup at SS, -46.2 ps hold in shift
 flat-skew            fail   190.3 ps (limit 100)
+power-ratio          pass   idle 8.0%, quarter load 39.5% of full load, extracted
+sram-enable-check    pass   no macro enabled without an access, flat netlists
 ==================== ====== =====================================================
 
 ``ir-sum`` read run 2's top figures and the third slice's. Run with run 1's

@@ -37,7 +37,7 @@ build on them has not been routed yet.
 | IR drop, levels added | 3% at 1.25 times full load | 2.620% VDD, 2.525% VSS | `make ir-sum`, runs/top-first-signoff.rst |
 | skew inside the slice | 30 ps budget | 49.8 ps (clock_skew_ns); port registers 22.2 ps from the mean | runs/slice-third-pass.rst |
 | flat clk skew | at most 100 ps | 190.3 ps (slices 134.6 ps after the top, old views) | `make flat-skew`, runs/top-first-signoff.rst |
-| idle and quarter-load power | 15% and 40% of full load | not run on the final top; 4.0% and 39.5% on the first placed top with the first routed slice | `make power-ratio` |
+| idle and quarter-load power | 15% and 40% of full load | idle 8.0%, quarter load 39.5% (extracted top and slice, fifth top build) | `make power-ratio` |
 | slice workload power | (figure only) | 22.4 mW, 18.3 mW of it in the SRAMs | runs/slice-third-pass.rst |
 | SLVT share | at most 35% of cells | 3.4% flat (slice 3.5%, top 2.8%) | `make slvt-share` |
 | partition utilization | 53% | 51.6% (cells, taps and macros over the core) | runs/slice-third-pass.rst |
@@ -48,7 +48,7 @@ build on them has not been routed yet.
 | scan flush, slice | every chain | pass: 4 chains, 6,006 flops, longest 1,502 | `make scan-flush-slice` |
 | scan flush, top | every chain | pass: 21 chains, 30,714 flops, longest 1,635 | `make scan-flush-top` |
 | reset simulation (Icarus) | no control output unknown | pass: RTL and final netlists of both levels | `make reset-sim` |
-| SRAM enables without an access | none | not run on the final top; 0 on the first placed top | `make sram-enable-check` |
+| SRAM enables without an access | none | none on all 20 macros, flat final netlists | `make sram-enable-check` |
 | hit translations per cycle | at least 1.98 | 1.998 | bench `test=hit_stream` |
 | hit latency | at most 12 cycles | 12 | bench `test=latency` |
 | mutants, slice | 85% and 70% | 90% and 80% | runs/slice-third-pass.rst |
