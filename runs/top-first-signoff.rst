@@ -98,6 +98,24 @@ without parasitics, all without a load), and the new views give 399.7,
 the old views. A sixth top build on the new views, from placement, was
 started after this record.
 
+Sixth build on the corrected views
+----------------------------------
+
+From placement on, with the new views and otherwise the same flow (commit
+759d5fb), the tree step balanced 92 branches to 33.7 ps between means, and
+repair ended at -113.6 ps setup (hold +5.7 ps) with 8,494 hold buffers.
+Global routing again ended without overflow, and repair after it left
+-113.7 ps on 28 endpoints::
+
+  final |       0 |     173 |        8 |      0 |     8 |    +0.0% | -113.701 |   -19189.1 |    -1070.9 |     28 | u_slice_gate1.u_icg/ENA
+
+The worst path starts inside the slice, whose view now gives 669 ps from its
+clock pin to ``busy``, and ends at the enable of that slice's root clock
+gate, which is clocked before the slice. The next is the return handshake
+into ``u_slice2/tx_rsp_ready``. Both are the RTL-level causes known from the
+top's tree trials, now measured on views with wires. Repair met neither
+and both call for an RTL change against the freeze.
+
 Own checks
 ----------
 
@@ -127,3 +145,5 @@ Not run or not checked
   stage has not yet been run on the top.
 - The flat figures come from the old top on the old views. Whether the
   sixth build meets the boundary skew is open until it is routed.
+- The top was built on the third slice as it was before its ECO
+  (``runs/slice-eco.rst``).
