@@ -4,18 +4,18 @@ atc_slice,bench_hit_latency_cycles,12
 atc_slice,bench_hit_translations_per_cycle,1.9977
 atc_slice,bench_load_end_ns,5602.2
 atc_slice,bench_load_start_ns,1966.2
-atc_slice,cell_area_um2,4695.55
+atc_slice,cell_area_um2,4699.7
 atc_slice,core_area_um2,20162.4
 atc_slice,die_area_um2,20792.9
 atc_slice,excepted_endpoints,0
 atc_slice,exceptions,2
-atc_slice,hold_slack_ns,0.000706
+atc_slice,hold_slack_ns,0.004078
 atc_slice,period_ns,0.909
-atc_slice,power_mw,22.4041
-atc_slice,setup_slack_ns,-0.013967
+atc_slice,power_mw,22.4175
+atc_slice,setup_slack_ns,0.000821
 atc_slice,synth_cells,22495
 atc_slice,timed_endpoints,25796
-atc_slice,wire_length_um,260298
+atc_slice,wire_length_um,260381
 atc_top,bench_cycles,6582
 atc_top,bench_hit_latency_cycles,12
 atc_top,bench_hit_translations_per_cycle,1.9977

@@ -17,32 +17,34 @@ them.
 
 ## Targets and results
 
-Slice figures come from `signoff run signoff/atc_slice.toml` on the third
-routed slice (slice RTL of commit e6feb48, flow of commit f652904, run record
-`runs/slice-third-pass.rst`). Top figures come from the fifth top build, the
-first routed one (flow of commit c45cce1), its full sign-off run and a second
-run of the open checks after the fixes of commit 759d5fb (run record
-`runs/top-first-signoff.rst`). That build was timed on slice views written
-without wire parasitics, which put the slices' registers 135 ps after the
-top's in the flat check. The views are corrected (commit 759d5fb), and a
-build on them has not been routed yet.
+Slice figures come from `signoff run signoff/atc_slice.toml --record` on the
+third routed slice after its post-route ECO (slice RTL of commit e6feb48,
+ECO stage of commit 2d28152, run records `runs/slice-third-pass.rst` and
+`runs/slice-eco.rst`). That run ends SIGNOFF PASS. Top figures come from the
+fifth top build, the first routed one (flow of commit c45cce1), its full
+sign-off run and a second run of the open checks after the fixes of commit
+759d5fb (run record `runs/top-first-signoff.rst`). That build was timed on
+slice views written without wire parasitics, which put the slices' registers
+135 ps after the top's in the flat check. The views are corrected (commit
+759d5fb). A sixth top build on them is routed, and its sign-off run had not
+ended when these figures were written.
 
 | target | limit | result | run |
 |---|---|---|---|
-| setup at SS, slice | closed | -14.0 ps (22 endpoints, miss queue free counts) | runs/slice-third-pass.rst |
-| hold at SS and FF, slice | closed | met (+12.9 ps SS, +0.7 ps FF) | runs/slice-third-pass.rst |
+| setup at SS, slice | closed | +0.8 ps | runs/slice-eco.rst |
+| hold at SS and FF, slice | closed | +13.3 ps SS, +4.1 ps FF | runs/slice-eco.rst |
 | setup and hold, top | closed | setup -9.2 ps, hold -26.1 ps at SS on 8 port inputs, removal -7.2 ps, on the old slice views | runs/top-first-signoff.rst |
-| IR drop, slice share | 0.32% | 0.147% VDD, 0.159% VSS | runs/slice-third-pass.rst |
+| IR drop, slice share | 0.32% | 0.159% | runs/slice-eco.rst |
 | IR drop, top share | 2.08% | 1.949% VDD, 1.861% VSS | runs/top-first-signoff.rst |
 | IR drop, levels added | 3% at 1.25 times full load | 2.620% VDD, 2.525% VSS | `make ir-sum`, runs/top-first-signoff.rst |
-| skew inside the slice | 30 ps budget | 49.8 ps (clock_skew_ns); port registers 22.2 ps from the mean | runs/slice-third-pass.rst |
+| skew inside the slice | 30 ps budget | 50.1 ps (clock_skew_ns); port registers 22.7 ps from the mean; clock-pin slew 46.3 ps at TT | runs/slice-eco.rst |
 | flat clk skew | at most 100 ps | 190.3 ps (slices 134.6 ps after the top, old views) | `make flat-skew`, runs/top-first-signoff.rst |
 | idle and quarter-load power | 15% and 40% of full load | idle 8.0%, quarter load 39.5% (extracted top and slice, fifth top build) | `make power-ratio` |
 | slice workload power | (figure only) | 22.4 mW, 18.3 mW of it in the SRAMs | runs/slice-third-pass.rst |
 | SLVT share | at most 35% of cells | 3.4% flat (slice 3.5%, top 2.8%) | `make slvt-share` |
 | partition utilization | 53% | 51.6% (cells, taps and macros over the core) | runs/slice-third-pass.rst |
 | channels | at most 12 um | 11.954 um at both levels, routed | `make utilization` |
-| DRC, LVS, routing, slice | clean | clean | runs/slice-third-pass.rst |
+| DRC, LVS, routing, slice | clean | clean | runs/slice-eco.rst |
 | DRC, LVS, routing, antenna, top | clean | clean | runs/top-first-signoff.rst |
 | flat timing | closed | setup -150.2 ps at SS (slice to slice through the return handshake), hold -46.2 ps in shift, old views | `make flat-timing`, runs/top-first-signoff.rst |
 | scan flush, slice | every chain | pass: 4 chains, 6,006 flops, longest 1,502 | `make scan-flush-slice` |
@@ -59,24 +61,17 @@ build on them has not been routed yet.
 Placed and routed timing rests on the fakeram's typical-only timing view, so
 paths through the SRAMs are estimates.
 
-The design is not signed off. The slice's full run ends SIGNOFF OPEN, with
-setup (-14.0 ps), clock-pin slew (64 ps at TT) and data slew (365 ps on 11
-pins) in `signoff/pending`. The post-route ECO stage (`flow/eco.tcl`, now
-part of the slice's route in `make`) met all three on that database: setup
-+0.8 ps, clock-pin slew 46.3 ps, data slew 309 ps, with hold, skew, routing,
-DRC and LVS passing (`runs/slice-eco.rst`). Its full sign-off run has not
-been made, and the top was built on the slice before the ECO. The top is
-routed and has had a full run. It ended SIGNOFF FAIL on pending rows written
-before routing (since removed) and open on slack, slew, IR and the slice's
-level. IR passes with the corrected bump model.
-Its flat timing and skew fail, largely because its slice views had no wire
-parasitics. The slice figures come from the third pass's flow (commit
-f652904); the current flow also keeps the tree cells out of repair, so `make
-signoff` from a clean checkout would rebuild a slightly different slice, and
-that full rebuild has not been run end to end. The RTL is frozen at commit
-a3957ab (see the specification); two reasons for a change are known from the
-top, the return handshake and the root gate enable path from the slice's
-`busy` pin, and the flat check's worst paths are these.
+The design is not signed off. The slice passes sign-off on its ECO database,
+which `make` now builds (the ECO runs as part of the slice's route). The top
+is routed and has had a full run. It ended SIGNOFF FAIL on pending rows
+written before routing (since removed) and open on slack, slew, IR and the
+slice's level. IR passes with the corrected bump model. Its flat timing and
+skew fail, first because its slice views had no wire parasitics, and on the
+corrected views because of two RTL-level paths: the slice's `busy` output to
+its root clock gate's enable, and the return handshake (-113.7 ps after
+global routing in the sixth build). The RTL is frozen at commit a3957ab (see
+the specification), and these two paths are the reasons for its next change.
+`make signoff` from a clean checkout has not been run end to end.
 
 ## Documents
 
