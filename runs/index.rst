@@ -33,6 +33,7 @@ slice-eco                   slice   ECO route  -14.0     -92.8       +1.2     no
 slice-eco                   slice   GDS        +0.8      0           +4.1     none      0      second run, sign-off of the checks the ECO changes
 top-first-route             top     global     -16.5     none        +10.0    0         none   fifth build, flow figures after global-route repair
 top-first-signoff           top     GDS        -9.2      -10.7       -26.1    0         0      365.9 x 338.9 um; slice views without wires; flat -150.2 ps
+top-first-signoff           top     GDS        -103.6    -950.5      -11.0    0         0      sixth build, views with wires; flat -161.2 ps, skew 82.3 ps
 =========================== ======= ========== ========= =========== ======== ========= ====== ==================
 
 From slice-first-route on, timing is sign-off's (extracted, propagated

@@ -21,16 +21,16 @@ atc_top,bench_hit_latency_cycles,12
 atc_top,bench_hit_translations_per_cycle,1.9977
 atc_top,bench_load_end_ns,5602.2
 atc_top,bench_load_start_ns,1966.2
-atc_top,cell_area_um2,4951.76
+atc_top,cell_area_um2,5113.07
 atc_top,core_area_um2,122451
 atc_top,die_area_um2,123968
 atc_top,excepted_endpoints,580
-atc_top,exceptions,6
-atc_top,hold_slack_ns,-0.026072
+atc_top,exceptions,7
+atc_top,hold_slack_ns,-0.019044
 atc_top,max_delays_ns,10.909
 atc_top,period_ns,0.909
-atc_top,power_mw,133.998
-atc_top,setup_slack_ns,-0.524423
+atc_top,power_mw,134.427
+atc_top,setup_slack_ns,-0.103579
 atc_top,synth_cells,22279
-atc_top,timed_endpoints,31238
-atc_top,wire_length_um,697969
+atc_top,timed_endpoints,31233
+atc_top,wire_length_um,688370

@@ -116,6 +116,28 @@ into ``u_slice2/tx_rsp_ready``. Both are the RTL-level causes known from the
 top's tree trials, now measured on views with wires. Repair met neither
 and both call for an RTL change against the freeze.
 
+The sixth build routed without violations (0 after the fifth iteration).
+Its full sign-off run (``signoff run signoff/atc_top.toml -j 14 --record``,
+with the slice's ECO views and GDS) ended::
+
+  SIGNOFF FAIL atc_top (not signed off): 25 passed; failed: clocks, levels; open: slack, electrical
+
+``levels`` failed only on its pending row, since the slice now passes. The
+misses, now timed on views with wires:
+
+- setup at SS -103.6 ps on 50 endpoints. In ``func`` mode the scan inputs
+  and outputs that pass straight to and from a slice's chain pins get half
+  the period each, and the slice takes 400 ps of clock latency from its pin,
+  so ``scan_in[11]`` into ``u_slice1`` misses by 103.6 ps and four scan
+  outputs by up to 91.3 ps. The flow times no scan input setup and so did
+  not repair these. Slice ``busy`` to its root gate enable misses by 90.2 ps
+  and the return handshake by 74.8 ps.
+- removal -18.5 ps on ``rst_n`` at the reset synchronizer, and hold
+  -11.0 ps on one request input.
+- clock-pin slew 80.5 ps at TT on 28 register pins in ``u_registers``.
+- data slew up to 419 ps at SS on 16 pins, on the port nets over the
+  partitions and their buffers.
+
 Own checks
 ----------
 
@@ -136,6 +158,19 @@ sram-enable-check    pass   no macro enabled without an access, flat netlists
 ``ir-sum`` read run 2's top figures and the third slice's. Run with run 1's
 it failed (3.965% on VSS).
 
+On the sixth build with the ECO slice, the flat checks read::
+
+  flat-timing FAIL: setup WNS -161.2 ps (func slow, 229 violators), hold WNS -5.8 ps (func slow, 1 violators)
+  flat-skew PASS: clk skew 82.3 ps (func slow, limit 100), shares slice 50.1/30, top 53.7/40, boundary 19.6/30 ps
+  slvt-share PASS: SLVT atc_slice 3.6%, atc_top 2.7%, flat 3.4% of standard cells (limit 35%)
+
+The boundary is now within its 30 ps share. The worst flat paths are the
+ones that sign-off reports at the top: ``scan_in[11]`` into a slice chain
+(-161.2 ps), the return handshake from ``u_slice3`` to ``u_slice2``
+(-141.4 ps) and ``busy`` to the root gate (-104.0 ps). The slice and top
+shares (50.1 ps and 53.7 ps) are over the plan's 30 ps and 40 ps, but the
+sum is under the 100 ps limit.
+
 Not run or not checked
 ----------------------
 
@@ -143,7 +178,7 @@ Not run or not checked
   database did not change, only the bump file and constraints.
 - The hold, removal, setup and slew misses have not been repaired. The ECO
   stage has not yet been run on the top.
-- The flat figures come from the old top on the old views. Whether the
-  sixth build meets the boundary skew is open until it is routed.
+- The power, SRAM enable, reset and scan flush runs were made on the fifth
+  build and not repeated on the sixth.
 - The top was built on the third slice as it was before its ECO
   (``runs/slice-eco.rst``).

@@ -26,27 +26,27 @@ sign-off run and a second run of the open checks after the fixes of commit
 759d5fb (run record `runs/top-first-signoff.rst`). That build was timed on
 slice views written without wire parasitics, which put the slices' registers
 135 ps after the top's in the flat check. The views are corrected (commit
-759d5fb). A sixth top build on them is routed, and its sign-off run had not
-ended when these figures were written.
+759d5fb). A sixth top build on them, with the slice's ECO views, is routed
+and signed off, and its figures are given where the table says so.
 
 | target | limit | result | run |
 |---|---|---|---|
 | setup at SS, slice | closed | +0.8 ps | runs/slice-eco.rst |
 | hold at SS and FF, slice | closed | +13.3 ps SS, +4.1 ps FF | runs/slice-eco.rst |
-| setup and hold, top | closed | setup -9.2 ps, hold -26.1 ps at SS on 8 port inputs, removal -7.2 ps, on the old slice views | runs/top-first-signoff.rst |
+| setup and hold, top | closed | sixth build: setup -103.6 ps (scan chain pins of the slices, slice `busy` to its root gate, return handshake), hold -11.0 ps on one port input, removal -18.5 ps | runs/top-first-signoff.rst |
 | IR drop, slice share | 0.32% | 0.159% | runs/slice-eco.rst |
 | IR drop, top share | 2.08% | 1.949% VDD, 1.861% VSS | runs/top-first-signoff.rst |
 | IR drop, levels added | 3% at 1.25 times full load | 2.620% VDD, 2.525% VSS | `make ir-sum`, runs/top-first-signoff.rst |
 | skew inside the slice | 30 ps budget | 50.1 ps (clock_skew_ns); port registers 22.7 ps from the mean; clock-pin slew 46.3 ps at TT | runs/slice-eco.rst |
-| flat clk skew | at most 100 ps | 190.3 ps (slices 134.6 ps after the top, old views) | `make flat-skew`, runs/top-first-signoff.rst |
+| flat clk skew | at most 100 ps | 82.3 ps (boundary 19.6 ps), sixth build | `make flat-skew`, runs/top-first-signoff.rst |
 | idle and quarter-load power | 15% and 40% of full load | idle 8.0%, quarter load 39.5% (extracted top and slice, fifth top build) | `make power-ratio` |
 | slice workload power | (figure only) | 22.4 mW, 18.3 mW of it in the SRAMs | runs/slice-third-pass.rst |
 | SLVT share | at most 35% of cells | 3.4% flat (slice 3.5%, top 2.8%) | `make slvt-share` |
 | partition utilization | 53% | 51.6% (cells, taps and macros over the core) | runs/slice-third-pass.rst |
 | channels | at most 12 um | 11.954 um at both levels, routed | `make utilization` |
 | DRC, LVS, routing, slice | clean | clean | runs/slice-eco.rst |
-| DRC, LVS, routing, antenna, top | clean | clean | runs/top-first-signoff.rst |
-| flat timing | closed | setup -150.2 ps at SS (slice to slice through the return handshake), hold -46.2 ps in shift, old views | `make flat-timing`, runs/top-first-signoff.rst |
+| DRC, LVS, routing, top | clean | clean (fifth and sixth builds) | runs/top-first-signoff.rst |
+| flat timing | closed | sixth build: setup -161.2 ps at SS, hold -5.8 ps | `make flat-timing`, runs/top-first-signoff.rst |
 | scan flush, slice | every chain | pass: 4 chains, 6,006 flops, longest 1,502 | `make scan-flush-slice` |
 | scan flush, top | every chain | pass: 21 chains, 30,714 flops, longest 1,635 | `make scan-flush-top` |
 | reset simulation (Icarus) | no control output unknown | pass: RTL and final netlists of both levels | `make reset-sim` |
@@ -63,13 +63,12 @@ paths through the SRAMs are estimates.
 
 The design is not signed off. The slice passes sign-off on its ECO database,
 which `make` now builds (the ECO runs as part of the slice's route). The top
-is routed and has had a full run. It ended SIGNOFF FAIL on pending rows
-written before routing (since removed) and open on slack, slew, IR and the
-slice's level. IR passes with the corrected bump model. Its flat timing and
-skew fail, first because its slice views had no wire parasitics, and on the
-corrected views because of two RTL-level paths: the slice's `busy` output to
-its root clock gate's enable, and the return handshake (-113.7 ps after
-global routing in the sixth build). The RTL is frozen at commit a3957ab (see
+is routed, and its sixth build's full run passes 25 checks (DRC, LVS, IR,
+routing, gatesim among them) and is open on slack, clock-pin slew and data
+slew. Flat skew passes (82.3 ps). Flat timing fails by 161.2 ps on three
+kinds of path: scan chain pins of the slices timed in `func` mode, the
+slice's `busy` output to its root clock gate's enable, and the return
+handshake. The RTL is frozen at commit a3957ab (see
 the specification), and these two paths are the reasons for its next change.
 `make signoff` from a clean checkout has not been run end to end.
 
