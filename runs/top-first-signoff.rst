@@ -15,7 +15,7 @@ We ran ``signoff run signoff/atc_top.toml -j 8 --record`` on it (run 1),
 then ``--only structure,crossings,slack,sdc,exceptions,constrained,ir,electrical,clocks``
 after the fixes below (run 2), and the project's own checks.
 
-The routed top, cells and macros (``flow/layout_picture.py``):
+The routed top of the sixth build, cells and macros (``flow/layout_picture.py``):
 
 .. image:: atc_top_routed.png
 
