@@ -178,7 +178,9 @@ Not run or not checked
   database did not change, only the bump file and constraints.
 - The hold, removal, setup and slew misses have not been repaired. The ECO
   stage has not yet been run on the top.
-- The power, SRAM enable, reset and scan flush runs were made on the fifth
-  build and not repeated on the sixth.
+- The power ratio and SRAM enable runs were made on the fifth build and
+  not repeated on the sixth. The reset simulation and the scan flush were
+  repeated on the sixth build with the ECO slice and pass (82 outputs; 21
+  chains, 30,714 flops).
 - The top was built on the third slice as it was before its ECO
   (``runs/slice-eco.rst``).
