@@ -36,6 +36,9 @@ export SYNTH_HDL_FRONTEND = slang
 export SYNTH_SCRIPT = $(ATC_ROOT)/flow/synth.tcl
 export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
+# Registers whose reset overrides their enable are gated too. The partition
+# was built and signed off without this, and takes it at its next build.
+export ATC_GATE_RESET_GROUPS = 1
 # Mapping aims 260 ps under the period. Clock gate enables lose the gate's
 # own delay and its branch of the tree, and the ICG's 72 ps setup at SS.
 export ABC_CLOCK_PERIOD_IN_PS = 650

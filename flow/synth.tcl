@@ -20,6 +20,22 @@ opt -purge
 # gate is then hung on scan_en for shift.
 set gate_cell ICGx1_ASAP7_75t_R
 set kept_gates [tee -q -s result.string select -list t:$gate_cell]
+
+# clockgate passes over registers whose synchronous reset overrides their
+# enable. Where ATC_GATE_RESET_GROUPS is set, these are rewritten with the
+# enable over the reset, the enable widened to (enable or reset), so that
+# they get a gate like any other group.
+if {[env_var_equals ATC_GATE_RESET_GROUPS 1]} {
+  set other_types {}
+  foreach pattern {$_DFF_?_ $_DFFE_??_ $_DFF_???_ $_DFFE_????_ $_ALDFF_??_ $_ALDFFE_???_
+                   $_DFFSR_???_ $_DFFSRE_????_ $_SDFF_???_ $_SDFFCE_????_ $_SR_??_
+                   $_DLATCH_?_ $_DLATCH_???_ $_DLATCHSR_???_} {
+    lappend other_types -cell $pattern 01
+  }
+  dfflegalize {*}$other_types
+  opt_merge
+  opt_clean
+}
 clockgate -pos $gate_cell ENA:CLK:GCLK -tie_lo SE -min_net_size 8
 set new_gates 0
 foreach gate [tee -q -s result.string select -list t:$gate_cell] {
