@@ -433,6 +433,14 @@ synthesis. Smaller groups keep their enable as a mux, because a gate and its
 branch of the tree cost more than the gate saves, and every branch is one more
 for the tree builder to balance.
 
+A group whose synchronous reset overrides its enable is gated as well, with
+the gate's enable taken as the group's enable or the reset. Yosys's clock
+gating leaves such groups out, and at the top 575 flops were then clocked in
+every cycle (0.81 mW of the 19.8 mW at quarter load in the seventh build's
+power run), 439 of them the register block's counters and staging registers.
+The partition in its current build was synthesized without this step, so
+its own groups of that kind stay ungated until its next build.
+
 The tree builder gives clock gates and free registers separate trees and
 balances them only coarsely. The first slice tree left 99 to 117 ps between
 registers behind different gates, against the 30 ps budget. Three steps

@@ -1,5 +1,5 @@
 name,figure,value
-atc_slice,bench_cycles,6582
+atc_slice,bench_cycles,6566
 atc_slice,bench_hit_latency_cycles,12
 atc_slice,bench_hit_translations_per_cycle,1.9977
 atc_slice,bench_load_end_ns,5602.2
@@ -11,7 +11,7 @@ atc_slice,excepted_endpoints,0
 atc_slice,exceptions,2
 atc_slice,hold_slack_ns,0.004078
 atc_slice,period_ns,0.909
-atc_slice,power_mw,22.4175
+atc_slice,power_mw,22.4277
 atc_slice,setup_slack_ns,0.000821
 atc_slice,synth_cells,22495
 atc_slice,timed_endpoints,25796
