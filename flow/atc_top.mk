@@ -109,4 +109,9 @@ export SETUP_SLACK_MARGIN = 0
 # bounds its run time after the tree.
 export TNS_END_PERCENT = 10
 
+# POST-ROUTE ECO
+# Extra setup margin, in ps, on paths captured across a slice's edge (flat
+# timing against the slice's view, seventh build).
+export ATC_ECO_BOUNDARY_MARGIN = 26
+
 include $(ATC_ROOT)/flow/orfs_extra.mk

@@ -322,9 +322,35 @@ global_route -end_incremental -congestion_report_file $congestion_report
 set setup_margin 5                  ;# ps, for routes that differ from their guides
 set hold_margin 4                   ;# ps, the most by which hold here reads over sign-off
 global_route -start_incremental -congestion_report_file $congestion_report
+
+# Flat timing of both levels read paths across a slice's pins up to 26 ps
+# worse than the slice's timing view did (seventh build). While setup is
+# repaired, the clock pins that capture such paths carry that much more
+# uncertainty: the slices' own clock pins, for paths into a slice, and the
+# top's registers that slice outputs reach. Hold repair sees the constraints
+# as read.
+set boundary_clock_pins {}
+if {[env_var_exists_and_non_empty ATC_ECO_BOUNDARY_MARGIN]} {
+  set boundary_margin $::env(ATC_ECO_BOUNDARY_MARGIN)
+  set clock_uncertainty 27          ;# ps, setup uncertainty of clk
+  set slices [get_cells -quiet u_slice?]
+  set boundary_clock_pins [get_pins -of_objects $slices -filter "name == clk"]
+  set slice_outputs [get_pins -of_objects $slices -filter "direction == output"]
+  foreach path [find_timing_paths -from $slice_outputs -path_delay max \
+                  -slack_max [expr {$setup_margin + $boundary_margin}] \
+                  -group_path_count 10000 -endpoint_path_count 1] {
+    lappend boundary_clock_pins [get_property $path endpoint_clock_pin]
+  }
+  set boundary_clock_pins [lsort -unique $boundary_clock_pins]
+  set_clock_uncertainty -setup [expr {$clock_uncertainty + $boundary_margin}] $boundary_clock_pins
+  utl::info FLW 81 "eco: [llength $boundary_clock_pins] clock pins capture paths across a slice edge, $boundary_margin ps more setup uncertainty"
+}
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
   -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -verbose
+if {[llength $boundary_clock_pins] > 0} {
+  unset_clock_uncertainty -setup $boundary_clock_pins
+}
 repair_timing -hold -hold_margin $hold_margin -verbose
 global_connect
 atc_eco_legalize
