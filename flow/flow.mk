@@ -220,8 +220,10 @@ layout-pictures: $(SLICE_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_6
 	python3 flow/layout_picture.py $(TOP_RESULTS)/3_6_place_repair_timing.odb runs/atc_top_placed.png --width 800
 
 # HAND-OFF VIEWS
-# One folder a level: layout, netlist, parasitics, constraints, abstract and
-# timing views. The constraints source the sign-off command's port budget
+# One folder a level: database, layout, netlist, parasitics, constraints,
+# abstract and timing views. The reports folder holds each level's IR drop
+# report from its sign-off run and the flat idle, quarter-load and full-load
+# power and IR sum reports, so those checks must have run. The constraints source the sign-off command's port budget
 # procedures (sdc.tcl), which chip integration needs beside them.
 HANDOFF := build/handoff
 .PHONY: handoff
@@ -229,6 +231,7 @@ handoff: $(SLICE_DIR)/views/atc_slice.lef $(TOP_DIR)/views/atc_top.lef
 	rm -rf $(HANDOFF)
 	for level in atc_slice atc_top; do \
 	  mkdir -p $(HANDOFF)/$$level; \
+	  cp build/$$level/results/6_final.odb $(HANDOFF)/$$level/$$level.odb; \
 	  cp build/$$level/results/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
 	  cp build/$$level/results/6_final.v $(HANDOFF)/$$level/$$level.v; \
 	  cp build/$$level/results/6_final.spef $(HANDOFF)/$$level/$$level.spef; \
@@ -236,4 +239,11 @@ handoff: $(SLICE_DIR)/views/atc_slice.lef $(TOP_DIR)/views/atc_top.lef
 	  cp build/$$level/views/$$level.lef build/$$level/views/$${level}_*.lib $(HANDOFF)/$$level/; \
 	done
 	cp $(SLICE_DIR)/views/atc_slice_latency_*.txt $(HANDOFF)/atc_slice/
+	mkdir -p $(HANDOFF)/reports
+	for level in atc_slice atc_top; do \
+	  for rail in VDD VSS; do \
+	    cp build/signoff/$$level/ir/$$rail.log $(HANDOFF)/reports/$${level}_ir_$$rail.log; \
+	  done; \
+	done
+	cp build/power/power-ratio.txt build/static/ir-sum.txt $(HANDOFF)/reports/
 	ls -l $(HANDOFF)/*
