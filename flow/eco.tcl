@@ -122,24 +122,15 @@ foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# A new or changed cell keeps a site clear on each side. The router picks
-# access points for a row of abutting cells together, and on the seventh top
-# it twice stopped on DRT-1231 on an untouched pin (u_return_rx.held[171]/SI),
-# although pin access had found points for every cell type.
 proc atc_eco_legalize {} {
   global cells_before block
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED"} {
-      continue
-    }
-    if {[dict exists $cells_before $name]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
         && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
-    } elseif {[[$inst getMaster] getType] eq "CORE"} {
-      dpl::set_padding_inst $inst 1 1
     }
   }
   detailed_placement
