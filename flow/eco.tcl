@@ -460,7 +460,23 @@ append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
-detailed_route -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1 {*}$route_args
+set maze_log $::env(RESULTS_DIR)/eco_maze.log
+
+# The router can stop on a pin that it finds without an access point
+# (DRT-1231, twice on the seventh top, on a net that kept its wires). It then
+# routes every net again from its guide, as a fresh route does.
+if {[catch {detailed_route -output_drc $drc_report -output_maze $maze_log -verbose 1 {*}$route_args} message]} {
+  utl::warn FLW 82 "eco: detailed routing stopped ($message), every net is routed again from its guide"
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  utl::info FLW 83 "eco: wires of $destroyed nets destroyed"
+  detailed_route -output_drc $drc_report -output_maze $maze_log -verbose 1 {*}$route_args
+}
 set violations 0
 if {[file exists $drc_report]} {
   set report [open $drc_report]
