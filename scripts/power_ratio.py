@@ -175,6 +175,8 @@ def wire_kind(text):
     for kind in ["extracted", "estimated"]:
         if kind in text:
             return kind
+    if "wire load from " in text:
+        return "from the given SPEF"
     return "none"
 
 
