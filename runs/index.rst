@@ -37,6 +37,7 @@ top-first-signoff           top     GDS        -103.6    -950.5      -11.0    0 
 top-seventh-build           top     global     none      none        none     930       none   region closure probe on the seventh build's tree; GRT-0116
 top-seventh-build           top     ECO route  -23.4     -51.2       -23.9    none      none   before figures only; stopped in detailed routing (DRT-1231)
 top-seventh-build           top     GDS        -24.4     -56.2       -24.6    0         0      seventh build, before its ECO; flat -33.8 ps, skew 86.4 ps
+top-eighth-build            top     GDS        -21.7     -138.2      -29.8    0         0      eighth build, before its ECO; 26 sign-off checks pass
 =========================== ======= ========== ========= =========== ======== ========= ====== ==================
 
 From slice-first-route on, timing is sign-off's (extracted, propagated

@@ -20,32 +20,32 @@ them.
 Slice figures come from `signoff run signoff/atc_slice.toml --record` on the
 third routed slice after its post-route ECO (slice RTL of commit e6feb48,
 ECO stage of commit 2d28152, run records `runs/slice-third-pass.rst` and
-`runs/slice-eco.rst`). That run ends SIGNOFF PASS. Top figures come from the
-seventh top build (top RTL of commit 45ee5c4, changed against the freeze for
-the sixth build's misses, flow of commit ef6c6e7), routed on the ECO slice's
-views, and its full sign-off run before its own ECO, which stopped in
-detailed routing (run record `runs/top-seventh-build.rst`). Where a row names
-the sixth build, the figure is that build's (`runs/top-first-signoff.rst`).
+`runs/slice-eco.rst`), repeated after the top's RTL change. That run ends
+SIGNOFF PASS. Top figures come from the eighth top build (top RTL of commit
+4923afd, flow of commit 5101de7, run record `runs/top-eighth-build.rst`),
+routed on the ECO slice's views, and from its full sign-off run before its
+own ECO. Where a row names the seventh build, the figure is that build's
+(`runs/top-seventh-build.rst`).
 
 | target | limit | result | run |
 |---|---|---|---|
 | setup at SS, slice | closed | +0.8 ps | runs/slice-eco.rst |
 | hold at SS and FF, slice | closed | +13.3 ps SS, +4.1 ps FF | runs/slice-eco.rst |
-| setup and hold, top | closed | seventh build before its ECO: setup -24.4 ps at SS on 11 endpoints (bus inputs, one response tag), hold -24.6 ps at SS on three scan inputs into their stage registers, -5.1 ps at FF on 24 endpoints, removal -9.5 ps on `cfg_rst_n`; the sixth build had setup -103.6 ps | runs/top-seventh-build.rst |
+| setup and hold, top | closed | eighth build before its ECO: setup -21.7 ps at SS on 19 endpoints (bus inputs), hold -29.8 ps at SS on `scan_in[17]` into its stage register (5 endpoints), -8.6 ps at FF, removal -10.2 ps on `cfg_rst_n` and -4.7 ps at FF on `rst_n` | runs/top-eighth-build.rst |
 | IR drop, slice share | 0.32% | 0.159% | runs/slice-eco.rst |
-| IR drop, top share | 2.08% | 1.953% VDD, 1.863% VSS | runs/top-seventh-build.rst |
+| IR drop, top share | 2.08% | 1.952% VDD, 1.865% VSS (eighth build) | runs/top-eighth-build.rst |
 | IR drop, levels added | 3% at 1.25 times full load | 2.624% VDD, 2.527% VSS (seventh build) | `make ir-sum` |
 | skew inside the slice | 30 ps budget | 50.1 ps (clock_skew_ns); port registers 22.7 ps from the mean; clock-pin slew 46.3 ps at TT | runs/slice-eco.rst |
 | flat clk skew | at most 100 ps | 86.4 ps (top share 86.4 ps against its 40 ps budget, boundary 8.5 ps), seventh build | `make flat-skew` |
-| idle and quarter-load power | 15% and 40% of full load | seventh build: idle 9.4%, quarter load 40.0% (19.778 of 49.446 mW), a miss; the fifth build had 8.0% and 39.5% | `make power-ratio` |
+| idle and quarter-load power | 15% and 40% of full load | eighth build before its ECO: idle 8.4%, quarter load 39.3% (19.318 of 49.144 mW); the seventh build had 9.4% and 40.0% | `make power-ratio` |
 | slice workload power | (figure only) | 22.4 mW, 18.3 mW of it in the SRAMs | runs/slice-third-pass.rst |
 | SLVT share | at most 35% of cells | 3.2% flat (slice 3.6%, top 2.1%), seventh build | `make slvt-share` |
 | partition utilization | 53% | 51.6% (cells, taps and macros over the core) | runs/slice-third-pass.rst |
 | channels | at most 12 um | 11.954 um at both levels, routed | `make utilization` |
 | DRC, LVS, routing, slice | clean | clean | runs/slice-eco.rst |
-| DRC, LVS, routing, top | clean | clean (fifth, sixth and seventh builds) | runs/top-seventh-build.rst |
-| clocks, top | port registers within 45.5 ps of the mean, clock-pin slew 60 ps | 49.4 ps on one port register, clock-pin slew 59.6 ps at TT (seventh build) | runs/top-seventh-build.rst |
-| data slew, top | 320 ps | 15 pins up to 406 ps at SS: nets to all four slices, and port nets over the partitions (seventh build) | runs/top-seventh-build.rst |
+| DRC, LVS, routing, top | clean | clean (fifth to eighth builds) | runs/top-eighth-build.rst |
+| clocks, top | port registers within 45.5 ps of the mean, clock-pin slew 60 ps | eighth build before its ECO: port registers within 21.3 ps; clock-pin slew 114.7 ps at TT on 25 pins (the gate control registers for slice 3) | runs/top-eighth-build.rst |
+| data slew, top | 320 ps | eighth build before its ECO: 51 pins up to 456 ps at SS, 17 at TT, 73 at FF, on port input buffers, return registers and nets to all four slices | runs/top-eighth-build.rst |
 | flat timing | closed | seventh build: setup -33.8 ps at SS (34 endpoints; worst a slice's `lkp_ready` through the top into the same slice, -26.4 ps), hold -20.9 ps at SS, -4.4 ps at FF; the sixth build had -161.2 ps | `make flat-timing` |
 | scan flush, slice | every chain | pass: 4 chains, 6,006 flops, longest 1,502 | `make scan-flush-slice` |
 | scan flush, top | every chain | pass: 21 chains, 31,424 flops, longest 1,804 (seventh build) | `make scan-flush-top` |
@@ -54,7 +54,7 @@ the sixth build, the figure is that build's (`runs/top-first-signoff.rst`).
 | hit translations per cycle | at least 1.98 | 1.9977 | bench `test=hit_stream` |
 | hit latency | at most 12 cycles | 12 | bench `test=latency` |
 | mutants, slice | 85% and 70% | 90% and 80% | runs/slice-third-pass.rst |
-| mutants, top | 85% and 70% | 93.3% and 90% (survivor 28 is equivalent) | `signoff run --only mutants` |
+| mutants, top | 85% and 70% | 96.7% and 90% (eighth build's run; survivors 2, 97 and 101 have no better test yet) | `signoff run --only mutants` |
 | coverage | 90% lines and branches | slice 100% and 100%, top 99.8% and 99.8% | `signoff run --only coverage` |
 | partition cells | about 24,000 planned | 22,495 at synthesis, 29,951 placed | runs/slice-third-pass.rst |
 
@@ -64,18 +64,16 @@ paths through the SRAMs are estimates.
 The design is not signed off. The slice passes sign-off on its ECO
 database, which `make` builds (the ECO runs as part of the slice's route).
 The RTL was frozen at commit a3957ab. The top's RTL was then changed at
-commit 45ee5c4 for the sixth build's setup misses (slice scan chain pins,
-the slice's `busy` to its root gate, the return handshake), with the
-reasons in the specification, and at commit 4923afd for Icarus. The seventh
-top build on it routed clean, and its run before the post-route ECO passes
-24 checks (DRC, LVS, IR, gatesim and equivalence among them). It is open on
-slack (-24.4 ps setup, -24.6 ps hold, ECO-sized), port skew on one register
-and data slew, and fails on the slice LEF that it was laid out against (the
-flow is fixed, not yet built) and on the slice's run predating the top RTL
-change. The top's ECO stopped in detailed routing (DRT-1231). Flat timing is
--33.8 ps. `make signoff` and `make handoff` from a clean checkout have not
-been run end to end; the seventh build was driven stage by stage with the
-flow's own recipes.
+commit 45ee5c4 for the sixth build's setup misses, with the reasons in the
+specification, and at commit 4923afd for Icarus. The eighth top build adds
+clock gates for register groups whose reset overrides their enable (a flow
+change, for quarter-load power) and is laid out against the routed slice's
+LEF. Before its post-route ECO it routes clean and its sign-off run passes 26
+checks, macros and levels among them. It is open on slack (ECO-sized),
+clock-pin slew on 25 pins and data slew on 51 pins. `make signoff` and
+`make handoff` from a clean checkout have not been run end to end. The
+seventh and eighth builds were driven stage by stage with the flow's own
+recipes.
 
 ## Documents
 
