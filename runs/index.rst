@@ -38,6 +38,7 @@ top-seventh-build           top     global     none      none        none     93
 top-seventh-build           top     ECO route  -23.4     -51.2       -23.9    none      none   before figures only; stopped in detailed routing (DRT-1231)
 top-seventh-build           top     GDS        -24.4     -56.2       -24.6    0         0      seventh build, before its ECO; flat -33.8 ps, skew 86.4 ps
 top-eighth-build            top     GDS        -21.7     -138.2      -29.8    0         0      eighth build, before its ECO; 26 sign-off checks pass
+top-eighth-build            top     ECO route  -21.5     -135.7      -29.9    none      808    ECO before figures; routing stopped (FLW-0074)
 =========================== ======= ========== ========= =========== ======== ========= ====== ==================
 
 From slice-first-route on, timing is sign-off's (extracted, propagated
@@ -50,7 +51,7 @@ The placed layouts of the last run:
 
 .. image:: atc_top_placed.png
 
-The routed top of top-seventh-build:
+The routed top of top-eighth-build:
 
 .. image:: atc_top_routed.png
 

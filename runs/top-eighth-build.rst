@@ -101,7 +101,30 @@ It split two clock leaves, resized 6 cells and added 4 buffers for slew,
 resized 91 cells for setup (-10.5 ps left on ``u_slice2/lkp_valid`` with the
 boundary margin, so +15.5 ps without it) and added 47 hold buffers. Routing
 stopped once on DRT-1231, on ``g_voq[2].u_voq_tx.entry[0][76]/D``, after its
-first iteration (4,554 violations), and then routed every net again.
+first iteration (4,554 violations, 808 after the second), and then routed
+every net again. The fresh route did not converge::
+
+  [INFO DRT-0199]   Number of violations = 14532.
+  [INFO DRT-0199]   Number of violations = 2595.
+  [INFO DRT-0199]   Number of violations = 2033.
+  [INFO DRT-0199]   Number of violations = 856.
+  [INFO DRT-0199]   Number of violations = 808.
+  ...
+  [INFO DRT-0195] Start 64th optimization iteration.
+  [INFO DRT-0199]   Number of violations = 808.
+  [ERROR FLW-0074] eco: 808 routing violations left, see .../eco_route_drc.rpt
+
+This is the first time the stage's ``FLW-0074`` exit was seen to fire; it
+kept the failed database for inspection, as written. Of the 808 markers,
+674 are metal spacing, 53 shorts and 48 end-of-line keep-outs, 482 on M2
+and 244 on M1, and 551 involve the VDD or VSS rails. They lie in the spine's
+densest part (x 120 to 220 um, y 120 to 200 um), around the clock gates'
+first-level nets (``clknet_0__201*``). The incremental route had also stood
+at 808 after its second iteration, so the same markers most likely come
+from the cells that the edits added or resized in that area rather than
+from either route. This was not
+proven. The ECO database was therefore not finished, and the eighth build
+stands on its routed database before the ECO.
 
 Sign-off before the ECO
 -----------------------
@@ -112,8 +135,12 @@ not recorded)::
 
   SIGNOFF FAIL atc_top (not signed off): 26 passed; failed: record; open: slack, clocks, electrical
 
-``record`` fails only because the recorded synthesis cell count is the
+``record`` failed only because the recorded synthesis cell count was the
 seventh build's (24,840 against 24,303). ``macros`` and ``levels`` now pass.
+The run was repeated with ``--record`` (``-j 8``), which wrote the figures
+to ``runs/signoff.csv``::
+
+  SIGNOFF OPEN atc_top (not signed off): 26 passed; open: slack, clocks, electrical
 
 =============================== ========================= =========================
 item                            seventh build             eighth build
@@ -149,3 +176,33 @@ Power on the same netlist and top SPEF (``make power-ratio`` with
 Sequential power fell by 0.6 mW at idle and at quarter load, as the split
 above predicted. The summary line of that run said ``wire load top none``
 although the SPEF was read; the wording is fixed (commit b8375a2).
+
+Own checks
+----------
+
+On the eighth build's final netlist and SPEF before the ECO, as signed off
+(``make power-ratio sram-enable-check flat-timing flat-skew slvt-share
+utilization``)::
+
+  power-ratio: PASS (idle 8.4% of full load, within the limit of 15%; quarter 39.3% of full load, within the limit of 40%; wire load top extracted, slice extracted)
+  sram-enable-check: PASS (no macro enabled without an access, flat netlist)
+  flat-timing FAIL: setup WNS -34.6 ps (func slow, 114 violators), hold WNS -23.7 ps (shift slow, 1 violators), worst boundary setup -30.3 ps (func slow)
+  flat-skew PASS: clk skew 75.8 ps (func slow, limit 100), shares slice 50.1/30, top 59.7/40, boundary 14.2/30 ps
+  slvt-share PASS: SLVT atc_slice 3.6%, atc_top 2.5%, flat 3.3% of standard cells (limit 35%)
+  utilization PASS: slice utilization 51.6%, slice widest channel 11.954 um, top widest channel 11.954 um
+  ir-sum PASS: VDD 2.623% at 1.25 times full load (top 2.440, slice 0.183; limit 3.0% each rail), VSS 2.529%
+
+``make scan-flush-top reset-sim`` and the floorplan check pass too::
+
+  SCAN FLUSH PASS chains=21 flops=31424 cycles=2060 longest=1804 seconds=475
+  RESET SIM PASS runs=4 (slice rtl, top rtl, slice netlist, top netlist) outputs=82 misses=0 seconds=45
+  check_floorplan top: passed
+
+Flat setup is as the seventh build's: the worst paths cross a slice edge
+(``lkp_ready`` of a slice through the top into the same slice, -30.3 ps),
+which the ECO's boundary margin was written for. Flat skew improved from
+86.4 ps to 75.8 ps.
+
+The routed top, cells and macros (``flow/layout_picture.py``):
+
+.. image:: atc_top_routed.png

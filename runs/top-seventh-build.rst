@@ -88,9 +88,9 @@ left as they route.
 Route and ECO
 -------------
 
-The routed top, cells and macros (``flow/layout_picture.py``):
-
-.. image:: atc_top_routed.png
+The routed top's picture (``flow/layout_picture.py``) was drawn from this
+build and has since been replaced by the eighth build's, which has the same
+floorplan.
 
 Global routing needed 4 extra iterations and ended without overflow, and
 detailed routing was clean after its seventh iteration, in 65 minutes on

@@ -34,23 +34,23 @@ own ECO. Where a row names the seventh build, the figure is that build's
 | setup and hold, top | closed | eighth build before its ECO: setup -21.7 ps at SS on 19 endpoints (bus inputs), hold -29.8 ps at SS on `scan_in[17]` into its stage register (5 endpoints), -8.6 ps at FF, removal -10.2 ps on `cfg_rst_n` and -4.7 ps at FF on `rst_n` | runs/top-eighth-build.rst |
 | IR drop, slice share | 0.32% | 0.159% | runs/slice-eco.rst |
 | IR drop, top share | 2.08% | 1.952% VDD, 1.865% VSS (eighth build) | runs/top-eighth-build.rst |
-| IR drop, levels added | 3% at 1.25 times full load | 2.624% VDD, 2.527% VSS (seventh build) | `make ir-sum` |
+| IR drop, levels added | 3% at 1.25 times full load | 2.623% VDD, 2.529% VSS (eighth build) | `make ir-sum` |
 | skew inside the slice | 30 ps budget | 50.1 ps (clock_skew_ns); port registers 22.7 ps from the mean; clock-pin slew 46.3 ps at TT | runs/slice-eco.rst |
-| flat clk skew | at most 100 ps | 86.4 ps (top share 86.4 ps against its 40 ps budget, boundary 8.5 ps), seventh build | `make flat-skew` |
-| idle and quarter-load power | 15% and 40% of full load | eighth build before its ECO: idle 8.4%, quarter load 39.3% (19.318 of 49.144 mW); the seventh build had 9.4% and 40.0% | `make power-ratio` |
+| flat clk skew | at most 100 ps | 75.8 ps (top share 59.7 ps against its 40 ps budget, boundary 14.2 ps), eighth build | `make flat-skew` |
+| idle and quarter-load power | 15% and 40% of full load | eighth build: idle 8.4%, quarter load 39.3% (19.318 of 49.144 mW), extracted wire load; the seventh build had 9.4% and 40.0% | `make power-ratio` |
 | slice workload power | (figure only) | 22.4 mW, 18.3 mW of it in the SRAMs | runs/slice-third-pass.rst |
-| SLVT share | at most 35% of cells | 3.2% flat (slice 3.6%, top 2.1%), seventh build | `make slvt-share` |
+| SLVT share | at most 35% of cells | 3.3% flat (slice 3.6%, top 2.5%), eighth build | `make slvt-share` |
 | partition utilization | 53% | 51.6% (cells, taps and macros over the core) | runs/slice-third-pass.rst |
 | channels | at most 12 um | 11.954 um at both levels, routed | `make utilization` |
 | DRC, LVS, routing, slice | clean | clean | runs/slice-eco.rst |
 | DRC, LVS, routing, top | clean | clean (fifth to eighth builds) | runs/top-eighth-build.rst |
 | clocks, top | port registers within 45.5 ps of the mean, clock-pin slew 60 ps | eighth build before its ECO: port registers within 21.3 ps; clock-pin slew 114.7 ps at TT on 25 pins (the gate control registers for slice 3) | runs/top-eighth-build.rst |
 | data slew, top | 320 ps | eighth build before its ECO: 51 pins up to 456 ps at SS, 17 at TT, 73 at FF, on port input buffers, return registers and nets to all four slices | runs/top-eighth-build.rst |
-| flat timing | closed | seventh build: setup -33.8 ps at SS (34 endpoints; worst a slice's `lkp_ready` through the top into the same slice, -26.4 ps), hold -20.9 ps at SS, -4.4 ps at FF; the sixth build had -161.2 ps | `make flat-timing` |
+| flat timing | closed | eighth build before its ECO: setup -34.6 ps at SS (114 endpoints; worst a slice's `lkp_ready` through the top into the same slice, -30.3 ps), hold -20.8 ps at SS in func, -23.7 ps in shift, -3.3 ps at FF | `make flat-timing` |
 | scan flush, slice | every chain | pass: 4 chains, 6,006 flops, longest 1,502 | `make scan-flush-slice` |
-| scan flush, top | every chain | pass: 21 chains, 31,424 flops, longest 1,804 (seventh build) | `make scan-flush-top` |
-| reset simulation (Icarus) | no control output unknown | pass on both levels' final netlists (seventh build) and RTL (commit 4923afd) | `make reset-sim` |
-| SRAM enables without an access | none | none on all 20 macros, flat final netlists of the seventh build | `make sram-enable-check` |
+| scan flush, top | every chain | pass: 21 chains, 31,424 flops, longest 1,804 (eighth build) | `make scan-flush-top` |
+| reset simulation (Icarus) | no control output unknown | pass on both levels' RTL and final netlists (eighth build) | `make reset-sim` |
+| SRAM enables without an access | none | none on all 20 macros, flat final netlists of the eighth build | `make sram-enable-check` |
 | hit translations per cycle | at least 1.98 | 1.9977 | bench `test=hit_stream` |
 | hit latency | at most 12 cycles | 12 | bench `test=latency` |
 | mutants, slice | 85% and 70% | 90% and 80% | runs/slice-third-pass.rst |
@@ -68,12 +68,14 @@ commit 45ee5c4 for the sixth build's setup misses, with the reasons in the
 specification, and at commit 4923afd for Icarus. The eighth top build adds
 clock gates for register groups whose reset overrides their enable (a flow
 change, for quarter-load power) and is laid out against the routed slice's
-LEF. Before its post-route ECO it routes clean and its sign-off run passes 26
-checks, macros and levels among them. It is open on slack (ECO-sized),
-clock-pin slew on 25 pins and data slew on 51 pins. `make signoff` and
-`make handoff` from a clean checkout have not been run end to end. The
-seventh and eighth builds were driven stage by stage with the flow's own
-recipes.
+LEF. Its sign-off run before the post-route ECO passes 26 checks, macros and
+levels among them, and is open on slack, clock-pin slew on 25 pins and data
+slew on 51 pins. Its ECO made its edits but stopped in detailed routing with
+808 violations, so the hand-off views are from the routed database before
+the ECO. Flat timing fails (-34.6 ps). The other project checks pass.
+`make signoff` and `make handoff` from a clean checkout have not been run
+end to end; the seventh and eighth builds were driven stage by stage with
+the flow's own recipes.
 
 ## Documents
 
@@ -97,7 +99,7 @@ rumur (`apt-get install rumur`).
 |---|---|
 | `make ci` | what CI runs: model, scan and reset script tests, bench, mutants and coverage sign-off of both levels, the slice's flow check to global placement, the slice placed and held to its floorplan and scan targets, early sign-off of both levels |
 | `make slice-final`, `make slice-abstract`, `make top-final` | each level to GDS; the partition's LEF, Liberty (one corner a session), GDS and clock latency for the top |
-| `make top-abstract`, `make handoff` | the top's LEF and Liberty; both levels' GDS, LEF, Liberty, netlist, SPEF and SDC in `build/handoff` (not run yet) |
+| `make top-abstract`, `make handoff` | the top's LEF and Liberty; both levels' database, GDS, LEF, Liberty, netlist, SPEF and SDC, with the IR, power and IR-sum reports, in `build/handoff` (the eighth build's were made with the same commands by hand, not through make) |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level, then the project's own checks (use `make -k`) |
 | `make scan-flush-slice`, `make scan-flush-top`, `make reset-sim` | scan flush and four-state reset simulation on the final netlists |
 | `make floorplan-check`, `make timing-report` | floorplan targets and placed timing of both levels |
