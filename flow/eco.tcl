@@ -21,9 +21,39 @@ if {[info exists ::env(ATC_ECO_EXTRACT)]} {
 # DRT-1231 kept that run's markers and stood at exactly their count (808) for
 # 60 iterations (eighth top build).
 if {[info exists ::env(ATC_ECO_ROUTE)]} {
-  lassign $::env(ATC_ECO_ROUTE) database routed fresh
+  lassign $::env(ATC_ECO_ROUTE) database routed fresh unreachable
   read_db $database
   set block [ord::get_db_block]
+
+  # Pins on which an earlier incremental route found no access point
+  # (DRT-1231) are named here. Their nets lose their wires and are routed
+  # again from their guides, as the ECO's own nets are.
+  foreach pin_name $unreachable {
+    set split [string last / $pin_name]
+    set inst_name [string range $pin_name 0 [expr {$split - 1}]]
+    set term_name [string range $pin_name [expr {$split + 1}] end]
+    set net NULL
+    foreach name [list $inst_name [string map {\\ {}} $inst_name]] {
+      set inst [$block findInst $name]
+      if {$inst ne "NULL"} {
+        set iterm [$inst findITerm $term_name]
+        if {$iterm ne "NULL"} {
+          set net [$iterm getNet]
+        }
+        break
+      }
+    }
+    if {$net eq "NULL"} {
+      utl::error FLW 91 "eco: no net found on pin $pin_name"
+    }
+    if {[llength [$net getGuides]] == 0} {
+      utl::error FLW 92 "eco: net [$net getName] on pin $pin_name has no guides to route again from"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    utl::info FLW 93 "eco: net [$net getName] on $pin_name loses its wires"
+  }
   if {$fresh} {
     set destroyed 0
     foreach net [$block getNets] {
@@ -69,11 +99,30 @@ if {[info exists ::env(ATC_ECO_ROUTE)]} {
 
   # The router can stop on a pin whose access points all lie outside the
   # worker's box (DRT-1231), in the incremental route of the seventh and the
-  # eighth top. The calling session then routes every net again, as it does
-  # after an incremental route that leaves violations.
-  if {[catch {detailed_route -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/eco_maze.log \
-                -verbose 1 {*}$route_args} message]} {
+  # eighth top, on nets that the ECO had not touched. The pins are passed
+  # back (exit 5), and the calling session routes again with their nets'
+  # wires destroyed. On any other stop (exit 3), or when the same pins recur,
+  # it routes every net again, as it does after an incremental route that
+  # leaves violations.
+  set route_log [file rootname $routed]_route_messages.log
+  set pins_file [file rootname $routed]_unreachable.txt
+  file delete $pins_file
+  utl::teeFileBegin $route_log
+  set stopped [catch {detailed_route -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/eco_maze.log \
+                        -verbose 1 {*}$route_args} message]
+  utl::teeFileEnd
+  if {$stopped} {
     puts "eco: detailed routing stopped ($message)"
+    set stream [open $route_log]
+    set pins [lsort -unique [lmap {line pin} [regexp -all -inline -line \
+      {^\[ERROR DRT-1231\] Pin (\S+) does not have access point} [read $stream]] {set pin}]]
+    close $stream
+    if {!$fresh && [llength $pins] > 0} {
+      set stream [open $pins_file w]
+      puts $stream [join $pins \n]
+      close $stream
+      exit 5
+    }
     exit 3
   }
   if {![file exists $drc_report]} {
@@ -108,9 +157,9 @@ if {[info exists ::env(ATC_ECO_ROUTE)]} {
   exit
 }
 
-proc atc_eco_route {database routed fresh} {
+proc atc_eco_route {database routed fresh {unreachable {}}} {
   global eco_script
-  set ::env(ATC_ECO_ROUTE) [list $database $routed $fresh]
+  set ::env(ATC_ECO_ROUTE) [list $database $routed $fresh $unreachable]
   set status [catch {exec $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(NUM_CORES) \
                        -exit $eco_script >@ stdout 2>@ stderr} message options]
   unset ::env(ATC_ECO_ROUTE)
@@ -612,8 +661,26 @@ if {[llength $unguided] > 0} {
 
 set placed [file rootname $eco_out]_placed.odb
 write_db $placed
+set unreachable {}
 set status [atc_eco_route $placed $eco_out 0]
-if {$status == 3 || $status == 4} {
+for {set retry 0} {$status == 5 && $retry < 3} {incr retry} {
+  set stream [open [file rootname $eco_out]_unreachable.txt]
+  set pins [split [string trim [read $stream]] \n]
+  close $stream
+  set new_pins {}
+  foreach pin $pins {
+    if {$pin ni $unreachable} {
+      lappend new_pins $pin
+    }
+  }
+  if {[llength $new_pins] == 0} {
+    break
+  }
+  lappend unreachable {*}$new_pins
+  utl::warn FLW 90 "eco: the incremental route found no access point on [join $new_pins {, }]; it runs again with their nets' wires destroyed"
+  set status [atc_eco_route $placed $eco_out 0 $unreachable]
+}
+if {$status == 3 || $status == 4 || $status == 5} {
   utl::warn FLW 82 "eco: the incremental route failed, every net is routed again from its guide"
   set status [atc_eco_route $placed $eco_out 1]
 }
