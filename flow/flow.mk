@@ -55,7 +55,7 @@ $(FLOW_STAMPS)/slice-place.sha: flow/global_connect.tcl flow/scan_stitch.tcl FOR
 	$(content_stamp)
 $(FLOW_STAMPS)/slice-cts.sha: $(CTS_INPUTS) FORCE
 	$(content_stamp)
-$(FLOW_STAMPS)/slice-route.sha: flow/eco.tcl flow/eco_orfs.mk FORCE
+$(FLOW_STAMPS)/slice-eco.sha: flow/eco.tcl flow/eco_orfs.mk FORCE
 	$(content_stamp)
 $(FLOW_STAMPS)/top-synth.sha: $(TOP_RTL) flow/synth.tcl flow/atc_top.mk FORCE
 	$(content_stamp)
@@ -66,7 +66,9 @@ $(FLOW_STAMPS)/top-place.sha: flow/global_connect.tcl flow/scan_stitch.tcl flow/
 	$(content_stamp)
 $(FLOW_STAMPS)/top-cts.sha: $(CTS_INPUTS) flow/top_cts_pre.tcl flow/legalizer_reach.tcl FORCE
 	$(content_stamp)
-$(FLOW_STAMPS)/top-route.sha: flow/grt_pre.tcl flow/legalizer_reach.tcl flow/top_drt_pre.tcl flow/eco.tcl flow/eco_orfs.mk FORCE
+$(FLOW_STAMPS)/top-route.sha: flow/grt_pre.tcl flow/legalizer_reach.tcl flow/top_drt_pre.tcl FORCE
+	$(content_stamp)
+$(FLOW_STAMPS)/top-eco.sha: flow/eco.tcl flow/eco_orfs.mk FORCE
 	$(content_stamp)
 $(FLOW_STAMPS)/abstract.sha: flow/abstract.tcl FORCE
 	$(content_stamp)
@@ -101,10 +103,16 @@ $(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_6_place_repair_timing.odb $(FLOW_
 	$(SLICE_ORFS) do-cts
 
 # The post-route ECO repairs the last timing and slew misses on the routed
-# database and writes the result in place of the plain route.
-$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/4_cts.odb $(FLOW_STAMPS)/slice-route.sha
+# database (the stock flow's 5_3_fillcell.odb) and writes the result in place
+# of the plain route. It is a stage of its own, so that an edit to the ECO
+# does not route the level again. The stock flow's copy of the plain route
+# under the final name is removed, so that it is never taken for the ECO's.
+$(SLICE_RESULTS)/5_3_fillcell.odb: $(SLICE_RESULTS)/4_cts.odb
 	$(SLICE_ORFS) clean_route
 	$(SLICE_ORFS) do-route
+	rm -f $(SLICE_RESULTS)/5_route.odb
+
+$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_3_fillcell.odb $(FLOW_STAMPS)/slice-eco.sha
 	$(SLICE_ORFS) ATC_ECO_OUT=5_route.odb do-atc-eco
 
 $(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/5_route.odb
@@ -169,9 +177,12 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_6_place_repair_timing.odb $(FLOW_STAM
 	$(TOP_ORFS) clean_cts
 	$(TOP_ORFS) do-cts
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb $(FLOW_STAMPS)/top-route.sha
+$(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/4_cts.odb $(FLOW_STAMPS)/top-route.sha
 	$(TOP_ORFS) clean_route
 	$(TOP_ORFS) do-route
+	rm -f $(TOP_RESULTS)/5_route.odb
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(FLOW_STAMPS)/top-eco.sha
 	$(TOP_ORFS) ATC_ECO_OUT=5_route.odb do-atc-eco
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb
