@@ -621,6 +621,21 @@ slice's ready                                  per slice
 register's clock gate                          ``fill_ready``
 =================================== ========== ===============================
 
+The sign-off run of the eighth top build's second ECO database (run records,
+eighth top build's ECO) gave the reason for the next top change:
+
+=================================== ========== ===============================
+path at SS                          slack      change
+=================================== ========== ===============================
+``u_slice0`` response valid to the  -10.0 ps   fault events counted from the
+register block's event register     (flat      response register, one cycle
+(fault counter input)               -28.4 ps)  after the response leaves
+=================================== ========== ===============================
+
+Each fault response is still counted once; the count is seen one ``clk``
+cycle later. A register read crosses from ``cfg_clk`` and has no fixed cycle
+relation to the responses. The testbench's 16 items pass on the changed RTL.
+
 The slice RTL is unchanged. At commit 4923afd the return arbiter was written
 again with one array for each field in place of packed arrays of structs,
 because Icarus stopped on those and the four-state reset simulation of the

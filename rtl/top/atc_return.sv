@@ -27,7 +27,7 @@ module atc_return
   // ACCOUNTING
   output logic                 leave,
   output logic                 leave_epoch,
-  output logic                 leave_fault
+  output logic                 sent_fault
 );
 
   // HOLDING REGISTERS
@@ -116,7 +116,13 @@ module atc_return
   assign fault_pop   = grant[4];
   assign leave       = |request;
   assign leave_epoch = chosen.epoch;
-  assign leave_fault = (chosen.fault != 8'd0);
+
+  // A fault response is counted from the response register, in the cycle
+  // after it leaves, so that the event counter's input does not hang on the
+  // grant. Taken from the grant, it was the worst setup path of the eighth
+  // top build (u_slice0 response valid into the register block's event
+  // register: -10.0 ps at sign-off, -28.4 ps in flat timing).
+  assign sent_fault  = rsp_valid && (rsp_fault != 8'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

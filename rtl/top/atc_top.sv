@@ -166,8 +166,8 @@ module atc_top
   logic         rx_leave;
   logic         tx_leave_epoch;
   logic         rx_leave_epoch;
-  logic         tx_leave_fault;
-  logic         rx_leave_fault;
+  logic         tx_sent_fault;
+  logic         rx_sent_fault;
   logic         walk_taken;
   logic         fill_taken;
   logic [3:0]   slice_fill_dropped;
@@ -204,8 +204,8 @@ module atc_top
     .gate_holdoff     (gate_holdoff),
     .tx_request       (tx_accepted),
     .rx_request       (rx_accepted),
-    .tx_fault         (tx_leave_fault),
-    .rx_fault         (rx_leave_fault),
+    .tx_fault         (tx_sent_fault),
+    .rx_fault         (rx_sent_fault),
     .walk             (walk_taken),
     .fill             (fill_taken),
     .fill_dropped     ({walker_fill_dropped, slice_fill_dropped & slice_ticked})
@@ -917,7 +917,7 @@ module atc_top
     .rsp_fault      (tx_rsp_fault),
     .leave          (tx_leave),
     .leave_epoch    (tx_leave_epoch),
-    .leave_fault    (tx_leave_fault)
+    .sent_fault     (tx_sent_fault)
   );
 
   atc_return u_return_rx (
@@ -940,7 +940,7 @@ module atc_top
     .rsp_fault      (rx_rsp_fault),
     .leave          (rx_leave),
     .leave_epoch    (rx_leave_epoch),
-    .leave_fault    (rx_leave_fault)
+    .sent_fault     (rx_sent_fault)
   );
 
   // DMA WRITE-DATA BUS
