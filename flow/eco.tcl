@@ -69,18 +69,27 @@ if {[info exists ::env(ATC_ECO_ROUTE)]} {
   # rails than the double spacing of their non-default rule, and the router
   # counts them although its own route had placed them (706 markers on the
   # eighth top's flow route, finished clean, none of them in the sign-off
-  # DRC). The incremental route therefore runs without those rules, and they
-  # are set again before the database is written.
+  # DRC). The incremental route therefore runs without those rules on the
+  # nets that keep their wires, and they are set again before the database is
+  # written. A clock net that lost its wires keeps its rule and is routed with
+  # it. In the slice's ECO of commit 0db6f35, which routed such nets without
+  # it, a leaf's clock-pin slew rose from 57.0 to 60.006 ps (limit 60).
   set rules {}
   if {!$fresh} {
     foreach net [$block getNets] {
       set rule [$net getNonDefaultRule]
-      if {$rule ne "NULL"} {
+      if {$rule ne "NULL" && [$net getWire] ne "NULL"} {
         lappend rules $net $rule
         $net setNonDefaultRule NULL
       }
     }
-    utl::info FLW 87 "eco: non-default rules lifted from [expr {[llength $rules] / 2}] nets for the incremental route"
+    set kept 0
+    foreach net [$block getNets] {
+      if {[$net getNonDefaultRule] ne "NULL"} {
+        incr kept
+      }
+    }
+    utl::info FLW 87 "eco: non-default rules lifted from [expr {[llength $rules] / 2}] nets for the incremental route, kept on $kept nets routed again"
   }
 
   set route_args {}
@@ -101,7 +110,8 @@ if {[info exists ::env(ATC_ECO_ROUTE)]} {
   # worker's box (DRT-1231), in the incremental route of the seventh and the
   # eighth top, on nets that the ECO had not touched. The pins are passed
   # back (exit 5), and the calling session routes again with their nets'
-  # wires destroyed. On any other stop (exit 3), or when the same pins recur,
+  # wires destroyed, up to six times (the slice's ECO of commit 0db6f35 met
+  # two such pins, one a run). On any other stop (exit 3), or when the same pins recur,
   # it routes every net again, as it does after an incremental route that
   # leaves violations.
   set route_log [file rootname $routed]_route_messages.log
@@ -322,7 +332,7 @@ set congestion_report $::env(REPORTS_DIR)/eco_congestion.rpt
 # copy of its driver, a buffer or a clock gate, hangs on the same input nets
 # and takes the half further from the original, so that every sink keeps the
 # same number of stages and its latency moves little.
-set clock_slew_target 57.0          ;# ps at typical, 3 ps inside the limit
+set clock_slew_target 56.0          ;# ps at typical, 4 ps inside the limit
 global_route -start_incremental -congestion_report_file $congestion_report
 set hot_nets {}
 foreach pin $clock_pins {
@@ -663,7 +673,7 @@ set placed [file rootname $eco_out]_placed.odb
 write_db $placed
 set unreachable {}
 set status [atc_eco_route $placed $eco_out 0]
-for {set retry 0} {$status == 5 && $retry < 3} {incr retry} {
+for {set retry 0} {$status == 5 && $retry < 6} {incr retry} {
   set stream [open [file rootname $eco_out]_unreachable.txt]
   set pins [split [string trim [read $stream]] \n]
   close $stream
