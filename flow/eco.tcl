@@ -523,6 +523,50 @@ foreach driver $slow_drivers {
 }
 utl::info FLW 89 "eco: $upsized slow net drivers upsized"
 
+# An input port's own buffer lies by its loads, and where those are far from
+# the pin the port wire alone breaks the slew limit at the buffer (eighth top
+# build, third ECO: input22 to input26 at the bottom edge, wires of 122 to
+# 141 um up the channel between the lower slices, up to 387 ps at SS against
+# 320). Repair leaves port nets alone. A buffer is put beside such a pin and
+# drives the old buffer.
+set port_pins 0
+set core [$block getCoreArea]
+foreach line [split $text \n] {
+  if {![regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} {
+    continue
+  }
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+  if {[llength $pin] != 1} {
+    continue
+  }
+  set load [sta::sta_to_db_pin $pin]
+  set net [$load getNet]
+  if {$net eq "NULL" || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"
+      || [llength [$net getBTerms]] != 1 || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set bterm [lindex [$net getBTerms] 0]
+  if {[$bterm getIoType] ne "INPUT"} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
+  set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], ([$box xMin] + [$box xMax]) / 2))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], ([$box yMin] + [$box yMax]) / 2))}]
+  set buffer [odb::dbInst_create $block $master eco_port_buffer_$port_pins]
+  set buffer_net [odb::dbNet_create $block eco_port_net_$port_pins]
+  $buffer_net setSigType SIGNAL
+  $load disconnect
+  $load connect $buffer_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffer_net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr port_pins
+  utl::info FLW 94 "eco: [$bterm getName] reaches [$pin_name] over the slew limit, [$buffer getName] put beside the pin"
+}
+utl::info FLW 95 "eco: $port_pins input pins given a buffer beside them"
+
 global_connect
 atc_eco_legalize
 global_route -end_incremental -congestion_report_file $congestion_report
