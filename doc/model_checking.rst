@@ -146,7 +146,7 @@ Findings
 - The no-install mark is not needed for correct frames. With the mark removed
   the message model passes with 1,290,275 states (55 s) and the pipeline model
   with 6,349,514 states (147 s). These runs, and the one for the next point,
-  are made by ``run_models.py --findings``. We keep the mark because it keeps
+  are made by ``run_models.py --findings``. The mark stays because it keeps
   dead translations out of the ways. It does not cover an older lookup that
   misses after the bump, which starts an unmarked walk of the old generation
   that installs.

@@ -422,8 +422,8 @@ the clock energy of an idle cycle, as the reference document on low-leakage
 datapaths weighs sleep time against transitions (Behavioral Synthesis of Low
 Leakage Datapaths, section "Cost modifications"). Closing the gate saves the
 slice's clock energy for every idle cycle, and each close and reopen costs the
-gate's enable logic and the first edge of the tree. We take the reset value as
-4 cycles. This is an estimate until the power run gives the two energies.
+gate's enable logic and the first edge of the tree. The reset value is taken
+as 4 cycles. This is an estimate until the power run gives the two energies.
 
 Clock trees
 -----------

@@ -4,7 +4,7 @@ Slice: post-route ECO
 The third routed slice ended sign-off with three open checks: setup at SS,
 clock-pin slew at TT and data slew at SS. The post-route ECO stage
 (``flow/eco.tcl``, make target ``do-atc-eco``) repairs them on the routed
-database instead of placing again. We ran it on a copy of the third slice's
+database instead of placing again. It ran on a copy of the third slice's
 ``6_final.odb`` in a build folder of its own, then ran ORFS ``do-finish`` and
 ``do-gds`` on the result and signed off the checks that the ECO can change.
 All three misses are closed there, and hold, clock skew and port register
@@ -58,7 +58,7 @@ Incremental routing
 
 The installed router (OpenROAD 26Q2) treats every net that has wires in the
 database as already routed, and its first three iterations leave those nets
-alone. The iterations still work over the whole die. We tried it on the
+alone. The iterations still work over the whole die. It was tried on the
 input with the wires of 176 random nets removed, capped at
 ``-droute_end_iter 1`` on 6 threads:
 

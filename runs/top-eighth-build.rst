@@ -3,8 +3,8 @@ Top: eighth build, gated reset groups and the routed slice LEF
 
 The seventh build failed two checks that need a new layout rather than an
 ECO. Its floorplan was made against the placed slice's LEF (``macros``), and
-its quarter-load power was 40.0% of full load, at the limit. We split the
-seventh build's TT power runs by instance (``report_power -instances`` over
+its quarter-load power was 40.0% of full load, at the limit. The
+seventh build's TT power runs were split by instance (``report_power -instances`` over
 the same activity files as ``make power-ratio``)::
 
   group                           full load  quarter    idle   (mW)

@@ -2,8 +2,8 @@ Top: the eighth build's post-route ECO
 ======================================
 
 The eighth build's ECO had made its edits and then stopped in detailed
-routing at 808 violations (``runs/top-eighth-build.rst``). We had put that
-down to the edited placement. It was not.
+routing at 808 violations (``runs/top-eighth-build.rst``). That record had
+put it down to the edited placement. It was not.
 
 Cause of the 808 markers
 ------------------------
@@ -16,7 +16,7 @@ At ``clkbuf_2_0__f__20168_/A``, for example, the via's M1 enclosure is
 the default rule. The wires there are the same in the flow's route, which
 the router had finished at 0 violations, and in the failed ECO route.
 
-We ran the router for one iteration in a new process, first on the failed
+The router ran for one iteration in a new process, first on the failed
 ECO database, then on the flow's routed database before any ECO
 (``5_2_route.odb``, finished clean)::
 
@@ -201,7 +201,7 @@ check reaches 30 of 30 and 19 of 20 in control logic. Mutant 97 survives. It
 makes the register block reload its access address and data from the
 port's held copy at every clock edge instead of at the start of an access.
 By the register port's protocol the held copy changes only when the port is
-idle on both sides, so we take the mutant to be equivalent. This was argued
+idle on both sides, so the mutant is taken to be equivalent. This was argued
 from the RTL and the interface, not proven.
 
 Not done

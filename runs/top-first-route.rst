@@ -175,7 +175,7 @@ The guides of a short global route on the fourth build's tree database show
 the pattern on ``tx_rsp_frame[38]``: its output buffer stands at the spine's
 edge 3.6 um west of the pin, and the route climbs on M7 beside the buffer and
 steps east on M6 in the 1.08 um margin along the die edge, where the
-partition's edge leaves too few tracks. We tried routing obstructions on
+partition's edge leaves too few tracks. Routing obstructions were tried on
 M2 to M6 over both die-edge margins, so that the step would be taken in the
 spine (commit bf4f5c4). On the same database, without extra iterations, the
 overflow over the partitions went from 1,436 routing cells to 820, but after

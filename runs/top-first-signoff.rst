@@ -11,7 +11,7 @@ clean after six iterations, in 56 minutes on 8 threads::
   [INFO DRT-0267] cpu time = 06:47:44, elapsed time = 00:55:48, memory = 14726.29 (MB), peak = 18496.75 (MB)
 
 The flow then placed fill cells and wrote ``6_final`` and the merged GDS.
-We ran ``signoff run signoff/atc_top.toml -j 8 --record`` on it (run 1),
+``signoff run signoff/atc_top.toml -j 8 --record`` ran on it (run 1),
 then ``--only structure,crossings,slack,sdc,exceptions,constrained,ir,electrical,clocks``
 after the fixes below (run 2), and the project's own checks.
 

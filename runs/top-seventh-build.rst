@@ -3,8 +3,8 @@ Top: seventh build, after the RTL change against the freeze
 
 The sixth build's sign-off run left the top 103.6 ps short of setup on three
 kinds of path that no repair could reach (see the top's first sign-off
-record). We changed the top's RTL for each of them, with the slice RTL left as
-frozen, and built the top again from synthesis on the ECO slice's views
+record). The top's RTL was changed for each of them, with the slice RTL left as
+frozen, and the top was built again from synthesis on the ECO slice's views
 (commit 45ee5c4 for the RTL, flow of commit ef6c6e7):
 
 ================================== ========= =====================================
@@ -64,8 +64,8 @@ which the partition's abstract leaves unobstructed::
   fill_fault[2] M3 (189.66, 0.20) to (189.66, 122.94), 122.7 um
 
 In sign-off's parasitics ``fill_valid`` carries 31.3 fF, 23.8 fF of it
-coupled to the other two, and 3.9 kOhm on that one segment. We tried to
-keep such wires off the low layers in three ways, each on this build's
+coupled to the other two, and 3.9 kOhm on that one segment. Three ways to
+keep such wires off the low layers were tried, each on this build's
 clock-tree database, and none converged in global routing:
 
 - double M7 spacing on the 689 north and south port nets. The router ran its
