@@ -271,6 +271,15 @@ proc atc_eco_figures {label} {
 
 set clock_pins [atc_eco_figures before]
 
+# Pins over the slew limit on the extracted wires, before repair times the
+# nets it touches from estimates. The input-port rule below reads this list:
+# with the estimates, the ports' long wires up the channels no longer showed
+# (eighth top build, input22 to input26: 387 ps at SS in sign-off, none
+# found by the same rule after repair).
+sta::redirect_string_begin
+report_check_types -max_slew -violators -no_line_splits
+set extracted_slew_text [sta::redirect_string_end]
+
 # STARTING STATE
 # Each net keeps its pins and each cell its master and location, so that the
 # nets touched by the ECO can be found afterwards.
@@ -531,7 +540,7 @@ utl::info FLW 89 "eco: $upsized slow net drivers upsized"
 # drives the old buffer.
 set port_pins 0
 set core [$block getCoreArea]
-foreach line [split $text \n] {
+foreach line [split "$extracted_slew_text\n$text" \n] {
   if {![regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} {
     continue
   }
@@ -543,6 +552,10 @@ foreach line [split $text \n] {
   set net [$load getNet]
   if {$net eq "NULL" || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"
       || [llength [$net getBTerms]] != 1 || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  # A pin listed twice is buffered once
+  if {[string match eco_port_net_* [$net getName]]} {
     continue
   }
   set bterm [lindex [$net getBTerms] 0]

@@ -204,6 +204,83 @@ By the register port's protocol the held copy changes only when the port is
 idle on both sides, so the mutant is taken to be equivalent. This was argued
 from the RTL and the interface, not proven.
 
+Third run
+---------
+
+Commit 9c01deb changed what the ECO does when the incremental route stops on
+``DRT-1231``: the router's messages are kept, the nets on the named pins
+lose their wires, and the incremental route runs again in a new process, up
+to three times, before any fresh route. The ECO of that commit ran on the
+same routed database. It swapped 9 slow drivers (fill data inverters to
+``INVx13``, no buffer swapped down), added 60 cells, resized 150 and moved
+34, and routed 2,717 nets again. This time the incremental route did not
+stop at all::
+
+  incremental  5020 -> 217 -> 112 -> 7 -> 0
+
+ECO, finish and GDS took 33 minutes on 8 threads, against about 95 for the
+second run. Since the wires that the ECO had timed survived, its own last
+figure and sign-off's agree: setup -8.6 ps at SS in both.
+
+Its full sign-off run, with ``--record``, ran in a checkout of commit
+9c01deb, whose RTL is the eighth build's::
+
+  SIGNOFF OPEN atc_top (not signed off): 27 passed; open: slack, electrical
+
+=============================== ========================= =========================
+item                            second ECO run            third ECO run
+=============================== ========================= =========================
+setup at SS, func               -10.0 ps, 3 endpoints     -8.6 ps, 3 endpoints
+hold (worst of SS and FF)       -0.8 ps (one SI pin)      +0.9 ps, passes
+data slew at SS                 384 ps, 7 pins            387 ps, 6 pins
+clock-pin slew at TT            55.3 ps                   56.8 ps (ECO figure), passes
+flat timing, setup              -28.4 ps, 43 endpoints    -26.3 ps, 29 endpoints
+flat timing, hold               -0.8 ps                   +0.9 ps
+flat clk skew                   76.8 ps                   77.0 ps
+quarter / idle power            39.3% / 8.4%              39.3% / 8.4%
+SLVT, flat                      3.4%                      3.4%
+=============================== ========================= =========================
+
+The worst setup path is now inside the top:
+``g_voq[0].u_voq_rx.not_empty`` into the enable of slice 0's root clock gate
+(``u_slice_gate0.u_icg/ENA``). The register is clocked at 976 ps and the
+gate at 398 ps into the next cycle (1307 ps), since the gate sits ahead of
+the slice's tree. After the 27 ps uncertainty and the gate's 68 ps setup
+that leaves 244 ps, and the register's output and four gates take 252 ps. The ``event_q[3]`` path is the
+second. All six slew misses are the port input buffers' inputs
+(``input22/A`` at 386.6 ps, ``input26/A`` at 378.7 ps at SS), whose port
+wires the ECO does not change.
+
+Own checks on the third run's netlist and SPEF::
+
+  power-ratio: PASS (idle 8.4% of full load, within the limit of 15%; quarter 39.3% of full load, within the limit of 40%; wire load top extracted, slice extracted)
+  sram-enable-check: PASS (no macro enabled without an access, flat netlist)
+  flat-timing FAIL: setup WNS -26.3 ps (func slow, 29 violators), hold WNS 0.9 ps (func fast, 0 violators), worst boundary setup -26.3 ps (func slow)
+  flat-skew PASS: clk skew 77.0 ps (func slow, limit 100), shares slice 50.1/30, top 77.0/40, boundary 14.0/30 ps
+  slvt-share PASS: SLVT atc_slice 3.6%, atc_top 2.8%, flat 3.4% of standard cells (limit 35%)
+  utilization PASS: slice utilization 51.6%, slice widest channel 11.954 um, top widest channel 11.954 um
+@@SIM@@
+
+Slice-edge paths in flat timing
+-------------------------------
+
+Two of the second run's flat paths were read again in full (sta, func, SS,
+the second run's top netlist and SPEF with the signed-off slice's)::
+
+  g_lookup[0].u_lookup_arbiter.prefer_rx -> u_slice0/e5_page[20]/D   -23.9 ps
+    launch clock 975.2 ps at the top's register, capture 799.2 ps at the
+    slice's flop, clock reconvergence pessimism 7.4 ps
+    the grant drives 114 selects through BUFx5 (73 loads) and BUFx3 (41 loads): 149 ps
+  u_slice2/lkp_ready -> u_slice2/_37466_/ENA (a clock gate in the slice)  -11.5 ps
+    out through the top's lkp_valid gate and back in, captured by the gate's
+    early clock (697.3 ps against 951.9 ps at launch)
+
+Both clocks branch near the root, so the 5% late and early derates act on
+nearly all of both latencies and only 7.4 ps comes back as common path. The
+slice's timing view gives its clock latency as a fixed figure, which the
+derates do not reach: this is where flat timing reads slice-edge paths 20 to
+30 ps worse than the top's sign-off. No change was made for these paths.
+
 Not done
 --------
 
