@@ -42,6 +42,7 @@ top-eighth-build            top     ECO route  -21.5     -135.7      -29.9    no
 top-eighth-eco              top     route      none      none        none     none      706    router re-check of the flow's clean route, one iteration in a new process
 top-eighth-eco              top     GDS        -12.7     -33.3       +0.2     none      0      first ECO run, fresh route; flat -31.4 ps, skew 79.6 ps
 top-eighth-eco              top     GDS        -10.0     -26.0       -0.8     none      0      second ECO run, fresh route; flat -28.4 ps, skew 76.8 ps
+top-eighth-eco              top     GDS        -8.6      -21.1       +0.9     none      0      third ECO run, incremental route kept; flat -26.3 ps, skew 77.0 ps
 =========================== ======= ========== ========= =========== ======== ========= ====== ==================
 
 From slice-first-route on, timing is sign-off's (extracted, propagated

@@ -241,7 +241,12 @@ quarter / idle power            39.3% / 8.4%              39.3% / 8.4%
 SLVT, flat                      3.4%                      3.4%
 =============================== ========================= =========================
 
-The worst setup path is now inside the top:
+In flat timing the worst path is still ``event_q[3]`` (-26.3 ps), then
+``g_lookup[0].u_lookup_arbiter.prefer_rx`` into ``u_slice0/e5_page[20]``
+(-18.5 ps) and ``u_slice2/lkp_ready`` into a clock gate in the same slice
+(-11.2 ps).
+
+At sign-off the worst setup path is now inside the top:
 ``g_voq[0].u_voq_rx.not_empty`` into the enable of slice 0's root clock gate
 (``u_slice_gate0.u_icg/ENA``). The register is clocked at 976 ps and the
 gate at 398 ps into the next cycle (1307 ps), since the gate sits ahead of
@@ -259,7 +264,13 @@ Own checks on the third run's netlist and SPEF::
   flat-skew PASS: clk skew 77.0 ps (func slow, limit 100), shares slice 50.1/30, top 77.0/40, boundary 14.0/30 ps
   slvt-share PASS: SLVT atc_slice 3.6%, atc_top 2.8%, flat 3.4% of standard cells (limit 35%)
   utilization PASS: slice utilization 51.6%, slice widest channel 11.954 um, top widest channel 11.954 um
-@@SIM@@
+  ir-sum PASS: VDD 2.624% at 1.25 times full load (top 2.440, slice 0.183; limit 3.0% each rail)
+  SCAN FLUSH PASS chains=21 flops=31424 cycles=2060 longest=1804 seconds=427
+  RESET SIM PASS runs=4 (slice rtl, top rtl, slice netlist, top netlist) outputs=82 misses=0 seconds=39
+  check_floorplan top: passed
+
+The top's LEF and Liberty views (one corner a session) were written again
+from this database, and it is the one in the build folder.
 
 Slice-edge paths in flat timing
 -------------------------------
