@@ -550,12 +550,8 @@ foreach line [split "$extracted_slew_text\n$text" \n] {
   }
   set load [sta::sta_to_db_pin $pin]
   set net [$load getNet]
-  if {$net eq "NULL" || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"
       || [llength [$net getBTerms]] != 1 || [llength [$net getITerms]] != 1} {
-    continue
-  }
-  # A pin listed twice is buffered once
-  if {[string match eco_port_net_* [$net getName]]} {
     continue
   }
   set bterm [lindex [$net getBTerms] 0]
@@ -566,6 +562,10 @@ foreach line [split "$extracted_slew_text\n$text" \n] {
   set master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
   set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], ([$box xMin] + [$box xMax]) / 2))}]
   set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], ([$box yMin] + [$box yMax]) / 2))}]
+  # The flow marks port nets do-not-touch, which keeps repair off them and
+  # also blocks the edit; the mark is lifted for it and set again.
+  set kept_mark [$net isDoNotTouch]
+  $net setDoNotTouch 0
   set buffer [odb::dbInst_create $block $master eco_port_buffer_$port_pins]
   set buffer_net [odb::dbNet_create $block eco_port_net_$port_pins]
   $buffer_net setSigType SIGNAL
@@ -573,6 +573,7 @@ foreach line [split "$extracted_slew_text\n$text" \n] {
   $load connect $buffer_net
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $buffer_net
+  $net setDoNotTouch $kept_mark
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   incr port_pins
