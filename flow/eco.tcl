@@ -450,7 +450,11 @@ global_route -end_incremental -congestion_report_file $congestion_report
 # nets from Steiner trees and never calls the global router itself, so the
 # router sees the nets that it adds only while it is listening.
 global_route -start_incremental -congestion_report_file $congestion_report
-repair_design -verbose
+# Repair times the nets it changes from Steiner estimates, and their routes
+# came out a little slower: the slice's ECO of commit bcca4ff left 4 pins at
+# up to 326.7 ps at SS after routing (limit 320, 2% over). Repair aims 10%
+# inside the limit.
+repair_design -slew_margin 10 -verbose
 
 # An output port's net is kept out of repair, because a buffer on it would
 # land over a partition. Its driver at the spine edge is swapped here for the
