@@ -581,7 +581,7 @@ foreach line [split "$extracted_slew_text\n$text" \n] {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   incr port_pins
-  utl::info FLW 94 "eco: [$bterm getName] reaches [$pin_name] over the slew limit, [$buffer getName] put beside the pin"
+  utl::info FLW 94 "eco: [$bterm getName] reaches $pin_name over the slew limit, [$buffer getName] put beside the pin"
 }
 utl::info FLW 95 "eco: $port_pins input pins given a buffer beside them"
 
