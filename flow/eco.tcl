@@ -544,6 +544,50 @@ utl::info FLW 89 "eco: $upsized slow net drivers upsized"
 # drives the old buffer.
 set port_pins 0
 set core [$block getCoreArea]
+set die [$block getDieArea]
+set micron [$block getDbUnitsPerMicron]
+set block_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend block_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+# The point nearest to (x, y) along the core's edge that a cell of the given
+# size can take clear of every block (by a micron). Pins under a partition,
+# such as cfg_addr[3] to cfg_addr[7] below the lower slices, are reached at
+# the foot of the nearest channel.
+proc atc_eco_edge_point {x y width height along_x} {
+  global core block_boxes micron
+  set clear $micron
+  for {set offset 0} {$offset < [$core xMax] - [$core xMin] + [$core yMax] - [$core yMin]} {incr offset [expr {$micron / 4}]} {
+    foreach sign {1 -1} {
+      if {$along_x} {
+        set cx [expr {$x + $sign * $offset}]
+        set cy $y
+      } else {
+        set cx $x
+        set cy [expr {$y + $sign * $offset}]
+      }
+      if {$cx < [$core xMin] || $cx + $width > [$core xMax] || $cy < [$core yMin] || $cy + $height > [$core yMax]} {
+        continue
+      }
+      set free 1
+      foreach box $block_boxes {
+        lassign $box x1 y1 x2 y2
+        if {$cx + $width > $x1 - $clear && $cx < $x2 + $clear && $cy + $height > $y1 - $clear && $cy < $y2 + $clear} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        return [list $cx $cy]
+      }
+    }
+  }
+  return {}
+}
 foreach line [split "$extracted_slew_text\n$text" \n] {
   if {![regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} {
     continue
@@ -564,8 +608,18 @@ foreach line [split "$extracted_slew_text\n$text" \n] {
   }
   set box [$bterm getBBox]
   set master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
-  set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], ([$box xMin] + [$box xMax]) / 2))}]
-  set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], ([$box yMin] + [$box yMax]) / 2))}]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set x [expr {max([$core xMin], min([$core xMax] - $width, ([$box xMin] + [$box xMax]) / 2))}]
+  set y [expr {max([$core yMin], min([$core yMax] - $height, ([$box yMin] + [$box yMax]) / 2))}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set along_x [expr {$pin_y - [$die yMin] < $micron || [$die yMax] - $pin_y < $micron}]
+  set point [atc_eco_edge_point $x $y $width $height $along_x]
+  if {$point eq ""} {
+    utl::warn FLW 96 "eco: no free place along the core's edge near [$bterm getName]"
+    continue
+  }
+  lassign $point x y
   # The flow marks port nets do-not-touch, which keeps repair off them and
   # also blocks the edit; the mark is lifted for it and set again.
   set kept_mark [$net isDoNotTouch]
