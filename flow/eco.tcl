@@ -271,15 +271,6 @@ proc atc_eco_figures {label} {
 
 set clock_pins [atc_eco_figures before]
 
-# Pins over the slew limit on the extracted wires, before repair times the
-# nets it touches from estimates. The input-port rule below reads this list:
-# with the estimates, the ports' long wires up the channels no longer showed
-# (eighth top build, input22 to input26: 387 ps at SS in sign-off, none
-# found by the same rule after repair).
-sta::redirect_string_begin
-report_check_types -max_slew -violators -no_line_splits
-set extracted_slew_text [sta::redirect_string_end]
-
 # STARTING STATE
 # Each net keeps its pins and each cell its master and location, so that the
 # nets touched by the ECO can be found afterwards.
@@ -536,108 +527,12 @@ foreach driver $slow_drivers {
 }
 utl::info FLW 89 "eco: $upsized slow net drivers upsized"
 
-# An input port's own buffer lies by its loads, and where those are far from
-# the pin the port wire alone breaks the slew limit at the buffer (eighth top
-# build, third ECO: input22 to input26 at the bottom edge, wires of 122 to
-# 141 um up the channel between the lower slices, up to 387 ps at SS against
-# 320). Repair leaves port nets alone. A buffer is put beside such a pin and
-# drives the old buffer.
-set port_pins 0
-set core [$block getCoreArea]
-set die [$block getDieArea]
-set micron [$block getDbUnitsPerMicron]
-set block_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend block_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
-
-# The point nearest to (x, y) along the core's edge that a cell of the given
-# size can take clear of every block (by a micron). Pins under a partition,
-# such as cfg_addr[3] to cfg_addr[7] below the lower slices, are reached at
-# the foot of the nearest channel.
-proc atc_eco_edge_point {x y width height along_x} {
-  global core block_boxes micron
-  set clear $micron
-  for {set offset 0} {$offset < [$core xMax] - [$core xMin] + [$core yMax] - [$core yMin]} {incr offset [expr {$micron / 4}]} {
-    foreach sign {1 -1} {
-      if {$along_x} {
-        set cx [expr {$x + $sign * $offset}]
-        set cy $y
-      } else {
-        set cx $x
-        set cy [expr {$y + $sign * $offset}]
-      }
-      if {$cx < [$core xMin] || $cx + $width > [$core xMax] || $cy < [$core yMin] || $cy + $height > [$core yMax]} {
-        continue
-      }
-      set free 1
-      foreach box $block_boxes {
-        lassign $box x1 y1 x2 y2
-        if {$cx + $width > $x1 - $clear && $cx < $x2 + $clear && $cy + $height > $y1 - $clear && $cy < $y2 + $clear} {
-          set free 0
-          break
-        }
-      }
-      if {$free} {
-        return [list $cx $cy]
-      }
-    }
-  }
-  return {}
-}
-foreach line [split "$extracted_slew_text\n$text" \n] {
-  if {![regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} {
-    continue
-  }
-  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
-  if {[llength $pin] != 1} {
-    continue
-  }
-  set load [sta::sta_to_db_pin $pin]
-  set net [$load getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"
-      || [llength [$net getBTerms]] != 1 || [llength [$net getITerms]] != 1} {
-    continue
-  }
-  set bterm [lindex [$net getBTerms] 0]
-  if {[$bterm getIoType] ne "INPUT"} {
-    continue
-  }
-  set box [$bterm getBBox]
-  set master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
-  set width [$master getWidth]
-  set height [$master getHeight]
-  set x [expr {max([$core xMin], min([$core xMax] - $width, ([$box xMin] + [$box xMax]) / 2))}]
-  set y [expr {max([$core yMin], min([$core yMax] - $height, ([$box yMin] + [$box yMax]) / 2))}]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set along_x [expr {$pin_y - [$die yMin] < $micron || [$die yMax] - $pin_y < $micron}]
-  set point [atc_eco_edge_point $x $y $width $height $along_x]
-  if {$point eq ""} {
-    utl::warn FLW 96 "eco: no free place along the core's edge near [$bterm getName]"
-    continue
-  }
-  lassign $point x y
-  # The flow marks port nets do-not-touch, which keeps repair off them and
-  # also blocks the edit; the mark is lifted for it and set again.
-  set kept_mark [$net isDoNotTouch]
-  $net setDoNotTouch 0
-  set buffer [odb::dbInst_create $block $master eco_port_buffer_$port_pins]
-  set buffer_net [odb::dbNet_create $block eco_port_net_$port_pins]
-  $buffer_net setSigType SIGNAL
-  $load disconnect
-  $load connect $buffer_net
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $buffer_net
-  $net setDoNotTouch $kept_mark
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  incr port_pins
-  utl::info FLW 94 "eco: [$bterm getName] reaches $pin_name over the slew limit, [$buffer getName] put beside the pin"
-}
-utl::info FLW 95 "eco: $port_pins input pins given a buffer beside them"
+# Input ports are left as they are. The wires from cfg_addr[3] to
+# cfg_addr[7] and fill_frame[17], whose pins lie under the lower slices, run
+# up the channel between them, where a hard placement blockage leaves no site
+# for a buffer short of the spine. A buffer beside the pin failed
+# legalization (DPL-0036), so these slews need the pins or the wires' layers
+# changed in the floorplan.
 
 global_connect
 atc_eco_legalize
