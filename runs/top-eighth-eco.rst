@@ -292,18 +292,33 @@ slice's timing view gives its clock latency as a fixed figure, which the
 derates do not reach: this is where flat timing reads slice-edge paths 20 to
 30 ps worse than the top's sign-off. No change was made for these paths.
 
+After the third run
+-------------------
+
+- The top's RTL counts fault events from the response register (commit
+  abbbd43), which takes the ``event_q[3]`` path out of the arbiter's grant.
+  It needs a new build; the eighth build keeps its RTL.
+- Commit bcca4ff keeps the clock nets' non-default rule on the nets that the
+  incremental route lays again, after the slice's ECO of commit 0db6f35,
+  which routed them without it, left one leaf at 60.006 ps of clock-pin slew
+  (limit 60).
+- A buffer beside each far port pin was tried (commits ffb231e to f3931c8)
+  and taken out again (commit cb96169). The six slow port wires come from
+  pins on the south edge under the lower slices (``cfg_addr[3]`` to
+  ``cfg_addr[7]`` west of the centre channel, ``fill_frame[17]`` east of
+  it). The channels between the slices carry a hard placement blockage over
+  their whole height, so the nearest sites are in the spine, where the
+  ports' own buffers already stand, and the legalizer placed none of the six
+  buffers (``DPL-0036``).
+
 Not done
 --------
 
-- The incremental route's ``DRT-1231`` on
-  ``g_voq[2].u_voq_tx.entry[0][76]/D`` was not explained. Both runs fell back
-  to a fresh route, so the parasitics that the ECO timed did not survive.
-- The port wires on M3 were not changed. The ECO leaves port nets alone, and
-  earlier attempts to keep port wires off the low layers did not converge in
-  global routing.
-- The ``event_q[3]`` path and the other slice-edge paths that flat timing
-  lists need a change beyond sizing, which was not made.
-- ``make signoff`` was started from a clean clone of the repository. It was
-  stopped by hand in the slice's detailed routing, to leave memory for the
-  ECO runs, then started again. It had not finished when this record was
-  written.
+- Why the router finds no access point on an untouched pin was not looked
+  into. The third run did not meet it; the slice's ECO met two such pins,
+  one a run, and each retry cost about five minutes.
+- The port wires are unchanged. They need the pins moved to where the spine
+  meets the edge, or the wires held to the upper layers, at the next
+  floorplan.
+- The root clock gate enable path and the slice-edge paths of flat timing
+  need a change beyond sizing, which was not made.

@@ -23,8 +23,8 @@ ECO stage of commit 2d28152, run records `runs/slice-third-pass.rst` and
 `runs/slice-eco.rst`), repeated after the top's RTL change. That run ends
 SIGNOFF PASS. Top figures come from the eighth top build (top RTL of commit
 4923afd, flow of commit 5101de7, run record `runs/top-eighth-build.rst`),
-routed on the ECO slice's views, after the second run of its post-route ECO
-(commit 717555f, `runs/top-eighth-eco.rst`), and from the full sign-off run
+routed on the ECO slice's views, after the third run of its post-route ECO
+(commit 9c01deb, `runs/top-eighth-eco.rst`), and from the full sign-off run
 of that database. Where a row names the seventh build, the figure is that build's
 (`runs/top-seventh-build.rst`).
 
@@ -32,54 +32,58 @@ of that database. Where a row names the seventh build, the figure is that build'
 |---|---|---|---|
 | setup at SS, slice | closed | +0.8 ps | runs/slice-eco.rst |
 | hold at SS and FF, slice | closed | +13.3 ps SS, +4.1 ps FF | runs/slice-eco.rst |
-| setup and hold, top | closed | eighth build after its ECO: setup -10.0 ps at SS on 3 endpoints (`u_slice0/rx_rsp_valid` into `u_registers.event_q[3]`); hold +8.9 ps at SS, -0.8 ps at FF on one scan input; removal and recovery pass | runs/top-eighth-eco.rst |
+| setup and hold, top | closed | eighth build after its third ECO: setup -8.6 ps at SS on 3 endpoints (`g_voq[0].u_voq_rx.not_empty` into slice 0's root clock gate enable); hold passes (+0.9 ps at FF); removal and recovery pass | runs/top-eighth-eco.rst |
 | IR drop, slice share | 0.32% | 0.159% | runs/slice-eco.rst |
-| IR drop, top share | 2.08% | 1.952% VDD, 1.865% VSS (eighth build after its ECO) | runs/top-eighth-eco.rst |
-| IR drop, levels added | 3% at 1.25 times full load | 2.624% VDD, 2.529% VSS (eighth build after its ECO) | `make ir-sum` |
+| IR drop, top share | 2.08% | 1.952% VDD, 1.865% VSS (eighth build after its third ECO) | runs/top-eighth-eco.rst |
+| IR drop, levels added | 3% at 1.25 times full load | 2.624% VDD, 2.529% VSS (eighth build after its third ECO) | `make ir-sum` |
 | skew inside the slice | 30 ps budget | 50.1 ps (clock_skew_ns); port registers 22.7 ps from the mean; clock-pin slew 46.3 ps at TT | runs/slice-eco.rst |
-| flat clk skew | at most 100 ps | 76.8 ps (top share 76.8 ps against its 40 ps budget, boundary 13.6 ps), eighth build after its ECO | `make flat-skew` |
-| idle and quarter-load power | 15% and 40% of full load | eighth build after its ECO: idle 8.4%, quarter load 39.3% (19.359 of 49.213 mW), extracted wire load; the seventh build had 9.4% and 40.0% | `make power-ratio` |
+| flat clk skew | at most 100 ps | 77.0 ps (top share 77.0 ps against its 40 ps budget, boundary 14.0 ps), eighth build after its third ECO | `make flat-skew` |
+| idle and quarter-load power | 15% and 40% of full load | eighth build after its third ECO: idle 8.4%, quarter load 39.3%, extracted wire load; the seventh build had 9.4% and 40.0% | `make power-ratio` |
 | slice workload power | (figure only) | 22.4 mW, 18.3 mW of it in the SRAMs | runs/slice-third-pass.rst |
-| SLVT share | at most 35% of cells | 3.4% flat (slice 3.6%, top 2.8%), eighth build after its ECO | `make slvt-share` |
+| SLVT share | at most 35% of cells | 3.4% flat (slice 3.6%, top 2.8%), eighth build after its third ECO | `make slvt-share` |
 | partition utilization | 53% | 51.6% (cells, taps and macros over the core) | runs/slice-third-pass.rst |
 | channels | at most 12 um | 11.954 um at both levels, routed | `make utilization` |
 | DRC, LVS, routing, slice | clean | clean | runs/slice-eco.rst |
 | DRC, LVS, routing, top | clean | clean (fifth to eighth builds) | runs/top-eighth-build.rst |
-| clocks, top | port registers within 45.5 ps of the mean, clock-pin slew 60 ps | eighth build after its ECO: port registers within 22.1 ps; clock-pin slew 55.3 ps at TT | runs/top-eighth-eco.rst |
-| data slew, top | 320 ps | eighth build after its ECO: 7 pins up to 384 ps at SS, 5 at TT, 4 at FF, on five port input buffers (port wires on M3 in the channel between the lower slices) and the fill data to all four slices | runs/top-eighth-eco.rst |
-| flat timing | closed | eighth build after its ECO: setup -28.4 ps at SS (43 endpoints; worst slice-edge paths), hold -0.8 ps at FF | `make flat-timing` |
+| clocks, top | port registers within 45.5 ps of the mean, clock-pin slew 60 ps | eighth build after its third ECO: pass (clock-pin slew 56.8 ps at TT in the ECO's own figure) | runs/top-eighth-eco.rst |
+| data slew, top | 320 ps | eighth build after its third ECO: 6 pins up to 387 ps at SS, 5 at TT, 5 at FF, all on the port wires of `cfg_addr[3]` to `cfg_addr[7]` and `fill_frame[17]`, whose pins lie under the lower slices and whose wires run up the placement-blocked channel on M3 | runs/top-eighth-eco.rst |
+| flat timing | closed | eighth build after its third ECO: setup -26.3 ps at SS (29 endpoints; slice-edge paths), hold passes | `make flat-timing` |
 | scan flush, slice | every chain | pass: 4 chains, 6,006 flops, longest 1,502 | `make scan-flush-slice` |
-| scan flush, top | every chain | pass: 21 chains, 31,424 flops, longest 1,804 (eighth build after its ECO) | `make scan-flush-top` |
-| reset simulation (Icarus) | no control output unknown | pass on both levels' RTL and final netlists (eighth build after its ECO) | `make reset-sim` |
-| SRAM enables without an access | none | none on all 20 macros, flat final netlists of the eighth build after its ECO | `make sram-enable-check` |
+| scan flush, top | every chain | pass: 21 chains, 31,424 flops, longest 1,804 (eighth build after its third ECO) | `make scan-flush-top` |
+| reset simulation (Icarus) | no control output unknown | pass on both levels' RTL and final netlists (eighth build after its third ECO) | `make reset-sim` |
+| SRAM enables without an access | none | none on all 20 macros, flat final netlists of the eighth build after its third ECO | `make sram-enable-check` |
 | hit translations per cycle | at least 1.98 | 1.9977 | bench `test=hit_stream` |
 | hit latency | at most 12 cycles | 12 | bench `test=latency` |
 | mutants, slice | 85% and 70% | 90% and 80% | runs/slice-third-pass.rst |
-| mutants, top | 85% and 70% | 100% and 95% (eighth build after its ECO; 97 survives and is taken to be equivalent, argued, not proven) | runs/top-eighth-eco.rst |
+| mutants, top | 85% and 70% | 100% and 95% (eighth build after its third ECO; 97 survives and is taken to be equivalent, argued, not proven) | runs/top-eighth-eco.rst |
 | coverage | 90% lines and branches | slice 100% and 100%, top 99.8% and 99.8% | `signoff run --only coverage` |
 | partition cells | about 24,000 planned | 22,495 at synthesis, 29,951 placed | runs/slice-third-pass.rst |
 
 Placed and routed timing rests on the fakeram's typical-only timing view, so
 paths through the SRAMs are estimates.
 
-The design is not signed off. The slice passes sign-off on its ECO
-database, which `make` builds (the ECO runs as part of the slice's route).
-The RTL was frozen at commit a3957ab. The top's RTL was then changed at
-commit 45ee5c4 for the sixth build's setup misses, with the reasons in the
-specification, and at commit 4923afd for Icarus. The eighth top build adds
-clock gates for register groups whose reset overrides their enable (a flow
-change, for quarter-load power) and is laid out against the routed slice's
-LEF. Its post-route ECO now routes in a process of its own. The sign-off run of
-the second ECO database passes 27 checks, clock-pin slew among them, and is
-open on slack (setup -10.0 ps on 3 endpoints, hold -0.8 ps at FF on one
-scan input) and data slew (7 pins). Flat timing fails (-28.4 ps). The other
-project checks pass. That database was made by the ECO of commit 717555f;
-the current ECO (commit 7e99da3) differs in one rule, so `make` would not
-rebuild it exactly. The top's LEF and Liberty views were written from the
-ECO database; the hand-off folder was not filled again.
-`make signoff` and `make handoff` from a clean checkout have not been run
-end to end; the seventh and eighth builds were driven stage by stage with
-the flow's own recipes.
+The design is not signed off. The slice passed sign-off on the ECO database
+recorded in `runs/slice-eco.rst`; the ECO stage has changed since, and the
+slice that `make` now builds has not been signed off at the current commit
+(see below). The RTL was frozen at commit a3957ab. The top's RTL was then
+changed at commit 45ee5c4 for the sixth build's setup misses, at commit
+4923afd for Icarus, and at commit abbbd43, which counts fault events from
+the response register, for the eighth build's worst setup path; the reasons
+are in the specification. The eighth top build adds clock gates for register
+groups whose reset overrides their enable (a flow change, for quarter-load
+power) and is laid out against the routed slice's LEF. The third run of its
+post-route ECO kept its incremental route (a pin without access point now
+reroutes only its net) and its sign-off run passes 27 checks. It is open on
+setup (-8.6 ps on 3 endpoints) and on data slew at six port wires. Flat
+timing fails (-26.3 ps). The other project checks pass. That run predates
+the RTL change of abbbd43, and its sign-off ran at commit 9c01deb.
+
+`make signoff` runs from a clean clone of the repository in the build
+cache. It was interrupted twice and taken up again by `make`, whose stamps
+keep stages whose inputs are unchanged, at commits 0db6f35 and bcca4ff. At
+bcca4ff the slice it built failed sign-off on data slew only (4 pins up to
+326.7 ps at SS, limit 320); the ECO now aims 10% inside the slew limit
+(commit 656642f). `make handoff` has not been run from it.
 
 ## Documents
 
@@ -103,7 +107,7 @@ rumur (`apt-get install rumur`).
 |---|---|
 | `make ci` | what CI runs: model, scan and reset script tests, bench, mutants and coverage sign-off of both levels, the slice's flow check to global placement, the slice placed and held to its floorplan and scan targets, early sign-off of both levels |
 | `make slice-final`, `make slice-abstract`, `make top-final` | each level to GDS; the partition's LEF, Liberty (one corner a session), GDS and clock latency for the top |
-| `make top-abstract`, `make handoff` | the top's LEF and Liberty; both levels' database, GDS, LEF, Liberty, netlist, SPEF and SDC, with the IR, power and IR-sum reports, in `build/handoff` (the eighth build's were made with the same commands by hand, not through make) |
+| `make top-abstract`, `make handoff` | the top's LEF and Liberty; both levels' database, GDS, LEF, Liberty, netlist, SPEF and SDC, with the IR, power and IR-sum reports, in `build/handoff` |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level, then the project's own checks (use `make -k`) |
 | `make scan-flush-slice`, `make scan-flush-top`, `make reset-sim` | scan flush and four-state reset simulation on the final netlists |
 | `make floorplan-check`, `make timing-report` | floorplan targets and placed timing of both levels |
