@@ -40,20 +40,31 @@ ci: test-model bench-signoff flow-check floorplan-slice early-slice early-top
 
 # FULL SIGN-OFF
 # Both levels from a clean checkout to GDS, the sign-off command at each level,
-# then the project's own checks. Run it with make -k so that every check runs
-# after a miss; its failures are the next work.
+# then the project's own checks, which read the top's sign-off netlist and
+# SPEF. The three steps run in that order whatever the one before gave, so
+# that every check runs after a miss, and the target fails if any step failed;
+# its failures are the next work. The top's sign-off reads the slice's own
+# run (its power), so signoff-top stops if that run has not been made.
+# (A slice sign-off that failed once kept the top's from running under
+# make -k, when signoff-top depended on signoff-slice.)
 SIGNOFF_CORES ?= 8
 
 signoff-slice: slice-final
 	$(SIGNOFF) run signoff/atc_slice.toml -j $(SIGNOFF_CORES)
 
-signoff-top: top-final top-bumps signoff-slice
+signoff-top: top-final top-bumps
+	@test -f build/signoff/atc_slice/report.json || { echo "signoff-top: run make signoff-slice first"; exit 1; }
 	$(SIGNOFF) run signoff/atc_top.toml -j $(SIGNOFF_CORES)
 
 own-checks: scan-flush-slice scan-flush-top reset-sim sram-enable-check power-ratio \
   flat-timing flat-skew slvt-share utilization ir-sum
 
-signoff: signoff-slice signoff-top own-checks
+signoff:
+	@status=0; \
+	for step in signoff-slice signoff-top own-checks; do \
+	  $(MAKE) --no-print-directory -k $$step || { status=1; echo "signoff: $$step failed"; }; \
+	done; \
+	exit $$status
 
 clean:
 	rm -rf build/signoff build/tb build/model

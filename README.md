@@ -108,7 +108,7 @@ rumur (`apt-get install rumur`).
 | `make ci` | what CI runs: model, scan and reset script tests, bench, mutants and coverage sign-off of both levels, the slice's flow check to global placement, the slice placed and held to its floorplan and scan targets, early sign-off of both levels |
 | `make slice-final`, `make slice-abstract`, `make top-final` | each level to GDS; the partition's LEF, Liberty (one corner a session), GDS and clock latency for the top |
 | `make top-abstract`, `make handoff` | the top's LEF and Liberty; both levels' database, GDS, LEF, Liberty, netlist, SPEF and SDC, with the IR, power and IR-sum reports, in `build/handoff` |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level, then the project's own checks (use `make -k`) |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level, then the project's own checks; each step runs whatever the one before gave, and the target fails if any failed |
 | `make scan-flush-slice`, `make scan-flush-top`, `make reset-sim` | scan flush and four-state reset simulation on the final netlists |
 | `make floorplan-check`, `make timing-report` | floorplan targets and placed timing of both levels |
 | `make sim` | the testbench locally with Verilator |
