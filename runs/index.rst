@@ -43,6 +43,9 @@ top-eighth-eco              top     route      none      none        none     no
 top-eighth-eco              top     GDS        -12.7     -33.3       +0.2     none      0      first ECO run, fresh route; flat -31.4 ps, skew 79.6 ps
 top-eighth-eco              top     GDS        -10.0     -26.0       -0.8     none      0      second ECO run, fresh route; flat -28.4 ps, skew 76.8 ps
 top-eighth-eco              top     GDS        -8.6      -21.1       +0.9     none      0      third ECO run, incremental route kept; flat -26.3 ps, skew 77.0 ps
+slice-make-eco              slice   GDS        +7.8      0           +3.5     none      0      make signoff's slice, ECO of bcca4ff; sign-off fails on 4 slew pins
+slice-make-eco              slice   GDS        +7.4      0           +0.4     none      0      same route, ECO of 47884a2 (slew margin); SIGNOFF PASS, not recorded
+top-ninth-build             top     GDS        -29.9     -144.5      -7.8     0         0      make signoff in a clean clone, RTL of abbbd43; flat -44.8 ps, skew 74.9 ps
 =========================== ======= ========== ========= =========== ======== ========= ====== ==================
 
 From slice-first-route on, timing is sign-off's (extracted, propagated

@@ -58,14 +58,16 @@ of that database. Where a row names the seventh build, the figure is that build'
 | mutants, top | 85% and 70% | 100% and 95% (eighth build after its third ECO; 97 survives and is taken to be equivalent, argued, not proven) | runs/top-eighth-eco.rst |
 | coverage | 90% lines and branches | slice 100% and 100%, top 99.8% and 99.8% | `signoff run --only coverage` |
 | partition cells | about 24,000 planned | 22,495 at synthesis, 29,951 placed | runs/slice-third-pass.rst |
+| full rebuild (`make signoff`) | from a clean checkout | ninth build (RTL of abbbd43): top SIGNOFF FAIL, 25 checks pass; setup -29.9 ps, hold -7.8 ps at FF, 3 slew pins, and the slice of that run failed on 4 slew pins (ECO of bcca4ff); own checks pass but flat timing (-44.8 ps); with the current ECO the same slice route passes sign-off | runs/top-ninth-build.rst, runs/slice-make-eco.rst |
 
 Placed and routed timing rests on the fakeram's typical-only timing view, so
 paths through the SRAMs are estimates.
 
 The design is not signed off. The slice passed sign-off on the ECO database
-recorded in `runs/slice-eco.rst`; the ECO stage has changed since, and the
-slice that `make` now builds has not been signed off at the current commit
-(see below). The RTL was frozen at commit a3957ab. The top's RTL was then
+recorded in `runs/slice-eco.rst`. The ECO stage has changed since; the
+slice that `make` now routes passed a full sign-off run, not recorded, with
+the ECO of commit 47884a2, whose edits in the slice are the current ECO's
+(see below). The picture above is the eighth build's. The RTL was frozen at commit a3957ab. The top's RTL was then
 changed at commit 45ee5c4 for the sixth build's setup misses, at commit
 4923afd for Icarus, and at commit abbbd43, which counts fault events from
 the response register, for the eighth build's worst setup path; the reasons
@@ -78,12 +80,23 @@ setup (-8.6 ps on 3 endpoints) and on data slew at six port wires. Flat
 timing fails (-26.3 ps). The other project checks pass. That run predates
 the RTL change of abbbd43, and its sign-off ran at commit 9c01deb.
 
-`make signoff` runs from a clean clone of the repository in the build
-cache. It was interrupted twice and taken up again by `make`, whose stamps
-keep stages whose inputs are unchanged, at commits 0db6f35 and bcca4ff. At
-bcca4ff the slice it built failed sign-off on data slew only (4 pins up to
-326.7 ps at SS, limit 320); the ECO now aims 10% inside the slew limit
-(commit 656642f). `make handoff` has not been run from it.
+`make signoff` ran from a clean clone of the repository in the build cache
+(`runs/top-ninth-build.rst`). It was stopped and taken up again at commits
+0db6f35 and bcca4ff, and `make`'s content stamps kept every stage whose
+inputs were unchanged. It built both levels from synthesis to GDS: the
+ninth top build, the first with the RTL of commit abbbd43. Its slice failed
+sign-off on data slew (4 pins up to 326.7 ps at SS, limit 320). Under
+`make -k` that kept the top's sign-off from running; commit bab49e1 removed
+the dependency, and the top's sign-off and the own checks then ran with
+make's own recipe and targets in the clone. The ninth top build ends
+SIGNOFF FAIL with 25 checks passing: setup -29.9 ps (lookup-ready paths into
+the top's clock gate enables), hold -7.8 ps at FF, 3 slew pins, and `levels`
+and `record`, which follow from the slice's failure and the worse setup.
+The own checks pass, except flat timing (-44.8 ps). With the current ECO
+(commit 656642f onward), the same slice route passes sign-off in full
+(`runs/slice-make-eco.rst`), so `make` at the current commit runs the
+slice's ECO again and rebuilds the top after it. `make handoff` has not
+been run from the ninth build.
 
 ## Documents
 
