@@ -11,8 +11,8 @@ How the run went
 
 - The clone was made at commit d2ab30b. Its first ``make -k signoff`` was
   stopped by hand in the slice's detailed routing, to leave memory for other
-  runs, and started again; it was then stopped by the end of a working
-  session during the slice's ECO. Synthesis, floorplan, placement, the tree
+  runs, and started again; it was then cut off during the slice's ECO,
+  when every run on the machine was stopped. Synthesis, floorplan, placement, the tree
   and routing of the slice are from that flow, which no later commit
   changed.
 - The clone was brought to commit 0db6f35 and ``make -k signoff`` taken up
