@@ -23,3 +23,7 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw = { fakeram_256x128 = 3.5 }   # 6 mW at the tag macros' 0.575 accesses a cycle
+
+[[goal]]
+figure = "die_area_um2"
+max = 20800                         # partition outline for 53% utilization, fixed at RTL freeze

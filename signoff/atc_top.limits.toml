@@ -127,3 +127,7 @@ min = 1.98
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 12
+
+[[goal]]
+figure = "die_area_um2"
+max = 124000                        # four partitions at 53%, the 100 um spine and 12 um channels, fixed at RTL freeze
