@@ -211,3 +211,19 @@ Changes after the plan
      - Bench ``test=latency`` (FIGURE ``hit_latency_cycles``, at most 12) and
        ``test=hit_stream``. The next top placement. State: latency 12 and
        1.995 per cycle pass; the top placed again at -26.8 ps.
+   * - C2
+     - A root gate is clocked one partition latency ahead of the registers
+       that it gates. An enable made as an OR of registers spread over the
+       spine (queue flags, fill capture, invalidation state, the slice's busy
+       copy) missed by 8.6 ps (eighth build), and a late ``lkp_ready`` reached
+       the queues' entry clock gates through the push (-29.9 ps, ninth build).
+     - high
+     - Each root gate enable is one register beside its gate, set a cycle
+       ahead of the work (a lookup as it leaves the hash). A push into a full
+       queue whose head leaves is stored a cycle later from the spill
+       register.
+     - Bench ``test=wake`` (first lookup into each idle slice at exactly 12
+       edges, slices woken and idled back to back), ``test=hit_stream``,
+       ``test=latency`` and the RTL's gate and queue assertions. The next top
+       sign-off and flat timing for the enable paths. State: bench passes on
+       RTL; layout not yet built.

@@ -408,11 +408,17 @@ Each slice's clock comes from a root gate (``atc_clock_gate``) at the top,
 placed beside that partition's clock pin. The gate opens one cycle before work
 arrives (a lookup at the head of a queue for that slice, a fill for it in the
 walker arbiter, an invalidation or a scrub), and closes after the slice has
-reported ``busy`` low for ``GATE_HOLDOFF`` cycles. ``busy`` leaves the slice
-from a register and is registered again at the top before it reaches the root
-gate's enable, which is clocked a slice latency ahead of the slice's
-registers. The gate stays open for the two cycles after a wake-up while both
-registers catch up. Register accesses do not
+reported ``busy`` low for ``GATE_HOLDOFF`` cycles. The gate is clocked a
+slice latency ahead of the slice's registers, so its enable is one register
+for each slice, placed beside the gate, with nothing between the two. That
+register is set one cycle ahead of the work: a lookup counts from the cycle
+in which it leaves the hash for the slice's queue, whether or not the queue
+has room, a fill from its cycle in the capture stage, an invalidation from
+its table write, and ``busy`` is taken straight from the slice's pin. The
+gate is therefore open for every edge at which work reaches the slice, as
+before, and closes one cycle after the hold-off ends. It stays open for the
+two edges after a wake-up while the slice's ``busy`` register catches up,
+whatever the hold-off. Register accesses do not
 wake the slices, since no register lives in a slice. Inside both levels every
 register group with an enable is clock gated at synthesis, and each SRAM
 wrapper gates its macro's clock with its enable.
@@ -631,6 +637,33 @@ path at SS                          slack      change
 register block's event register     (flat      response register, one cycle
 (fault counter input)               -28.4 ps)  after the response leaves
 =================================== ========== ===============================
+
+The sign-off run of the ninth top build (run records, ninth top build) and
+the eighth build's last ECO gave the reasons for the changes at the root gates
+and the slice queues:
+
+=================================== ========== ===============================
+path at SS                          slack      change
+=================================== ========== ===============================
+``u_slice1/lkp_ready`` through the  -29.9 ps   a push into a full queue whose
+queue push into the enables of a    (flat      head leaves in the same cycle
+queue's entry clock gates           -44.8 ps)  is stored a cycle later from
+                                               the spill register
+``g_voq[0].u_voq_rx.not_empty``     -8.6 ps    each root gate enable is one
+into slice 0's root gate enable                register beside the gate, set
+(eighth build, third ECO)                      a cycle ahead of the work
+=================================== ========== ===============================
+
+Every request that meets a full queue is copied into the port's spill
+register, whether or not the head leaves. If the head leaves, the request
+counts as pushed at once and its entry is written from the spill register at
+the next edge, into the slot that it took, which is not the queue's head by
+then. The entries' write enables and the spill register's enable then depend
+on registers and the hash alone, and ``lkp_ready`` reaches only the queue's
+pointers and flags, which are plain flops. The order of requests and the
+cycle at which each reaches its slice are unchanged, and ``hit_stream`` gives
+1.9943 translations per cycle before and after. A root gate's enable opens at
+the same edges as before and closes one cycle later.
 
 Each fault response is still counted once; the count is seen one ``clk``
 cycle later. A register read crosses from ``cfg_clk`` and has no fixed cycle

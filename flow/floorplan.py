@@ -146,6 +146,39 @@ proc atc_place_gate {name x y} {
   }
   utl::error FLW 13 "floorplan: no free sites for $name near $x $y"
 }
+
+# The cells from a gate's ENA pin back to its enable register, which is
+# placed with them beside the gate. Only an inverter or a buffer may stand
+# between them.
+proc atc_enable_cells {gate} {
+  set block [ord::get_db_block]
+  set pin [[$block findInst $gate] findITerm ENA]
+  set cells {}
+  for {set step 0} {$step < 3} {incr step} {
+    set net [$pin getNet]
+    set driver NULL
+    if {$net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    lappend cells [$driver getName]
+    set master [$driver getMaster]
+    if {[$master isSequential]} {
+      return $cells
+    }
+    if {![regexp {^(INV|BUF)} [$master getName]]} {
+      break
+    }
+    set pin [$driver findITerm A]
+  }
+  utl::error FLW 14 "floorplan: the enable of $gate does not come from a register ($cells)"
+}
 """
 
 
@@ -360,13 +393,19 @@ def top_floorplan(block, slice_size, slice_clock_x, out_dir):
     gates = Script()
     gates.add(GATE_PROCS)
     gates.add("# ROOT CLOCK GATES")
-    gates.add("# Each gate stands beside its partition's clock pin, on the spine side.")
+    gates.add("# Each gate stands beside its partition's clock pin, on the spine side, and")
+    gates.add("# its enable register one row further in.")
     for index, (name, _, _) in enumerate(PARTITIONS):
         pin_x, pin_y, place = clock_pins[name]
+        inward = -ROW_HEIGHT if place in ("NW", "NE") else ROW_HEIGHT
         gate_y = pin_y - 6 * ROW_HEIGHT if place in ("NW", "NE") else pin_y + 5 * ROW_HEIGHT
         gate_y = MARGIN + math.floor((gate_y - MARGIN) / ROW_HEIGHT) * ROW_HEIGHT
         gate_x = snap(pin_x - 0.5, SITE_WIDTH)
-        gates.add(f"atc_place_gate {{u_slice_gate{index}.u_icg}} {gate_x:.3f} {gate_y:.3f}")
+        gate = f"u_slice_gate{index}.u_icg"
+        gates.add(f"atc_place_gate {{{gate}}} {gate_x:.3f} {gate_y:.3f}")
+        gates.add(f"foreach cell [atc_enable_cells {{{gate}}}] {{")
+        gates.add(f"  atc_place_gate $cell {gate_x:.3f} {gate_y + inward:.3f}")
+        gates.add("}")
     gates.write(os.path.join(out_dir, "root_gates.tcl"))
 
     tcl.add("")

@@ -4,6 +4,7 @@ module atc_gate_control (
   input  logic       rst_n,          // asserted asynchronously by the synchronizer
   input  logic       init_active,
   input  logic [3:0] wake,           // registered work for the slice at the next edge
+  input  logic [3:0] wake_early,     // a lookup leaving the hash for the slice
   input  logic [3:0] busy,
   input  logic [7:0] holdoff,
   output logic [3:0] enable,
@@ -13,41 +14,34 @@ module atc_gate_control (
   logic [7:0] holdoff_count [4];
   logic [3:0] holdoff_running;       // holdoff_count is not zero
   logic [3:0] wake_before;
-  logic [3:0] wake_before_two;
-  logic [3:0] busy_seen;
+  logic [3:0] gate_open;
 
-  // The enable is an OR of registers only, because it ends at the
-  // partition's clock pin. The slice's busy flag is taken into a register
-  // first: straight from the slice pin it arrived one partition latency late
-  // and missed the gate by 90 ps. The two cycles after a wake-up are kept
-  // open, so that the gate stays open while the slice's busy register and
-  // this copy of it catch up. The reset reaches the enable through
-  // init_active, which is set at the first edge of a reset, because the
-  // synchronizer's own output fans out to every register and arrived 670 ps
-  // late at the gates.
-  always_comb begin
-    for (int slice = 0; slice < 4; slice++) begin
-      enable[slice] = init_active || wake[slice] || wake_before[slice] || wake_before_two[slice]
-                      || busy_seen[slice] || holdoff_running[slice];
-    end
-  end
+  // Each enable is a register of its own, placed beside its gate, because the
+  // gate is clocked one partition latency ahead of the top's registers and
+  // leaves no time for logic or a long wire. The register takes the work one
+  // cycle ahead: a lookup as it leaves the hash for the slice's queue, a fill
+  // or an invalidation while it waits a cycle before the slice, and the
+  // slice's busy flag straight from its pin. The gate therefore opens for the
+  // same edges as work arrives, and closes one cycle after the hold-off ends.
+  // It stays open for the two edges after a wake-up while the slice's busy
+  // register catches up, whatever the hold-off.
+  assign enable = gate_open;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      gate_open       <= 4'hf;
       wake_before     <= 4'd0;
-      wake_before_two <= 4'd0;
-      busy_seen       <= 4'd0;
       ticked          <= 4'd0;
       holdoff_running <= 4'd0;
       for (int slice = 0; slice < 4; slice++) begin
         holdoff_count[slice] <= 8'd0;
       end
     end else begin
-      wake_before     <= wake;
-      wake_before_two <= wake_before;
-      busy_seen       <= busy;
-      ticked          <= enable;
+      ticked      <= gate_open;
+      wake_before <= wake;
       for (int slice = 0; slice < 4; slice++) begin
+        gate_open[slice] <= init_active || wake[slice] || wake_early[slice] || wake_before[slice]
+                            || busy[slice] || holdoff_running[slice];
         if (wake[slice] || busy[slice]) begin
           holdoff_count[slice]   <= holdoff;
           holdoff_running[slice] <= (holdoff != 8'd0);

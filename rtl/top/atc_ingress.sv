@@ -49,8 +49,12 @@ module atc_ingress
   input  logic [3:0]   slice_pop,        // head leaves this cycle
   input  logic         fault_full,
   output logic [3:0]   slice_push,
+  output logic [3:0]   slice_write,      // lookup stored at this push
+  output logic [3:0]   slice_write_last, // late_lookup stored into the last push's slot
+  output logic [3:0]   slice_wake,       // a lookup heads for the slice, with room or not
   output logic         fault_push,
   output lookup_t      lookup,
+  output lookup_t      late_lookup,
   output fault_t       fault
 );
 
@@ -401,7 +405,10 @@ module atc_ingress
   assign e5_lookup.epoch    = r4_epoch;
 
   // A full slice queue whose head leaves in this cycle takes the request.
+  logic e5_full;
+
   assign e5_fault = !r4_ep_valid || !r4_rg_valid || r4_denied || r4_bounds || r4_page_cross;
+  assign e5_full  = e5_fault ? fault_full : slice_full[hash_slice];
   assign e5_room  = e5_fault ? !fault_full : !(slice_full[hash_slice] && !slice_pop[hash_slice]);
   assign e5_leave = r4_valid && move_back;
 
@@ -426,8 +433,12 @@ module atc_ingress
     end
   end
 
+  // Every request that meets a full queue is copied here, whether or not the
+  // head leaves, so that the copy's enable waits on no partition pin. A
+  // request that a leaving head let in is stored into its queue from here
+  // in the next cycle.
   always_ff @(posedge clk) begin
-    if (e5_leave && !e5_room) begin
+    if (e5_leave && e5_full) begin
       spill_lookup <= e5_lookup;
       spill_code   <= fault_code;
       spill_slice  <= hash_slice;
@@ -451,9 +462,29 @@ module atc_ingress
 
   assign fault_push = out_valid && out_fault;
 
+  // LATE QUEUE WRITE
+  logic       out_candidate;
+  logic       late_valid;
+  logic [1:0] late_slice;
+
+  assign out_candidate = spill_valid || e5_leave;
+  assign late_lookup   = spill_lookup;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      late_valid <= 1'b0;
+    end else begin
+      late_valid <= out_valid && !out_fault && slice_full[out_slice];
+    end
+    late_slice <= out_slice;
+  end
+
   always_comb begin
     for (int slice = 0; slice < 4; slice++) begin
-      slice_push[slice] = out_valid && !out_fault && (out_slice == slice[1:0]);
+      slice_wake[slice]       = out_candidate && !out_fault && (out_slice == slice[1:0]);
+      slice_push[slice]       = out_valid && !out_fault && (out_slice == slice[1:0]);
+      slice_write[slice]      = out_candidate && !out_fault && (out_slice == slice[1:0]) && !slice_full[slice];
+      slice_write_last[slice] = late_valid && (late_slice == slice[1:0]);
     end
   end
 

@@ -6,7 +6,10 @@ module atc_queue #(
   input  logic             clk,
   input  logic             rst_n,
   input  logic             push,
+  input  logic             write,        // push_data stored at this push
   input  logic [WIDTH-1:0] push_data,
+  input  logic             write_last,   // late_data stored into the last push's slot
+  input  logic [WIDTH-1:0] late_data,
   input  logic             pop,
   output logic             not_empty,
   output logic             full,
@@ -18,10 +21,12 @@ module atc_queue #(
   logic [WIDTH-1:0]   entry [DEPTH];
   logic [INDEX_W-1:0] write_index;
   logic [INDEX_W-1:0] read_index;
+  logic [INDEX_W-1:0] last_index;
   logic [INDEX_W:0]   count;
   logic [INDEX_W:0]   count_next;
 
-  assign head = entry[read_index];
+  assign head       = entry[read_index];
+  assign last_index = write_index - 1'b1;
 
   always_comb begin
     count_next = count;
@@ -54,10 +59,16 @@ module atc_queue #(
   end
 
   // STORAGE
+  // A push into a full queue whose head leaves in the same cycle is stored a
+  // cycle later, into the slot that it took, which is not the head by then.
+  // The entries' write enables then never wait for the head to leave, which
+  // is decided by a partition's late lkp_ready.
   always_ff @(posedge clk) begin
     for (int index = 0; index < DEPTH; index++) begin
-      if (push && (write_index == index[INDEX_W-1:0])) begin
+      if (write && (write_index == index[INDEX_W-1:0])) begin
         entry[index] <= push_data;
+      end else if (write_last && (last_index == index[INDEX_W-1:0])) begin
+        entry[index] <= late_data;
       end
     end
   end
@@ -74,10 +85,19 @@ module atc_queue #(
   end
 
   // INVARIANTS
+  logic late_due;
+
+  always_ff @(posedge clk) begin
+    late_due <= rst_n && push && full;
+  end
+
   always_ff @(posedge clk) begin
     if (checks_armed && rst_n) begin
       assert (!(push && full && !pop));
       assert (!(pop && !not_empty));
+      assert (!(write && !push));
+      assert (!(push && !full && !write));
+      assert (write_last == late_due);
     end
   end
 

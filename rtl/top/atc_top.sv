@@ -94,14 +94,14 @@ module atc_top
   logic [3:0] slice_rst_n;
 
   atc_reset_sync u_rst_sync (
-    .clk       (clk),
+    .clk        (clk),
     .rst_in_n  (rst_n),
     .test_mode (test_mode),
     .rst_out_n (rst_n_sync)
   );
 
   atc_reset_sync u_cfg_rst_sync (
-    .clk       (cfg_clk),
+    .clk        (cfg_clk),
     .rst_in_n  (cfg_rst_n),
     .test_mode (test_mode),
     .rst_out_n (cfg_rst_n_sync)
@@ -319,10 +319,18 @@ module atc_top
   logic       rx_fault_full;
   logic [3:0] tx_slice_push;
   logic [3:0] rx_slice_push;
+  logic [3:0] tx_slice_write;
+  logic [3:0] rx_slice_write;
+  logic [3:0] tx_slice_write_last;
+  logic [3:0] rx_slice_write_last;
+  logic [3:0] tx_slice_wake;
+  logic [3:0] rx_slice_wake;
   logic       tx_fault_push;
   logic       rx_fault_push;
   lookup_t    tx_lookup;
   lookup_t    rx_lookup;
+  lookup_t    tx_late_lookup;
+  lookup_t    rx_late_lookup;
   fault_t     tx_fault;
   fault_t     rx_fault;
   logic [3:0] tx_head_valid;
@@ -367,8 +375,12 @@ module atc_top
     .slice_pop        (tx_pop),
     .fault_full       (tx_fault_full),
     .slice_push       (tx_slice_push),
+    .slice_write      (tx_slice_write),
+    .slice_write_last (tx_slice_write_last),
+    .slice_wake       (tx_slice_wake),
     .fault_push       (tx_fault_push),
     .lookup           (tx_lookup),
+    .late_lookup      (tx_late_lookup),
     .fault            (tx_fault)
   );
 
@@ -408,8 +420,12 @@ module atc_top
     .slice_pop        (rx_pop),
     .fault_full       (rx_fault_full),
     .slice_push       (rx_slice_push),
+    .slice_write      (rx_slice_write),
+    .slice_write_last (rx_slice_write_last),
+    .slice_wake       (rx_slice_wake),
     .fault_push       (rx_fault_push),
     .lookup           (rx_lookup),
+    .late_lookup      (rx_late_lookup),
     .fault            (rx_fault)
   );
 
@@ -426,28 +442,34 @@ module atc_top
       .WIDTH   (LOOKUP_BITS),
       .INDEX_W (1)
     ) u_voq_tx (
-      .clk       (clk),
-      .rst_n     (rst_n_sync),
-      .push      (tx_slice_push[slice]),
-      .push_data (tx_lookup),
-      .pop       (tx_pop[slice]),
-      .not_empty (tx_head_valid[slice]),
-      .full      (tx_slice_full[slice]),
-      .head      (tx_head[slice])
+      .clk        (clk),
+      .rst_n      (rst_n_sync),
+      .push       (tx_slice_push[slice]),
+      .write      (tx_slice_write[slice]),
+      .push_data  (tx_lookup),
+      .write_last (tx_slice_write_last[slice]),
+      .late_data  (tx_late_lookup),
+      .pop        (tx_pop[slice]),
+      .not_empty  (tx_head_valid[slice]),
+      .full       (tx_slice_full[slice]),
+      .head       (tx_head[slice])
     );
 
     atc_queue #(
       .WIDTH   (LOOKUP_BITS),
       .INDEX_W (1)
     ) u_voq_rx (
-      .clk       (clk),
-      .rst_n     (rst_n_sync),
-      .push      (rx_slice_push[slice]),
-      .push_data (rx_lookup),
-      .pop       (rx_pop[slice]),
-      .not_empty (rx_head_valid[slice]),
-      .full      (rx_slice_full[slice]),
-      .head      (rx_head[slice])
+      .clk        (clk),
+      .rst_n      (rst_n_sync),
+      .push       (rx_slice_push[slice]),
+      .write      (rx_slice_write[slice]),
+      .push_data  (rx_lookup),
+      .write_last (rx_slice_write_last[slice]),
+      .late_data  (rx_late_lookup),
+      .pop        (rx_pop[slice]),
+      .not_empty  (rx_head_valid[slice]),
+      .full       (rx_slice_full[slice]),
+      .head       (rx_head[slice])
     );
   end
 
@@ -455,28 +477,34 @@ module atc_top
     .WIDTH   (FAULT_BITS),
     .INDEX_W (2)
   ) u_fault_queue_tx (
-    .clk       (clk),
-    .rst_n     (rst_n_sync),
-    .push      (tx_fault_push),
-    .push_data (tx_fault),
-    .pop       (tx_fault_pop),
-    .not_empty (tx_fault_valid),
-    .full      (tx_fault_full),
-    .head      (tx_fault_head)
+    .clk        (clk),
+    .rst_n      (rst_n_sync),
+    .push       (tx_fault_push),
+    .write      (tx_fault_push),
+    .push_data  (tx_fault),
+    .write_last (1'b0),
+    .late_data  ('0),
+    .pop        (tx_fault_pop),
+    .not_empty  (tx_fault_valid),
+    .full       (tx_fault_full),
+    .head       (tx_fault_head)
   );
 
   atc_queue #(
     .WIDTH   (FAULT_BITS),
     .INDEX_W (2)
   ) u_fault_queue_rx (
-    .clk       (clk),
-    .rst_n     (rst_n_sync),
-    .push      (rx_fault_push),
-    .push_data (rx_fault),
-    .pop       (rx_fault_pop),
-    .not_empty (rx_fault_valid),
-    .full      (rx_fault_full),
-    .head      (rx_fault_head)
+    .clk        (clk),
+    .rst_n      (rst_n_sync),
+    .push       (rx_fault_push),
+    .write      (rx_fault_push),
+    .push_data  (rx_fault),
+    .write_last (1'b0),
+    .late_data  ('0),
+    .pop        (rx_fault_pop),
+    .not_empty  (rx_fault_valid),
+    .full       (rx_fault_full),
+    .head       (rx_fault_head)
   );
 
   // SLICE ARBITRATION (E6)
@@ -574,21 +602,23 @@ module atc_top
 
   // ROOT CLOCK GATES
   logic [3:0] gate_wake;
+  logic [3:0] gate_wake_early;
   logic [3:0] gate_enable;
   logic [3:0] slice_clk;
 
-  // Every wake term comes from registers, because the gate enable ends at the
-  // partition's clock pin. A lookup waits at least one cycle in its queue, so
-  // the queue's not-empty flag opens the gate for the edge that moves the
-  // lookup into the slice. A fill is seen in the capture stage and an
-  // invalidation at its write on the tables.
-  assign gate_wake = tx_head_valid | rx_head_valid | walker_wake | {4{inv_wake}};
+  // The gate control registers every enable one cycle ahead of the work. A
+  // lookup is seen as it leaves the hash for a slice's queue, where it waits
+  // at least one cycle, and then at the queue's head. A fill is seen in the
+  // capture stage and an invalidation at its write on the tables.
+  assign gate_wake       = tx_head_valid | rx_head_valid | walker_wake | {4{inv_wake}};
+  assign gate_wake_early = tx_slice_wake | rx_slice_wake;
 
   atc_gate_control u_gate_control (
     .clk         (clk),
     .rst_n       (rst_n_sync),
     .init_active (init_active),
     .wake        (gate_wake),
+    .wake_early  (gate_wake_early),
     .busy        (slice_busy),
     .holdoff     (gate_holdoff),
     .enable      (gate_enable),
@@ -952,8 +982,8 @@ module atc_top
   logic         bus_last;
 
   atc_bus_stage u_bus_stage1 (
-    .clk       (clk),
-    .rst_n     (rst_n_sync),
+    .clk        (clk),
+    .rst_n      (rst_n_sync),
     .in_valid  (dma_in_valid),
     .in_data   (dma_in_data),
     .in_strb   (dma_in_strb),
@@ -967,8 +997,8 @@ module atc_top
   );
 
   atc_bus_stage u_bus_stage2 (
-    .clk       (clk),
-    .rst_n     (rst_n_sync),
+    .clk        (clk),
+    .rst_n      (rst_n_sync),
     .in_valid  (bus_valid),
     .in_data   (bus_data),
     .in_strb   (bus_strb),
