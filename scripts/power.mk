@@ -30,3 +30,10 @@ sram-enable-check:
 
 power-ratio:
 	$(call power_check,power-ratio,$(PYTHON) scripts/power_ratio.py $(power_views))
+
+# SPLIT BY KIND OF CELL
+# Reads the three runs that power-ratio leaves in build/power/sim, so it
+# follows power-ratio.
+.PHONY: power-breakdown
+power-breakdown:
+	$(call power_check,power-breakdown,$(PYTHON) scripts/power_breakdown.py)
