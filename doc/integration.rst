@@ -274,6 +274,10 @@ the make target that wrote it, its checksum and the commit in
   Liberty view of both levels, and SRAM power and current, are estimates.
 - The kit has one extraction corner, so the three SPEF files of a level are
   the same.
+- The SDC files are those of the SS analysis. Each budget is counted from
+  the clock pin of one register near the mean arrival (``-reference_pin``),
+  and the sign-off run picks another register at FF, which shifts the
+  budgets by the two registers' difference in arrival.
 - The Liberty views are written with the flow's constraints, which are
   neither ``func`` nor ``shift`` and keep the scan arcs.
 - The ninth build wrote no LEF or Liberty view of ``atc_top``, and
