@@ -56,7 +56,7 @@ signoff-top: top-final top-bumps
 	@test -f build/signoff/atc_slice/report.json || { echo "signoff-top: run make signoff-slice first"; exit 1; }
 	$(SIGNOFF) run signoff/atc_top.toml -j $(SIGNOFF_CORES)
 
-own-checks: scan-flush-slice scan-flush-top reset-sim sram-enable-check power-ratio \
+own-checks: scan-flush-slice scan-flush-top reset-sim sram-enable-check power-ratio power-breakdown \
   flat-timing flat-skew slvt-share utilization ir-sum
 
 signoff:

@@ -231,11 +231,13 @@ layout-pictures: $(SLICE_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_6
 	python3 flow/layout_picture.py $(TOP_RESULTS)/3_6_place_repair_timing.odb runs/atc_top_placed.png --width 800
 
 # HAND-OFF VIEWS
-# One folder a level: database, layout, netlist, parasitics, constraints,
-# abstract and timing views. The reports folder holds each level's IR drop
-# report from its sign-off run and the flat idle, quarter-load and full-load
-# power and IR sum reports, so those checks must have run. The constraints source the sign-off command's port budget
-# procedures (sdc.tcl), which chip integration needs beside them.
+# One folder a level: database, layout, netlist, parasitics at SS, TT and FF
+# and the constraints of func and shift as the sign-off run wrote them (their
+# budgets resolved to a register, so they need no procedure of the sign-off
+# command), abstract and timing views. The reports folder holds each level's
+# IR drop report from its sign-off run and the flat power ratio, power
+# breakdown and IR sum reports, so those checks must have run. MANIFEST.txt
+# lists every file with the target that wrote it and the commit.
 HANDOFF := build/handoff
 .PHONY: handoff
 handoff: $(SLICE_DIR)/views/atc_slice.lef $(TOP_DIR)/views/atc_top.lef
@@ -245,8 +247,12 @@ handoff: $(SLICE_DIR)/views/atc_slice.lef $(TOP_DIR)/views/atc_top.lef
 	  cp build/$$level/results/6_final.odb $(HANDOFF)/$$level/$$level.odb; \
 	  cp build/$$level/results/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
 	  cp build/$$level/results/6_final.v $(HANDOFF)/$$level/$$level.v; \
-	  cp build/$$level/results/6_final.spef $(HANDOFF)/$$level/$$level.spef; \
-	  cp constraints/$$level.sdc $(HANDOFF)/$$level/; \
+	  for corner in SS TT FF; do \
+	    cp build/signoff/$$level/parasitics/$$corner.spef $(HANDOFF)/$$level/$${level}_$$corner.spef; \
+	  done; \
+	  for mode in func shift; do \
+	    cp build/signoff/$$level/timing/$$mode/SS/effective.sdc $(HANDOFF)/$$level/$${level}_$$mode.sdc; \
+	  done; \
 	  cp build/$$level/views/$$level.lef build/$$level/views/$${level}_*.lib $(HANDOFF)/$$level/; \
 	done
 	cp $(SLICE_DIR)/views/atc_slice_latency_*.txt $(HANDOFF)/atc_slice/
@@ -256,5 +262,5 @@ handoff: $(SLICE_DIR)/views/atc_slice.lef $(TOP_DIR)/views/atc_top.lef
 	    cp build/signoff/$$level/ir/$$rail.log $(HANDOFF)/reports/$${level}_ir_$$rail.log; \
 	  done; \
 	done
-	cp build/power/power-ratio.txt build/static/ir-sum.txt $(HANDOFF)/reports/
-	ls -l $(HANDOFF)/*
+	cp build/power/power-ratio.txt build/power/power-breakdown.txt build/static/ir-sum.txt $(HANDOFF)/reports/
+	@python3 scripts/handoff_manifest.py $(HANDOFF) > $(HANDOFF)/MANIFEST.txt; status=$$?; tail -n 1 $(HANDOFF)/MANIFEST.txt; exit $$status
