@@ -652,6 +652,9 @@ queue's entry clock gates           -44.8 ps)  is stored a cycle later from
 ``g_voq[0].u_voq_rx.not_empty``     -8.6 ps    each root gate enable is one
 into slice 0's root gate enable                register beside the gate, set
 (eighth build, third ECO)                      a cycle ahead of the work
+``u_slice2/lkp_ready`` through the  -30.9 ps   ``lkp_valid`` no longer waits
+lookup arbiter into the slice's     (flat)     for ``lkp_ready``, which the
+input register gate                            slice combines with it itself
 =================================== ========== ===============================
 
 Every request that meets a full queue is copied into the port's spill

@@ -28,14 +28,19 @@ module atc_lookup_arbiter
 
   logic    prefer_rx;
   logic    grant_rx;
+  logic    take;
   lookup_t chosen;
 
+  // The valid does not wait for lkp_ready, which the slice itself combines
+  // with it. Through this arbiter lkp_ready came back into the slice's input
+  // register gate, a round trip through the partition's pins in one cycle.
   assign grant_rx  = rx_valid && (!tx_valid || prefer_rx);
-  assign lkp_valid = lkp_ready && (tx_valid || rx_valid);
+  assign lkp_valid = tx_valid || rx_valid;
+  assign take      = lkp_valid && lkp_ready;
   assign lkp_port  = grant_rx;
   assign chosen    = grant_rx ? rx_head : tx_head;
-  assign tx_pop    = lkp_valid && !grant_rx;
-  assign rx_pop    = lkp_valid && grant_rx;
+  assign tx_pop    = take && !grant_rx;
+  assign rx_pop    = take && grant_rx;
 
   assign lkp_tag      = chosen.tag;
   assign lkp_access   = chosen.access;
@@ -50,7 +55,7 @@ module atc_lookup_arbiter
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       prefer_rx <= 1'b0;
-    end else if (lkp_valid) begin
+    end else if (take) begin
       prefer_rx <= !grant_rx;
     end
   end
