@@ -40,8 +40,13 @@ set outputs [get_ports -filter "direction == output" *]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $data_inputs
 # The timing views are written with the clock port undriven, because the model
 # would count that driver into every arc and the top drives the pin itself.
+# They take the slew that the root clock gate gives at the pin instead (the
+# ninth build's top at SS, TT and FF), since an ideal edge made the first
+# clock buffer 13 ps faster at SS than in flat timing.
 if {![info exists ::atc_abstract]} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
+} else {
+  set_input_transition [dict get {slow 47 typical 30 fast 22} $::env(ATC_VIEW_CORNER)] [get_ports clk]
 }
 set_load 10 $outputs
 
