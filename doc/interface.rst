@@ -21,8 +21,8 @@ rst_n          in    1     reset of the ``clk`` domain, asserted low, asynchrono
                            assertion, at least 4 ``clk`` cycles
 cfg_clk        in    1     200 MHz register-port clock, asynchronous to ``clk``
 cfg_rst_n      in    1     reset of the ``cfg_clk`` domain, at least 4 ``cfg_clk`` cycles
-scan_en        in    1     scan shift enable, 0 in functional operation
-test_mode      in    1     1 in scan modes: clock gates pass, reset synchronizers bypassed
+scan_en        in    1     scan shift enable, every clock gate passes, 0 in functional operation
+test_mode      in    1     1 in scan modes: reset synchronizers bypassed
 scan_in        in    21    chains 0 to 3 top ``clk``, 4 top ``cfg_clk``, 5 + 4s + c slice s chain c
 scan_out       out   21    chain outputs, same order
 ============== ===== ===== ============================================================

@@ -662,11 +662,20 @@ register, whether or not the head leaves. If the head leaves, the request
 counts as pushed at once and its entry is written from the spill register at
 the next edge, into the slot that it took, which is not the queue's head by
 then. The entries' write enables and the spill register's enable then depend
-on registers and the hash alone, and ``lkp_ready`` reaches only the queue's
-pointers and flags, which are plain flops. The order of requests and the
-cycle at which each reaches its slice are unchanged, and ``hit_stream`` gives
-1.9943 translations per cycle before and after. A root gate's enable opens at
-the same edges as before and closes one cycle later.
+on registers and the hash alone, and ``lkp_ready`` reaches only the queues'
+pointers and flags, which are plain flops. The fault queue's push is written
+from its own full flag, which it always was in effect, so that it carries no
+slice pop either. The order of requests and the cycle at which each reaches
+its slice are unchanged, and ``hit_stream`` gives 1.9943 translations per
+cycle before and after.
+
+A root gate now opens one edge later for a fill or an invalidation than it
+did, still one edge before the slice takes it, and at the same edge for a
+lookup. It closes at the same edge with a hold-off of 0 and one edge later
+with any other hold-off. Other slice outputs still reach clock gates of the
+top's own registers, as they did before (a response valid into the return
+arbiter's holding registers, ``busy`` into the hold-off counters, a fill's
+ready into the walker's present stage), but none reaches a root gate.
 
 Each fault response is still counted once; the count is seen one ``clk``
 cycle later. A register read crosses from ``cfg_clk`` and has no fixed cycle

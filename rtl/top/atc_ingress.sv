@@ -460,7 +460,9 @@ module atc_ingress
   assign fault.code  = spill_valid ? spill_code : fault_code;
   assign fault.epoch = lookup.epoch;
 
-  assign fault_push = out_valid && out_fault;
+  // The fault queue's room is its registered full flag alone, so its push is
+  // written without the slice queues' room, which waits on the slices' pops.
+  assign fault_push = spill_valid ? (spill_fault && !fault_full) : (e5_leave && e5_fault && !fault_full);
 
   // LATE QUEUE WRITE
   logic       out_candidate;
