@@ -70,7 +70,7 @@
       "+test=register",
       "+test=random +seed=1",
       "+test=stall",
-      "+test=random +seed=2"
+      "+test=wake"
     ]
   },
   "spec": "doc/spec.rst",

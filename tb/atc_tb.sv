@@ -184,6 +184,15 @@ module atc_tb;
   } scripted_t;
 
   typedef struct {
+    int         port;
+    longint     accepted;
+    longint     answered;
+    int         latency;
+    logic [7:0] fault;
+    bit         probe;
+  } answered_t;
+
+  typedef struct {
     logic [5:0] id;
     page_key_t  key;
     answer_t    answer;
@@ -443,6 +452,8 @@ module atc_tb;
     int          issue_period [2];
     int          credits [2];
     scripted_t   script [2][$];
+    scripted_t   timed [2][$];       // requests held back until their cycle
+    longint      timed_at [2][$];
     bit          holding [2];
     request_t    held_request [2];
     logic [15:0] held_tag [2];
@@ -459,6 +470,16 @@ module atc_tb;
     longint      fresh_issued;
     logic [7:0]  random_endpoints [$];
     logic [39:0] recent_pages [256][$];
+
+    // RESPONSE LOG
+    bit        log_on;
+    int        held_probes;
+    int        held_longer;
+    bit        gaps_seen [int];
+    answered_t answer_log [$];
+    longint    fill_taken_cycle;
+    longint    cfg_begin_cycle;
+    longint    cfg_end_cycle;
 
     // FIGURES
     int     max_hit_latency;
@@ -667,6 +688,8 @@ module atc_tb;
         issue_period[port] = 1;
         credits[port] = 64;
         script[port].delete();
+        timed[port].delete();
+        timed_at[port].delete();
         holding[port] = 1'b0;
         held_request[port] = '0;
         held_tag[port] = '0;
@@ -681,6 +704,11 @@ module atc_tb;
       window_open = 1'b0;
       window_responses = 0;
       spurious_fills.delete();
+      log_on = 1'b0;
+      answer_log.delete();
+      fill_taken_cycle = -1;
+      cfg_begin_cycle = -1;
+      cfg_end_cycle = -1;
       walker_defaults();
       dma_period = 0;
       dma_junk = 1'b0;
@@ -724,6 +752,7 @@ module atc_tb;
         "register":   test_register();
         "random":     test_random();
         "stall":      test_stall();
+        "wake":       test_wake();
         default:      abort_run($sformatf("unknown test %s", test_name));
       endcase
     endtask
@@ -1165,6 +1194,7 @@ module atc_tb;
                        port_name(port), tag, entry.request.endpoint, entry.request.offset, entry.request.length,
                        entry.request.access, got.frame, got.attr, got.fault, expected.frame, expected.attr, expected.fault));
       latency = int'(cycle - entry.accepted);
+      if (log_on) answer_log.push_back('{port, entry.accepted, cycle, latency, got.fault, entry.probe});
       if (entry.probe) begin
         if (got.fault == FAULT_NONE) begin
           if (latency > max_hit_latency) max_hit_latency = latency;
@@ -1305,6 +1335,7 @@ module atc_tb;
 
       if (fill_presenting && bus.fill_ready && bus.rst_n && !rst_at_edge) begin
         fills_taken++;
+        fill_taken_cycle = cycle;
         if (fill_current.spurious) fills_dropped_expected++;
         if (trace_on)
           $display("TRACE FILL %0h %0h %0h %0h", fill_current.id, fill_current.answer.frame, fill_current.answer.attr, fill_current.answer.fault);
@@ -1530,7 +1561,13 @@ module atc_tb;
       bit        probe;
       if (pending_count[port] >= credits[port]) return;
       probe = 1'b0;
-      if (script[port].size() > 0) begin
+      if (timed[port].size() > 0) begin
+        if (cycle < timed_at[port][0]) return;
+        item = timed[port].pop_front();
+        void'(timed_at[port].pop_front());
+        request = item.request;
+        probe = item.probe;
+      end else if (script[port].size() > 0) begin
         item = script[port].pop_front();
         request = item.request;
         probe = item.probe;
@@ -1653,6 +1690,7 @@ module atc_tb;
       logic [15:0]  aligned;
       logic [7:0]   region;
       aligned = address & 16'hFFF8;
+      cfg_begin_cycle = cycle;
       if (!write) return;
       if (is_endpoint(aligned)) begin
         history_begin(TABLE_ENDPOINT, int'((aligned - REG_ENDPOINT) >> 3), {64'd0, data});
@@ -1675,6 +1713,7 @@ module atc_tb;
       logic [7:0]   region;
       logic [127:0] entry;
       aligned = address & 16'hFFF8;
+      cfg_end_cycle = cycle;
       if (trace_on) $display("TRACE CFG %s %0h %0h", write ? "W" : "R", aligned, write ? data : read_data);
       if (!write) return;
       if (read_data != 64'd0) fail($sformatf("write of %h acknowledged with read data %h", aligned, read_data));
@@ -1827,6 +1866,7 @@ module atc_tb;
 
     function bit traffic_idle();
       return pending.num() == 0 && !holding[0] && !holding[1] && script[0].size() == 0 && script[1].size() == 0
+             && timed[0].size() == 0 && timed[1].size() == 0
              && walks.size() == 0 && !fill_presenting && spurious_fills.size() == 0;
     endfunction
 
@@ -3391,7 +3431,7 @@ module atc_tb;
       dma_period = 1 + $urandom_range(3);
       dma_junk = 1'b1;
       traffic_on(MODE_RANDOM, 1);
-      end_cycle = cycle + 36000;
+      end_cycle = cycle + 72000;
       while (cycle < end_cycle) begin
         wait_cycles($urandom_range(400, 80));
         action = $urandom_range(99);
@@ -3469,6 +3509,263 @@ module atc_tb;
       end
       traffic_off();
       dma_period = 0;
+      finish_run();
+    endtask
+    // ROOT GATE WAKE-UP
+    // Every lookup below is uncontended, so each must take exactly the hit latency
+    // whether its slice clock was running, stopped or stopping when it arrived.
+    function void timed_lookup(int port, target_t target, longint at);
+      timed[port].push_back('{request_for_page(target.endpoint, target.page, 64, port ? 8'h02 : 8'h01), 1'b1});
+      timed_at[port].push_back(at);
+    endfunction
+
+    // idle long enough for every root gate to close
+    task rest();
+      wait_cycles(int'(gate_holdoff) + 40);
+    endtask
+
+    task settle(int limit, string what);
+      int waited;
+      waited = 0;
+      while (!traffic_idle()) begin
+        @(negedge bus.clk);
+        waited++;
+        if (waited > limit) begin
+          abort_run($sformatf("wake: %s: %0d requests unanswered after %0d cycles", what, pending.num(), limit));
+          return;
+        end
+      end
+    endtask
+
+    // A probe accepted inside [held_from, held_until] may meet table or slice slots
+    // that the case itself takes, and is allowed up to extra cycles more.
+    function void check_probes(string what, int count, longint held_from, longint held_until, int extra);
+      int probes;
+      probes = 0;
+      foreach (answer_log[i]) begin
+        if (!answer_log[i].probe) continue;
+        probes++;
+        if (answer_log[i].fault != FAULT_NONE)
+          fail($sformatf("wake: %s: %s probe answered with fault %h", what, port_name(answer_log[i].port), answer_log[i].fault));
+        else if (answer_log[i].accepted >= held_from && answer_log[i].accepted <= held_until) begin
+          held_probes++;
+          if (answer_log[i].latency > HIT_LATENCY_LIMIT) held_longer++;
+          if (answer_log[i].latency < HIT_LATENCY_LIMIT || answer_log[i].latency > HIT_LATENCY_LIMIT + extra)
+            fail($sformatf("wake: %s: %s hit took %0d cycles, expected %0d to %0d", what, port_name(answer_log[i].port),
+                           answer_log[i].latency, HIT_LATENCY_LIMIT, HIT_LATENCY_LIMIT + extra));
+        end else if (answer_log[i].latency != HIT_LATENCY_LIMIT)
+          fail($sformatf("wake: %s: %s hit took %0d cycles, expected %0d", what, port_name(answer_log[i].port),
+                         answer_log[i].latency, HIT_LATENCY_LIMIT));
+      end
+      if (probes != count) fail($sformatf("wake: %s: %0d probes answered, %0d issued", what, probes, count));
+    endfunction
+
+    function longint probe_accepted(int index);
+      int seen;
+      seen = 0;
+      foreach (answer_log[i]) begin
+        if (!answer_log[i].probe) continue;
+        if (seen == index) return answer_log[i].accepted;
+        seen++;
+      end
+      return -1;
+    endfunction
+
+    function void check_gaps(string what, int first, int last);
+      string missing;
+      missing = "";
+      for (int gap = first; gap <= last; gap++) begin
+        if (!gaps_seen.exists(gap)) missing = $sformatf("%s %0d", missing, gap);
+      end
+      if (missing != "") fail($sformatf("wake: %s: gaps never exercised:%s", what, missing));
+    endfunction
+
+    task test_wake();
+      target_t    home_a [4];
+      target_t    home_b [4];
+      target_t    target;
+      logic [7:0] holdoffs [3];
+      longint     start;
+      longint     first;
+      longint     second;
+      longint     walks_before;
+      longint     answer_cycle;
+      longint     ack_min;
+      longint     ack_max;
+      int         ports [2];
+      int         last_gap;
+      int         slice;
+      int         port;
+      int         count;
+      string      what;
+
+      setup_regions();
+      log_on = 1'b1;
+      held_probes = 0;
+      held_longer = 0;
+
+      // ONE PAGE OF EACH REGION IN EVERY SLICE
+      // Sets 5 and 6 are kept for these pages, so that later fills never evict them.
+      for (slice = 0; slice < 4; slice++) begin
+        home_a[slice] = fresh_target(EP_A0, INDEX_EXACT, {8'h05, 2'(slice)});
+        home_b[slice] = fresh_target(EP_B1, INDEX_EXACT, {8'h06, 2'(slice)});
+        issue_target(slice % 2, home_a[slice], 64, 8'h01);
+        issue_target(1 - slice % 2, home_b[slice], 64, 8'h01);
+      end
+      walks_before = walks_taken;
+      drain();
+      if (walks_taken - walks_before != 8) fail($sformatf("wake: eight pages installed with %0d walks", walks_taken - walks_before));
+      for (slice = 0; slice < 4; slice++) begin
+        cached_key[key_index(page_key_of(home_a[slice].endpoint, home_a[slice].page))] = 1'b1;
+        cached_key[key_index(page_key_of(home_b[slice].endpoint, home_b[slice].page))] = 1'b1;
+      end
+
+      // FIRST LOOKUP INTO A STOPPED SLICE
+      for (slice = 0; slice < 4; slice++) begin
+        for (port = 0; port < 2; port++) begin
+          answer_log.delete();
+          rest();
+          timed_lookup(port, port ? home_b[slice] : home_a[slice], cycle + 2);
+          settle(100, "first lookup");
+          check_probes($sformatf("first lookup into stopped slice %0d", slice), 1, 0, -1, 0);
+        end
+      end
+
+      // TWO LOOKUPS AT EVERY GAP
+      // The gap runs from back to back, through the edge at which the gate closes
+      // after the first lookup, to well after it. Each slice takes another pair of
+      // ports, so that the four slices cover every pair.
+      holdoffs = '{8'd4, 8'd0, 8'd2};
+      foreach (holdoffs[variant]) begin
+        cfg_write_register(REG_GATE_HOLDOFF, {56'd0, holdoffs[variant]});
+        last_gap = int'(gate_holdoff) + 24;
+        for (slice = 0; slice < 4; slice++) begin
+          ports = '{slice % 2, slice / 2};
+          gaps_seen.delete();
+          for (int gap = 1; gap <= last_gap; gap++) begin
+            answer_log.delete();
+            rest();
+            start = cycle + 2;
+            timed_lookup(ports[0], ports[0] ? home_b[slice] : home_a[slice], start);
+            timed_lookup(ports[1], ports[1] ? home_b[slice] : home_a[slice], start + gap);
+            what = $sformatf("slice %0d, hold-off %0d, gap %0d", slice, gate_holdoff, gap);
+            settle(200, what);
+            check_probes(what, 2, 0, -1, 0);
+            first = probe_accepted(0);
+            second = probe_accepted(1);
+            if (first > second) begin
+              first = probe_accepted(1);
+              second = probe_accepted(0);
+            end
+            gaps_seen[int'(second - first)] = 1'b1;
+          end
+          check_gaps($sformatf("lookup pairs in slice %0d, hold-off %0d", slice, gate_holdoff), 1, last_gap);
+        end
+      end
+      cfg_write_register(REG_GATE_HOLDOFF, 64'd4);
+
+      // A FILL THAT NAMES NO WALK, THEN A LOOKUP
+      // The fill reaches a stopped slice. It is dropped and installs nothing, so
+      // the lookup after it is uncontended at every gap.
+      last_gap = int'(gate_holdoff) + 16;
+      for (slice = 0; slice < 4; slice++) begin
+        gaps_seen.delete();
+        for (int gap = 0; gap <= last_gap + 1; gap++) begin
+          answer_log.delete();
+          rest();
+          fill_taken_cycle = -1;
+          start = cycle;
+          spurious_fills.push_back(spurious_fill({2'(slice), 4'(gap)}));
+          timed_lookup(slice % 2, (slice % 2) ? home_b[slice] : home_a[slice], start + 1 + gap);
+          what = $sformatf("dropped fill for slice %0d, gap %0d", slice, gap);
+          settle(200, what);
+          check_probes(what, 1, 0, -1, 0);
+          if (fill_taken_cycle < 0) fail($sformatf("wake: %s: the fill was never taken", what));
+          else gaps_seen[int'(probe_accepted(0) - fill_taken_cycle)] = 1'b1;
+        end
+        check_gaps($sformatf("lookups after a dropped fill for slice %0d", slice), 1, last_gap);
+      end
+
+      // A FILL FOR A WALK, THEN A LOOKUP
+      // The fill is held until every other slice has stopped, then released at a
+      // known edge. A lookup that enters the slice before the fill's answer can meet
+      // its read or write slot and lose a cycle at each.
+      last_gap = int'(gate_holdoff) + 30;
+      for (slice = 0; slice < 4; slice++) begin
+        gaps_seen.delete();
+        for (int gap = 1; gap <= last_gap; gap++) begin
+          answer_log.delete();
+          target = fresh_target(EP_A1, INDEX_EXACT, {8'h40 + 8'(gap), 2'(slice)});
+          walker_hold = 1'b1;
+          walk_delay_min = 0;
+          walk_delay_max = 0;
+          issue_target(slice % 2, target, 64, 8'h01);
+          wait_walks(1, 200);
+          rest();
+          start = cycle + 3;
+          walker_hold_until = start;
+          walker_hold = 1'b0;
+          timed_lookup(1 - slice % 2, (slice % 2) ? home_a[slice] : home_b[slice], start + gap);
+          what = $sformatf("fill for slice %0d, gap %0d", slice, gap);
+          settle(300, what);
+          answer_cycle = FOREVER;
+          foreach (answer_log[i]) if (!answer_log[i].probe) answer_cycle = answer_log[i].answered;
+          if (answer_cycle == FOREVER) fail($sformatf("wake: %s: the miss was not answered", what));
+          check_probes(what, 1, 0, answer_cycle - 1, 2);
+          if (fill_taken_cycle != start) fail($sformatf("wake: %s: fill taken at cycle %0d, released at %0d", what, fill_taken_cycle, start));
+          gaps_seen[int'(probe_accepted(0) - fill_taken_cycle)] = 1'b1;
+        end
+        check_gaps($sformatf("lookups after a fill for slice %0d", slice), 1, last_gap);
+      end
+      walker_defaults();
+
+      // AN INVALIDATION OF REGION B, THEN A LOOKUP OF REGION A
+      // The invalidation crosses from cfg_clk, so the lookup is placed at every
+      // offset from the start of the register access to well past its acknowledge.
+      // Offsets below 2 are left out, because the request level first passes a
+      // two-flop synchronizer on the clk side.
+      // A lookup accepted during the access can meet the region table's read and
+      // write and is held a cycle for each.
+      last_gap = 56;
+      ack_min = FOREVER;
+      ack_max = 0;
+      gaps_seen.delete();
+      for (int offset = 0; offset <= last_gap + 2; offset++) begin
+        slice = offset % 4;
+        port = (offset / 4) % 2;
+        answer_log.delete();
+        rest();
+        side_done = 1'b0;
+        cfg_begin_cycle = -1;
+        fork
+          begin
+            invalidate(REGION_B, 1'b1, 1'b0);
+            side_done = 1'b1;
+          end
+        join_none
+        while (cfg_begin_cycle < 0) wait_cycles(1);
+        start = cfg_begin_cycle;
+        timed_lookup(port, home_a[slice], start + offset);
+        while (!side_done) wait_cycles(1);
+        if (cfg_end_cycle - start < ack_min) ack_min = cfg_end_cycle - start;
+        if (cfg_end_cycle - start > ack_max) ack_max = cfg_end_cycle - start;
+        what = $sformatf("invalidation, slice %0d, offset %0d", slice, offset);
+        settle(300, what);
+        check_probes(what, 1, start, cfg_end_cycle, 2);
+        gaps_seen[int'(probe_accepted(0) - start)] = 1'b1;
+        wait_invalidation_idle();
+      end
+      check_gaps("lookups after an invalidation", 2, last_gap);
+      $display("wake: INV_CMD acknowledged %0d to %0d cycles after its request", ack_min, ack_max);
+      $display("wake: %0d lookups met a fill or an invalidation, %0d of them took more than %0d cycles", held_probes, held_longer, HIT_LATENCY_LIMIT);
+
+      // region B was invalidated, so its pages walk again
+      walks_before = walks_taken;
+      for (slice = 0; slice < 4; slice++) issue_target(slice % 2, home_b[slice], 64, 8'h01);
+      drain();
+      if (walks_taken - walks_before != 4)
+        fail($sformatf("wake: %0d of 4 pages of the invalidated region walked again", walks_taken - walks_before));
+      log_on = 1'b0;
       finish_run();
     endtask
 
