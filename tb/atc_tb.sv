@@ -3512,8 +3512,9 @@ module atc_tb;
       finish_run();
     endtask
     // ROOT GATE WAKE-UP
-    // Every lookup below is uncontended, so each must take exactly the hit latency
-    // whether its slice clock was running, stopped or stopping when it arrived.
+    // A hit must take exactly the hit latency whether its slice clock was running,
+    // stopped or stopping when it arrived. Only a fill or an invalidation of the
+    // case itself may hold it up.
     function void timed_lookup(int port, target_t target, longint at);
       timed[port].push_back('{request_for_page(target.endpoint, target.page, 64, port ? 8'h02 : 8'h01), 1'b1});
       timed_at[port].push_back(at);
@@ -3613,7 +3614,7 @@ module atc_tb;
         issue_target(1 - slice % 2, home_b[slice], 64, 8'h01);
       end
       walks_before = walks_taken;
-      drain();
+      settle(400, "page install");
       if (walks_taken - walks_before != 8) fail($sformatf("wake: eight pages installed with %0d walks", walks_taken - walks_before));
       for (slice = 0; slice < 4; slice++) begin
         cached_key[key_index(page_key_of(home_a[slice].endpoint, home_a[slice].page))] = 1'b1;
@@ -3765,6 +3766,52 @@ module atc_tb;
       drain();
       if (walks_taken - walks_before != 4)
         fail($sformatf("wake: %0d of 4 pages of the invalidated region walked again", walks_taken - walks_before));
+
+      // AN INVALIDATION WHILE A WALK WAITS IN A STOPPED SLICE
+      // The older fill reaches the slice after the bump and answers its request. A
+      // lookup made after the bump walks again, whether or not the slice took the
+      // no-install mark, because the older generation never matches it.
+      for (slice = 0; slice < 4; slice++) begin
+        target = fresh_target(EP_B1, INDEX_EXACT, {8'h20 + 8'(slice), 2'(slice)});
+        walker_hold = 1'b1;
+        issue_target(slice % 2, target, 64, 8'h01);
+        wait_walks(1, 200);
+        rest();
+        invalidate(REGION_B, 1'b1, 1'b0);
+        rest();
+        walker_hold = 1'b0;
+        settle(400, $sformatf("older fill for stopped slice %0d", slice));
+        wait_invalidation_idle();
+        rest();
+        walks_before = walks_taken;
+        issue_target(1 - slice % 2, target, 64, 8'h02);
+        settle(400, $sformatf("lookup after the older fill in slice %0d", slice));
+        if (walks_taken - walks_before != 1)
+          fail($sformatf("wake: a lookup after an invalidation in stopped slice %0d took %0d walks, expected 1", slice, walks_taken - walks_before));
+      end
+
+      // A GENERATION WRAP WHILE EVERY SLICE IS STOPPED
+      // Pages cached under generation 0 must be scrubbed before generation 0 comes
+      // round again, so every one of them walks after the wrap.
+      program_region(REGION_SWEEP, REGION_B_BASE, REGION_B_LENGTH, 2'd0, 16'd0, 1'b1);
+      program_endpoint(EP_SWEEP, REGION_SWEEP, 48'd0, 4'hF, 1'b1);
+      for (slice = 0; slice < 4; slice++) begin
+        home_b[slice] = fresh_target(EP_SWEEP, INDEX_EXACT, {8'h07, 2'(slice)});
+        issue_target(slice % 2, home_b[slice], 64, 8'h01);
+      end
+      settle(400, "pages under generation 0");
+      cfg_write_register(REG_TEST_CTRL, 64'd1);
+      program_region(REGION_SWEEP, REGION_B_BASE, REGION_B_LENGTH, 2'd0, 16'hFFFF, 1'b1);
+      cfg_write_register(REG_TEST_CTRL, 64'd0);
+      rest();
+      invalidate(REGION_SWEEP, 1'b1, 1'b1);
+      cfg_check(REG_REGION + 16'(REGION_SWEEP) * 16'd16 + 16'd8);
+      rest();
+      walks_before = walks_taken;
+      for (slice = 0; slice < 4; slice++) issue_target(1 - slice % 2, home_b[slice], 64, 8'h02);
+      settle(400, "lookups after the wrap");
+      if (walks_taken - walks_before != 4)
+        fail($sformatf("wake: %0d of 4 pages cached before a wrap in stopped slices walked after it", walks_taken - walks_before));
       log_on = 1'b0;
       finish_run();
     endtask
