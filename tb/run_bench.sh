@@ -16,7 +16,7 @@ runs=(
   "+test=register"
   "+test=random +seed=1"
   "+test=stall"
-  "+test=random +seed=2"
+  "+test=wake"
 )
 if [ $# -gt 0 ]; then
   runs=("$@")
