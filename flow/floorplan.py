@@ -49,6 +49,11 @@ M7_STRAP_WIDTH = 0.544
 M7_STRAP_PITCH = 10.8
 M7_STRAP_PAIR = 2 * M7_STRAP_WIDTH + 0.256
 M7_STRAP_CLEARANCE = 0.6       # about one routing cell each side
+# A north or south pin closer to a channel than this may take the channel's
+# free lower layers (M2 to M6) up to the spine instead of its own M7 column.
+# One channel width keeps such a detour at least twice the clearance longer
+# than the straight run.
+CHANNEL_CLEARANCE = PARTITION_GAP
 PARTITIONS = [                 # instance, place, orientation
     ("u_slice0", "NW", "R0"),
     ("u_slice1", "NE", "MY"),
@@ -396,23 +401,26 @@ def top_floorplan(block, slice_size, slice_clock_x, out_dir):
             tcl.add(f"place_pin -pin_name {{{name}}} -layer {layer} -location {{{snap(x, M7_PITCH, M7_OFFSET):.3f} {edge_y:.3f}}} -pin_size {{0.032 0.256}}")
             x += step
 
+    # Every north and south row starts one clearance outside a channel mouth
+    # and walks away from it.
+    west_start = channel_x1 - CHANNEL_CLEARANCE
+    east_start = channel_x2 + CHANNEL_CLEARANCE
+
     tcl.add("# north: requests and responses")
-    for port, sign in (("tx", -1), ("rx", 1)):
+    for port, sign, start in (("tx", -1, west_start), ("rx", 1, east_start)):
         requests = ports_matching(block, [f"{port}_req_"])
         responses = ports_matching(block, [f"{port}_rsp_"])
-        response_start = centre + sign * (PARTITION_GAP / 2 + 8.0)
-        request_start = response_start + sign * (len(responses) * TOP_PIN_STEP + 4.0)
-        row(responses, response_start, sign * TOP_PIN_STEP, "M7", north)
+        request_start = start + sign * (len(responses) * TOP_PIN_STEP + 4.0)
+        row(responses, start, sign * TOP_PIN_STEP, "M7", north)
         row(requests, request_start, sign * TOP_PIN_STEP, "M7", north)
 
-    tcl.add("# south: clocks and resets in the centre channel")
-    row(ports_matching(block, ["clk", "rst_n", "cfg_clk", "cfg_rst_n"]), centre - 2 * TOP_PIN_STEP, TOP_PIN_STEP, "M7", 0)
-    tcl.add("# south: walks and fills east of centre")
-    row(ports_matching(block, ["miss_", "fill_"]), centre + PARTITION_GAP / 2 + 4.0, TOP_PIN_STEP, "M7", 0)
-    tcl.add("# south: register port and test west of centre")
+    tcl.add("# south: walks and fills east of the channel")
+    row(ports_matching(block, ["miss_", "fill_"]), east_start, TOP_PIN_STEP, "M7", 0)
+    tcl.add("# south: clocks, resets, register port and test west of the channel")
+    clocks = ports_matching(block, ["clk", "rst_n", "cfg_clk", "cfg_rst_n"])
     cfg = ports_matching(block, ["cfg_req", "cfg_write", "cfg_addr", "cfg_wdata", "cfg_ack", "cfg_rdata"])
     test = ports_matching(block, ["scan_en", "test_mode", "scan_in", "scan_out"])
-    row(cfg + test, centre - PARTITION_GAP / 2 - 4.0, -TOP_PIN_STEP, "M7", 0)
+    row(clocks + cfg + test, west_start, -TOP_PIN_STEP, "M7", 0)
 
     tcl.add("# west and east: the DMA bus, alternating M4 and M6 inside the spine")
     for prefix, edge_x in (("dma_in_", 0), ("dma_out_", die_width)):

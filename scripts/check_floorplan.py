@@ -18,6 +18,11 @@ UTILIZATION_TOLERANCE = 3.0        # points, on the placed partition
 KEEP_OUT = 1.0                     # um of no cell around every macro
 CHANNEL_MAX = 12.0
 ROOT_GATE_REACH = 5.0              # um, Manhattan, gate to partition clock pin
+CHANNEL_CLEARANCE = 12.0           # um, north and south pins to a channel mouth
+PORT_CELL_DEPTH = 2.0              # um, port cell to the spine edge
+PORT_CELL_SPREAD = 6.0             # um, port cell centre to its pin along the edge
+EDGE_BAND = 0.6                    # um, about one global routing cell
+PORT_LAYER = "M7"
 SLICE_MACROS = {"u_frame0": "R0", "u_frame1": "MY", "u_tag0": "R0", "u_tag1": "MY"}
 SLICE_PIN_ORDER = [                # east to west along the south edge
     ["clk", "rst_n", "scan_en", "scan_in", "scan_out"],
@@ -341,8 +346,168 @@ def check_slice(block, config, checks):
     check_layers(block, "slice", config, checks)
 
 
+# NORTH AND SOUTH PORTS
+def partition_boxes(block):
+    core = box_um(block, block.getCoreArea())
+    boxes = [box_um(block, inst.getBBox()) for inst in block.getInsts() if inst.getMaster().isBlock()]
+    return [box for box in boxes if abs(box[3] - core[3]) < 0.01 or abs(box[1] - core[1]) < 0.01]
+
+
+def channel_boxes(partitions):
+    channels = []
+    for west in partitions:
+        for east in partitions:
+            if west[2] < east[0] and abs(west[1] - east[1]) < 0.01 and abs(west[3] - east[3]) < 0.01:
+                if not any(west[2] < other[0] < east[0] for other in partitions):
+                    channels.append([west[2], west[1], east[0], west[3]])
+    return channels
+
+
+def edge_ports(block):
+    # Signal ports on the north or south edge, with the side and the pin's centre x.
+    die = box_um(block, block.getDieArea())
+    ports = []
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        _, box = pin_box(block, bterm)
+        if box is None:
+            continue
+        if box[3] >= die[3] - 0.01:
+            ports.append((bterm, "north", (box[0] + box[2]) / 2))
+        elif box[1] <= die[1] + 0.01:
+            ports.append((bterm, "south", (box[0] + box[2]) / 2))
+    return ports
+
+
+def on_side(boxes, block, side):
+    # Boxes that stand on the core's north or south edge.
+    core = box_um(block, block.getCoreArea())
+    if side == "north":
+        return [box for box in boxes if abs(box[3] - core[3]) < 0.01]
+    return [box for box in boxes if abs(box[1] - core[1]) < 0.01]
+
+
+def check_port_pins(block, checks):
+    channels = channel_boxes(partition_boxes(block))
+    problems = [] if channels else ["no channel between partitions"]
+    for bterm, side, x in edge_ports(block):
+        for x1, _, x2, _ in on_side(channels, block, side):
+            distance = max(x1 - x, x - x2, 0.0)
+            if distance < CHANNEL_CLEARANCE - 0.01:
+                problems.append(f"{bterm.getName()} ({side}) at x {x:.3f} is {distance:.2f} um from the channel {x1:.2f} to {x2:.2f}")
+    checks.report("port pins clear of channels", problems, f"at least {CHANNEL_CLEARANCE} um from {len(channels)} channel mouths")
+
+
+def check_port_cells(block, checks):
+    # The first cell of a port with a single load or driver stands at the
+    # spine's edge under its pin. Clock and reset trees are left to their steps.
+    partitions = partition_boxes(block)
+    problems = []
+    placed = 0
+    trees = 0
+    for bterm, side, x in edge_ports(block):
+        net = bterm.getNet()
+        if net is None or not list(net.getITerms()):
+            continue
+        iterms = list(net.getITerms())
+        if len(iterms) != 1:
+            trees += 1
+            continue
+        inst = iterms[0].getInst()
+        under = [box for box in on_side(partitions, block, side) if box[0] <= x <= box[2]]
+        if not under:
+            problems.append(f"{bterm.getName()} has no partition under its pin")
+            continue
+        edge = under[0][1] if side == "north" else under[0][3]
+        cell = box_um(block, inst.getBBox())
+        depth = edge - cell[3] if side == "north" else cell[1] - edge
+        spread = abs((cell[0] + cell[2]) / 2 - x)
+        if not 0.0 <= depth <= PORT_CELL_DEPTH or spread > PORT_CELL_SPREAD:
+            problems.append(f"{inst.getName()} of {bterm.getName()} is {depth:.2f} um into the spine and {spread:.2f} um along it from its pin")
+        placed += 1
+    checks.report("port cells at the spine edge", problems,
+                  f"{placed} cells within {PORT_CELL_DEPTH} um of the edge and {PORT_CELL_SPREAD} um of their pins, {trees} multi-load nets left")
+
+
+def wire_boxes(block, net):
+    # Routed segments and via points of a net, or else its global route guides.
+    wire = net.getWire()
+    if wire is None:
+        return [(guide.getLayer().getName(), box_um(block, guide.getBox())) for guide in net.getGuides()], "guides"
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    boxes = []
+    layer = None
+    previous = None
+    while True:
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
+            break
+        if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT, odb.dbWireDecoder.VWIRE):
+            layer = decoder.getLayer().getName()
+            previous = None
+        elif opcode in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+            point = decoder.getPoint() if opcode == odb.dbWireDecoder.POINT else decoder.getPoint_ext()[:2]
+            x, y = um(block, point[0]), um(block, point[1])
+            if previous is None:
+                boxes.append((layer, [x, y, x, y]))
+            else:
+                boxes.append((layer, [min(x, previous[0]), min(y, previous[1]), max(x, previous[0]), max(y, previous[1])]))
+            previous = (x, y)
+        elif opcode in (odb.dbWireDecoder.VIA, odb.dbWireDecoder.TECH_VIA):
+            layer = decoder.getLayer().getName()
+            if previous is not None:
+                boxes.append((layer, [previous[0], previous[1], previous[0], previous[1]]))
+    return boxes, "wires"
+
+
+def overlap(box, area):
+    # Strict on the area's edges, so a segment or a via point counts too.
+    return box[0] < area[2] and area[0] < box[2] and box[1] < area[3] and area[1] < box[3]
+
+
+def check_port_wires(block, checks):
+    # Over a partition a port wire may use M7 alone, and no port wire enters a
+    # channel. Areas are shrunk by one routing cell at their edges, where the
+    # wire steps down to its cell in the spine or runs along the spine's edge.
+    partitions = partition_boxes(block)
+    channels = channel_boxes(partitions)
+    inner = [[x1 + EDGE_BAND, y1 + EDGE_BAND, x2 - EDGE_BAND, y2 - EDGE_BAND] for x1, y1, x2, y2 in partitions]
+    mouths = []
+    for x1, y1, x2, y2 in channels:
+        mouths.append([x1, y1 + EDGE_BAND, x2, y2 - EDGE_BAND])
+    problems = []
+    nets = 0
+    sources = set()
+    layers = {}
+    for bterm, side, _ in edge_ports(block):
+        net = bterm.getNet()
+        if net is None or not list(net.getITerms()):
+            continue
+        boxes, source = wire_boxes(block, net)
+        if not boxes:
+            problems.append(f"{net.getName()} has no wires and no guides")
+            continue
+        nets += 1
+        sources.add(source)
+        for layer, box in boxes:
+            if any(overlap(box, area) for area in inner):
+                layers[layer] = layers.get(layer, 0) + 1
+                if layer != PORT_LAYER:
+                    problems.append(f"{net.getName()} ({side}) has {source} on {layer} over a partition at "
+                                    f"({box[0]:.2f}, {box[1]:.2f}) to ({box[2]:.2f}, {box[3]:.2f})")
+            if any(overlap(box, area) for area in mouths):
+                problems.append(f"{net.getName()} ({side}) has {source} on {layer} in a channel at "
+                                f"({box[0]:.2f}, {box[1]:.2f}) to ({box[2]:.2f}, {box[3]:.2f})")
+    if not nets:
+        problems.append("no routed north or south port net")
+    over = ", ".join(f"{layer} {count}" for layer, count in sorted(layers.items()))
+    checks.report("port wires", problems, f"{nets} nets from {' and '.join(sorted(sources))}, over partitions: {over}")
+
+
 # TOP
-def check_top(block, config, checks):
+def check_top(block, config, checks, routed=False):
     die = box_um(block, block.getDieArea())
     width, height = die[2] - die[0], die[3] - die[1]
     problems = []
@@ -430,10 +595,20 @@ def check_top(block, config, checks):
                     problems.append(f"{name} is not on the {side} side")
                 break
     checks.report("pin sides", problems, "north requests, south walks, register and test, west and east bus")
+    check_ports(block, checks, routed)
 
     check_scan(block, checks, stages_allowed=True)
     check_chains(block, checks, {0: "clk", 1: "clk", 2: "clk", 3: "clk", 4: "cfg_clk"})
     check_layers(block, "top", config, checks)
+
+
+def check_ports(block, checks, routed):
+    check_port_pins(block, checks)
+    check_port_cells(block, checks)
+    if routed:
+        check_port_wires(block, checks)
+    else:
+        print("check port wires: not run (placed database, no --routed)")
 
 
 def main():
@@ -441,6 +616,9 @@ def main():
     parser.add_argument("level", choices=["slice", "top"])
     parser.add_argument("odb")
     parser.add_argument("--config", help="ORFS settings of the level (default flow/atc_LEVEL.mk)")
+    parser.add_argument("--routed", action="store_true",
+                        help="the top's database is globally or fully routed, and its port wires are checked")
+    parser.add_argument("--ports-only", action="store_true", help="check only the top's north and south ports")
     args = parser.parse_args()
 
     if not os.path.exists(args.odb):
@@ -451,10 +629,12 @@ def main():
     odb.read_db(db, args.odb)
     block = db.getChip().getBlock()
     checks = Checks()
-    if args.level == "slice":
+    if args.ports_only:
+        check_ports(block, checks, args.routed)
+    elif args.level == "slice":
         check_slice(block, config, checks)
     else:
-        check_top(block, config, checks)
+        check_top(block, config, checks, args.routed)
     if checks.failed:
         print(f"check_floorplan {args.level}: FAILED ({checks.failed} checks)")
         sys.exit(1)
