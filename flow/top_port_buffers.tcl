@@ -95,7 +95,7 @@ foreach bterm [$block getBTerms] {
     }
   }
   if {$edge eq ""} {
-    utl::error FLW 40 "port cells: no partition under [$bterm getName]"
+    utl::error FLW 100 "port cells: no partition under [$bterm getName]"
   }
 
   set rows {}
@@ -140,7 +140,7 @@ foreach bterm [$block getBTerms] {
     }
   }
   if {!$placed} {
-    utl::error FLW 41 "port cells: no free site under [$bterm getName]"
+    utl::error FLW 101 "port cells: no free site under [$bterm getName]"
   }
 
   # No repeater can stand over a partition, so repair keeps off the port net
@@ -148,4 +148,4 @@ foreach bterm [$block getBTerms] {
   $net setDoNotTouch 1
   incr moved
 }
-utl::info FLW 42 "port cells: $moved moved to the spine edge under their pins, $skipped multi-load port nets left"
+utl::info FLW 102 "port cells: $moved moved to the spine edge under their pins, $skipped multi-load port nets left"
