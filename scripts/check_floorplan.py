@@ -19,7 +19,9 @@ KEEP_OUT = 1.0                     # um of no cell around every macro
 CHANNEL_MAX = 12.0
 ROOT_GATE_REACH = 5.0              # um, Manhattan, gate to partition clock pin
 CHANNEL_CLEARANCE = 12.0           # um, north and south pins to a channel mouth
-PORT_CELL_DEPTH = 2.0              # um, port cell to the spine edge
+# The spine's rows start 1.08 um from a partition (row halo). Port cells take
+# up to six rows there, and legalization may push one a row further.
+PORT_CELL_DEPTH = 3.0              # um, port cell to the spine edge
 PORT_CELL_SPREAD = 6.0             # um, port cell centre to its pin along the edge
 EDGE_BAND = 0.6                    # um, about one global routing cell
 PORT_LAYER = "M7"
