@@ -19,9 +19,11 @@ KEEP_OUT = 1.0                     # um of no cell around every macro
 CHANNEL_MAX = 12.0
 ROOT_GATE_REACH = 5.0              # um, Manhattan, gate to partition clock pin
 CHANNEL_CLEARANCE = 12.0           # um, north and south pins to a channel mouth
-# The spine's rows start 1.08 um from a partition (row halo). Port cells take
-# up to six rows there, and legalization may push one a row further.
-PORT_CELL_DEPTH = 3.0              # um, port cell to the spine edge
+# The spine's rows start 1.08 um from a partition (row halo) and port cells
+# take up to six rows there. Repair after placement resizes them and the
+# legalizer pushes some up to three rows further, so 5 um is allowed, under
+# 5% of a port wire that crosses a partition.
+PORT_CELL_DEPTH = 5.0              # um, port cell to the spine edge
 PORT_CELL_SPREAD = 6.0             # um, port cell centre to its pin along the edge
 EDGE_BAND = 0.6                    # um, about one global routing cell
 PORT_LAYER = "M7"
