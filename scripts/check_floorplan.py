@@ -405,7 +405,8 @@ def check_port_pins(block, checks):
 
 def check_port_cells(block, checks):
     # The first cell of a port with a single load or driver stands at the
-    # spine's edge under its pin. Clock and reset trees are left to their steps.
+    # spine's edge under its pin. Clock and reset trees are left to their
+    # steps, and the clock tree's root buffer sits where the tree needs it.
     partitions = partition_boxes(block)
     problems = []
     placed = 0
@@ -415,7 +416,7 @@ def check_port_cells(block, checks):
         if net is None or not list(net.getITerms()):
             continue
         iterms = list(net.getITerms())
-        if len(iterms) != 1:
+        if len(iterms) != 1 or net.getSigType() == "CLOCK":
             trees += 1
             continue
         inst = iterms[0].getInst()
@@ -431,7 +432,7 @@ def check_port_cells(block, checks):
             problems.append(f"{inst.getName()} of {bterm.getName()} is {depth:.2f} um into the spine and {spread:.2f} um along it from its pin")
         placed += 1
     checks.report("port cells at the spine edge", problems,
-                  f"{placed} cells within {PORT_CELL_DEPTH} um of the edge and {PORT_CELL_SPREAD} um of their pins, {trees} multi-load nets left")
+                  f"{placed} cells within {PORT_CELL_DEPTH} um of the edge and {PORT_CELL_SPREAD} um of their pins, {trees} clock or multi-load nets left")
 
 
 def wire_boxes(block, net):
