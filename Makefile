@@ -57,7 +57,7 @@ signoff-top: top-final top-bumps
 	$(SIGNOFF) run signoff/atc_top.toml -j $(SIGNOFF_CORES)
 
 own-checks: scan-flush-slice scan-flush-top reset-sim sram-enable-check power-ratio power-breakdown \
-  flat-timing flat-skew slvt-share utilization ir-sum
+  flat-timing flat-skew slvt-share utilization ir-sum floorplan-check port-wires-check
 
 signoff:
 	@status=0; \

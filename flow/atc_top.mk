@@ -81,6 +81,9 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {$(ATC_LEGALIZER_REACH) $(ATC_L
 # Placement and repair add buffers with open supply pins until the next
 # global_connect, so each of those steps ends with one.
 export POST_GLOBAL_PLACE_TCL = $(ATC_ROOT)/flow/top_post_global_place.tcl
+# The first cell of every north and south port goes to the spine edge under
+# its pin before resizing.
+export PRE_RESIZE_TCL = $(ATC_ROOT)/flow/top_port_buffers.tcl
 export POST_RESIZE_TCL = $(ATC_ROOT)/flow/global_connect.tcl
 export POST_DETAIL_PLACE_TCL = $(ATC_ROOT)/flow/global_connect.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(ATC_ROOT)/flow/global_connect.tcl

@@ -453,13 +453,14 @@ def top_floorplan(block, slice_size, slice_clock_x, out_dir):
         row(responses, start, sign * TOP_PIN_STEP, "M7", north)
         row(requests, request_start, sign * TOP_PIN_STEP, "M7", north)
 
+    tcl.add("# south: clocks and resets in the centre channel, which carries the clock trunks")
+    row(ports_matching(block, ["clk", "rst_n", "cfg_clk", "cfg_rst_n"]), centre - 2 * TOP_PIN_STEP, TOP_PIN_STEP, "M7", 0)
     tcl.add("# south: walks and fills east of the channel")
     row(ports_matching(block, ["miss_", "fill_"]), east_start, TOP_PIN_STEP, "M7", 0)
-    tcl.add("# south: clocks, resets, register port and test west of the channel")
-    clocks = ports_matching(block, ["clk", "rst_n", "cfg_clk", "cfg_rst_n"])
+    tcl.add("# south: register port and test west of the channel")
     cfg = ports_matching(block, ["cfg_req", "cfg_write", "cfg_addr", "cfg_wdata", "cfg_ack", "cfg_rdata"])
     test = ports_matching(block, ["scan_en", "test_mode", "scan_in", "scan_out"])
-    row(clocks + cfg + test, west_start, -TOP_PIN_STEP, "M7", 0)
+    row(cfg + test, west_start, -TOP_PIN_STEP, "M7", 0)
 
     tcl.add("# west and east: the DMA bus, alternating M4 and M6 inside the spine")
     for prefix, edge_x in (("dma_in_", 0), ("dma_out_", die_width)):

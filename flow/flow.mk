@@ -62,7 +62,7 @@ $(FLOW_STAMPS)/top-synth.sha: $(TOP_RTL) flow/synth.tcl flow/atc_top.mk FORCE
 $(FLOW_STAMPS)/top-floorplan.sha: $(TOP_RESULTS)/1_synth.odb flow/floorplan.py $(TOP_FLOORPLAN_INPUTS) $(FLOW_STAMPS)/top-views.sha FORCE
 	python3 flow/floorplan.py top $(TOP_RESULTS)/1_synth.odb $(TOP_DIR) --slice-lef $(SLICE_DIR)/views/atc_slice.lef > /dev/null
 	$(call floorplan_stamp,$(TOP_DIR),$(TOP_FLOORPLAN_INPUTS))
-$(FLOW_STAMPS)/top-place.sha: flow/global_connect.tcl flow/scan_stitch.tcl flow/top_post_global_place.tcl FORCE
+$(FLOW_STAMPS)/top-place.sha: flow/global_connect.tcl flow/scan_stitch.tcl flow/top_post_global_place.tcl flow/top_port_buffers.tcl FORCE
 	$(content_stamp)
 $(FLOW_STAMPS)/top-cts.sha: $(CTS_INPUTS) flow/top_cts_pre.tcl flow/legalizer_reach.tcl FORCE
 	$(content_stamp)
@@ -219,6 +219,12 @@ flow-check: $(SLICE_RESULTS)/3_3_place_gp.odb
 floorplan-check: $(SLICE_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_6_place_repair_timing.odb
 	python3 scripts/check_floorplan.py slice $(SLICE_RESULTS)/3_6_place_repair_timing.odb
 	python3 scripts/check_floorplan.py top $(TOP_RESULTS)/3_6_place_repair_timing.odb
+
+# The routed top's north and south port wires: M7 alone over the partitions
+# and no port wire in a channel.
+.PHONY: port-wires-check
+port-wires-check: $(TOP_RESULTS)/6_final.gds
+	python3 scripts/check_floorplan.py top $(TOP_RESULTS)/6_final.odb --ports-only --routed
 
 timing-report: $(SLICE_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_6_place_repair_timing.odb
 	$(SLICE_ORFS) ATC_REPORT_DB=3_6_place_repair_timing.odb do-atc-timing

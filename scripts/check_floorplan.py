@@ -19,6 +19,9 @@ KEEP_OUT = 1.0                     # um of no cell around every macro
 CHANNEL_MAX = 12.0
 ROOT_GATE_REACH = 5.0              # um, Manhattan, gate to partition clock pin
 CHANNEL_CLEARANCE = 12.0           # um, north and south pins to a channel mouth
+# The clocks and resets enter in the lower channel, which carries the clock
+# trunks up to the spine, so the channel rules leave them out.
+CHANNEL_PORTS = ("clk", "cfg_clk", "rst_n", "cfg_rst_n")
 # The spine's rows start 1.08 um from a partition (row halo) and port cells
 # take up to six rows there. Repair after placement resizes them and the
 # legalizer pushes some up to three rows further, so 5 um is allowed, under
@@ -396,6 +399,8 @@ def check_port_pins(block, checks):
     channels = channel_boxes(partition_boxes(block))
     problems = [] if channels else ["no channel between partitions"]
     for bterm, side, x in edge_ports(block):
+        if bterm.getName() in CHANNEL_PORTS:
+            continue
         for x1, _, x2, _ in on_side(channels, block, side):
             distance = max(x1 - x, x - x2, 0.0)
             if distance < CHANNEL_CLEARANCE - 0.01:
@@ -502,7 +507,7 @@ def check_port_wires(block, checks):
                 if layer != PORT_LAYER:
                     problems.append(f"{net.getName()} ({side}) has {source} on {layer} over a partition at "
                                     f"({box[0]:.2f}, {box[1]:.2f}) to ({box[2]:.2f}, {box[3]:.2f})")
-            if any(overlap(box, area) for area in mouths):
+            if bterm.getName() not in CHANNEL_PORTS and any(overlap(box, area) for area in mouths):
                 problems.append(f"{net.getName()} ({side}) has {source} on {layer} in a channel at "
                                 f"({box[0]:.2f}, {box[1]:.2f}) to ({box[2]:.2f}, {box[3]:.2f})")
     if not nets:
