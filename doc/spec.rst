@@ -539,6 +539,14 @@ Floorplan
 - The spine, about 100 um tall, holds the tx ingress and its two macros in the
   west half, the rx ingress in the east half, and the crossbar, walker arbiter,
   invalidation, register block and root gates at the centre.
+- North and south port wires cross a partition on M7 alone, where no
+  repeater can stand, so the first cell of each port stands at the spine's
+  edge under its pin. Every such pin stands at least one channel width (12 um)
+  from a channel mouth, so that a detour through a channel's free lower layers
+  is at least 24 um longer than the straight run. Only the clocks and resets
+  enter in the lower channel, with the clock trunks. In the eighth build
+  ``cfg_addr[3]`` to ``cfg_addr[7]``, whose pins stood 4 um from that channel,
+  ran up it on M3 with slews up to 387 ps (limit 320).
 - The DMA write-data bus runs west to east on M4 and M6 (M6 alone over macros).
   Stage 1 sits in the west quarter and stage 2 in the east quarter.
 - In the partition the four macros stand on the far edge in two back-to-back
