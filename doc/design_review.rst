@@ -223,7 +223,11 @@ Changes after the plan
        queue whose head leaves is stored a cycle later from the spill
        register.
      - Bench ``test=wake`` (first lookup into each idle slice at exactly 12
-       edges, slices woken and idled back to back), ``test=hit_stream``,
-       ``test=latency`` and the RTL's gate and queue assertions. The next top
-       sign-off and flat timing for the enable paths. State: bench passes on
-       RTL; layout not yet built.
+       edges, lookups, fills and invalidations at every gap across a closing
+       gate), ``test=hit_stream``, ``test=latency`` and the RTL's gate and
+       queue assertions. A reading of the change against the requirements and
+       the specification found the fault queue's push still built through the
+       slice queues' room, which was then rewritten. The next top sign-off
+       and flat timing for the enable paths. State: the bench's 12 runs pass
+       on RTL, mutants 96.7% and 95%; ``test=wake`` fails with the wake term
+       taken out of the enable; layout not yet signed off.
