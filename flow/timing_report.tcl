@@ -1,20 +1,60 @@
-# SLOW CORNER, FUNCTIONAL MODE
-foreach lib $::env(SLOW_LIB_FILES) {
+# MODE, CORNER AND PARASITICS
+# Placement estimates at the slow corner in functional mode unless a mode,
+# a corner or an extracted SPEF is named.
+set mode func
+if {[info exists ::env(ATC_REPORT_MODE)] && $::env(ATC_REPORT_MODE) ne ""} {
+  set mode $::env(ATC_REPORT_MODE)
+}
+set corner slow
+if {[info exists ::env(ATC_REPORT_CORNER)] && $::env(ATC_REPORT_CORNER) ne ""} {
+  set corner $::env(ATC_REPORT_CORNER)
+}
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }
-read_db $::env(RESULTS_DIR)/$::env(ATC_REPORT_DB)
-set ::SIGNOFF_MODE func
-read_sdc $::env(ATC_SDC)
+set database $::env(ATC_REPORT_DB)
+if {[file pathtype $database] ne "absolute"} {
+  set database $::env(RESULTS_DIR)/$database
+}
+read_db $database
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+set extracted [expr {[info exists ::env(ATC_REPORT_SPEF)] && $::env(ATC_REPORT_SPEF) ne ""}]
+if {$extracted} {
+  read_spef $::env(ATC_REPORT_SPEF)
+  set ::clock_tree_built 1
+  set_propagated_clock [all_clocks]
+} else {
+  estimate_parasitics -placement
+}
+set ::SIGNOFF_MODE $mode
+read_sdc $::env(ATC_SDC)
+
+# An ICG whose SE is held at 1 passes no rising edge in OpenSTA, so in shift
+# mode scan_en is freed again, as flat timing does, to keep the gated
+# registers timed.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
+
+# A load set by the SDC after the parasitics is timed wrongly until they are
+# read again.
+if {$extracted} {
+  read_spef $::env(ATC_REPORT_SPEF)
+}
 
 # SUMMARY
 set wns [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
+set hold_failing [llength [find_timing_paths -path_delay min -slack_max 0.0 \
+  -group_path_count 100000 -endpoint_path_count 1]]
 puts [format "wns %.1f ps" [expr {min(0, $wns) * 1e12}]]
 puts [format "tns %.1f ps" [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
 puts [format "hold %.1f ps" [expr {$hold * 1e12}]]
 puts [format "worst setup slack %.1f ps" [expr {$wns * 1e12}]]
+puts [format "hold %s %s: worst %.1f ps, %d endpoints failing" $mode $corner [expr {$hold * 1e12}] $hold_failing]
+if {[info exists ::env(ATC_REPORT_SUMMARY_ONLY)] && $::env(ATC_REPORT_SUMMARY_ONLY)} {
+  exit
+}
 
 # WORST ENDPOINTS BY UNIT
 # The unit is the instance path of the endpoint down to its register, so
