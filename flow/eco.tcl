@@ -269,7 +269,39 @@ proc atc_eco_figures {label} {
   return $pins
 }
 
+# HOLD BY MODE AND CORNER
+# Sign-off and flat timing judge hold in func and shift at SS and FF, each in
+# a session of its own, so each pair is timed in a session of its own on the
+# written database and its extracted parasitics.
+proc atc_eco_mode_figures {label database spef} {
+  global eco_script
+  set failing {}
+  foreach mode {func shift} {
+    foreach corner {slow fast} {
+      set ::env(ATC_REPORT_DB) $database
+      set ::env(ATC_REPORT_SPEF) $spef
+      set ::env(ATC_REPORT_MODE) $mode
+      set ::env(ATC_REPORT_CORNER) $corner
+      set ::env(ATC_REPORT_SUMMARY_ONLY) 1
+      set status [catch {exec $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(NUM_CORES) \
+                           -exit [file join [file dirname $eco_script] timing_report.tcl] 2>@1} text]
+      foreach name {ATC_REPORT_DB ATC_REPORT_SPEF ATC_REPORT_MODE ATC_REPORT_CORNER ATC_REPORT_SUMMARY_ONLY} {
+        unset ::env($name)
+      }
+      if {$status || ![regexp -line {^hold \S+ \S+: worst (\S+) ps, (\d+) endpoints failing} $text -> worst count]} {
+        utl::error FLW 94 "eco: no hold figure for $mode at $corner ([lindex [split [string trim $text] \n] end])"
+      }
+      puts [format "ECO %s: hold %s %s %.1f ps, %d endpoints failing" $label $mode $corner $worst $count]
+      if {$count > 0} {
+        lappend failing "$mode $corner"
+      }
+    }
+  }
+  return $failing
+}
+
 set clock_pins [atc_eco_figures before]
+atc_eco_mode_figures before $eco_in $::env(OBJECTS_DIR)/eco_before.spef
 
 # STARTING STATE
 # Each net keeps its pins and each cell its master and location, so that the
@@ -346,6 +378,8 @@ foreach pin $clock_pins {
   }
 }
 set copies {}
+set copy_index 0
+set split_sinks {}
 foreach net $hot_nets {
   set driver ""
   set sinks {}
@@ -411,8 +445,12 @@ foreach net $hot_nets {
     continue
   }
 
-  set copy [odb::dbInst_create $block [$buffer getMaster] eco_clock_buffer_[llength $copies]]
-  set copy_net [odb::dbNet_create $block eco_clock_net_[llength $copies]]
+  # A database that has been through the ECO already holds the first names.
+  while {[$block findInst eco_clock_buffer_$copy_index] ne "NULL" || [$block findNet eco_clock_net_$copy_index] ne "NULL"} {
+    incr copy_index
+  }
+  set copy [odb::dbInst_create $block [$buffer getMaster] eco_clock_buffer_$copy_index]
+  set copy_net [odb::dbNet_create $block eco_clock_net_$copy_index]
   $copy_net setSigType CLOCK
   foreach input $inputs {
     [$copy findITerm [[$input getMTerm] getName]] connect [$input getNet]
@@ -422,6 +460,9 @@ foreach net $hot_nets {
     set iterm [lindex $sinks $index]
     $iterm disconnect
     $iterm connect $copy_net
+  }
+  foreach iterm $sinks {
+    lappend split_sinks $iterm
   }
   lassign [lindex $centres $moved] x y
   $copy setLocation [expr {int($x)}] [expr {int($y)}]
@@ -578,7 +619,106 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_re
 if {[llength $boundary_clock_pins] > 0} {
   unset_clock_uncertainty -setup $boundary_clock_pins
 }
+
+# Hold repair times the split leaf nets from their Steiner estimates. In the
+# ninth build's ECO an endpoint on such a net read 4 ps at fast and -7.8 ps
+# once routed, so their registers carry that much more hold uncertainty.
+set clock_hold_uncertainty 8        ;# ps, hold uncertainty of both clocks
+set split_hold_margin 12            ;# ps
+set split_clock_pins [lmap iterm $split_sinks {
+  get_pins [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}]
+if {[llength $split_clock_pins] > 0} {
+  set_clock_uncertainty -hold [expr {$clock_hold_uncertainty + $split_hold_margin}] $split_clock_pins
+}
+
+# In shift mode OpenSTA passes no clock edge through a gate whose SE is held
+# at 1, so the port budgets there count from the ungated register nearest the
+# mean of the ungated registers. Flat timing's reference for cfg_clk at SS sat
+# 21 ps ahead of sign-off's in func (u_cfg_port.held_data[6] at -9.3 ps,
+# ninth build). Registers that input ports reach carry the difference between
+# the two references as hold uncertainty, each clock its own.
+proc atc_eco_gated {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return 1
+    }
+    set iterm [$driver findITerm A]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      return 0
+    }
+  }
+  return 0
+}
+
+# The register nearest the mean at every corner, as the SDC picks it.
+proc atc_eco_reference {pins} {
+  set means {}
+  dict for {pin corners} $pins {
+    dict for {corner time} $corners {
+      dict lappend means $corner $time
+    }
+  }
+  set means [dict map {corner times} $means {expr {[tcl::mathop::+ {*}$times] / [llength $times]}}]
+  set best ""
+  dict for {pin corners} $pins {
+    set off 0.0
+    dict for {corner time} $corners {
+      set off [expr {max($off, abs($time - [dict get $means $corner]))}]
+    }
+    if {$best eq "" || $off < $best_off} {
+      set best $pin
+      set best_off $off
+    }
+  }
+  return $best
+}
+
+set port_hold_pins {}
+dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+  set ungated [dict filter $pins script {pin corners} {expr {![atc_eco_gated $pin]}}]
+  if {[dict size $ungated] == 0} {
+    continue
+  }
+  set flow_reference [dict get $pins [atc_eco_reference $pins]]
+  set shift_reference [dict get $pins [atc_eco_reference $ungated]]
+  set shift_offset 0.0
+  dict for {corner time} $flow_reference {
+    set shift_offset [expr {max($shift_offset, [sta::time_sta_ui [expr {$time - [dict get $shift_reference $corner]}]])}]
+  }
+  if {$shift_offset <= 0.0} {
+    continue
+  }
+  set captures {}
+  foreach path [find_timing_paths -from [all_inputs] -path_delay min -slack_max [expr {$hold_margin + $shift_offset}] \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    if {[get_name [get_property $path endpoint_clock]] eq $clock} {
+      lappend captures [get_property $path endpoint_clock_pin]
+    }
+  }
+  set captures [lsort -unique $captures]
+  if {[llength $captures] > 0} {
+    set_clock_uncertainty -hold [expr {$clock_hold_uncertainty + $shift_offset}] $captures
+    lappend port_hold_pins {*}$captures
+  }
+  utl::info FLW 95 [format "eco: %s shift-mode reference %.1f ps ahead, %d port captures get that much hold uncertainty" \
+    $clock $shift_offset [llength $captures]]
+}
+
 repair_timing -hold -hold_margin $hold_margin -verbose
+if {[llength $split_clock_pins] + [llength $port_hold_pins] > 0} {
+  unset_clock_uncertainty -hold [concat $split_clock_pins $port_hold_pins]
+}
 global_connect
 atc_eco_legalize
 global_route -end_incremental -congestion_report_file $congestion_report
@@ -714,3 +854,7 @@ if {$status != 0} {
 # register that was nearest the mean arrival before the ECO.
 atc_eco_extract $eco_out $::env(OBJECTS_DIR)/eco_after.spef
 atc_eco_figures after
+set failing [atc_eco_mode_figures after $eco_out $::env(OBJECTS_DIR)/eco_after.spef]
+if {[llength $failing] > 0} {
+  utl::warn FLW 96 "eco: hold still fails in [join $failing {, }]"
+}
