@@ -71,6 +71,14 @@ set_timing_derate -late -net_delay 1.05
 # The fakeram macros have a typical view only, so they get twice the margin.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
+# A slice's timing view carries only its longest path from the clock to each
+# output, which hold analysis then takes as the earliest too. On the ninth
+# build that read hold on slice outputs 13 ps better than flat timing at FF,
+# so the view's arcs get the macros' early derate. Flat timing reads the
+# slice as cells and has no such view.
+if {[llength [get_lib_cells -quiet */atc_slice]] > 0} {
+  set_timing_derate -early -cell_delay 0.90 [get_lib_cells */atc_slice]
+}
 
 # PORT GROUPS
 # Chain 4 is the cfg_clk chain, every other chain runs on clk.

@@ -591,27 +591,20 @@ set setup_margin 13                 ;# ps
 set hold_margin 4                   ;# ps, the most by which hold here reads over sign-off
 global_route -start_incremental -congestion_report_file $congestion_report
 
-# Flat timing of both levels read paths across a slice's pins up to 26 ps
-# worse than the slice's timing view did (seventh build). While setup is
-# repaired, the clock pins that capture such paths carry that much more
-# uncertainty: the slices' own clock pins, for paths into a slice, and the
-# top's registers that slice outputs reach. Hold repair sees the constraints
-# as read.
+# The slice's timing view carries derated check arcs, and the top then reads
+# its outputs within 4 ps of flat timing (ninth build). A capture inside a
+# slice still reads up to 22 ps better in the view than flat, since the view
+# assumes a sharp edge at its data pins where the top's wires give 120 ps at
+# SS. While setup is repaired, the slices' own clock pins carry that much
+# more uncertainty. Hold repair sees the constraints as read.
 set boundary_clock_pins {}
 if {[env_var_exists_and_non_empty ATC_ECO_BOUNDARY_MARGIN]} {
   set boundary_margin $::env(ATC_ECO_BOUNDARY_MARGIN)
   set clock_uncertainty 27          ;# ps, setup uncertainty of clk
   set slices [get_cells -quiet u_slice?]
   set boundary_clock_pins [get_pins -of_objects $slices -filter "name == clk"]
-  set slice_outputs [get_pins -of_objects $slices -filter "direction == output"]
-  foreach path [find_timing_paths -from $slice_outputs -path_delay max \
-                  -slack_max [expr {$setup_margin + $boundary_margin}] \
-                  -group_path_count 10000 -endpoint_path_count 1] {
-    lappend boundary_clock_pins [get_property $path endpoint_clock_pin]
-  }
-  set boundary_clock_pins [lsort -unique $boundary_clock_pins]
   set_clock_uncertainty -setup [expr {$clock_uncertainty + $boundary_margin}] $boundary_clock_pins
-  utl::info FLW 81 "eco: [llength $boundary_clock_pins] clock pins capture paths across a slice edge, $boundary_margin ps more setup uncertainty"
+  utl::info FLW 81 "eco: [llength $boundary_clock_pins] slice clock pins, $boundary_margin ps more setup uncertainty"
 }
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
   -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose

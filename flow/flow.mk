@@ -55,7 +55,7 @@ $(FLOW_STAMPS)/slice-place.sha: flow/global_connect.tcl flow/scan_stitch.tcl FOR
 	$(content_stamp)
 $(FLOW_STAMPS)/slice-cts.sha: $(CTS_INPUTS) FORCE
 	$(content_stamp)
-$(FLOW_STAMPS)/slice-eco.sha: flow/eco.tcl flow/eco_orfs.mk FORCE
+$(FLOW_STAMPS)/slice-eco.sha: flow/eco.tcl flow/eco_orfs.mk flow/timing_report.tcl FORCE
 	$(content_stamp)
 $(FLOW_STAMPS)/top-synth.sha: $(TOP_RTL) flow/synth.tcl flow/atc_top.mk FORCE
 	$(content_stamp)
@@ -68,7 +68,7 @@ $(FLOW_STAMPS)/top-cts.sha: $(CTS_INPUTS) flow/top_cts_pre.tcl flow/legalizer_re
 	$(content_stamp)
 $(FLOW_STAMPS)/top-route.sha: flow/grt_pre.tcl flow/legalizer_reach.tcl flow/top_drt_pre.tcl FORCE
 	$(content_stamp)
-$(FLOW_STAMPS)/top-eco.sha: flow/eco.tcl flow/eco_orfs.mk FORCE
+$(FLOW_STAMPS)/top-eco.sha: flow/eco.tcl flow/eco_orfs.mk flow/timing_report.tcl FORCE
 	$(content_stamp)
 $(FLOW_STAMPS)/abstract.sha: flow/abstract.tcl FORCE
 	$(content_stamp)
