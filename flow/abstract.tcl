@@ -130,6 +130,9 @@ foreach line $lines {
 if {[llength $missing]} {
   error "abstract: [llength $missing] check arcs without a derated margin, first [lindex $missing 0]"
 }
+if {$written == 0} {
+  error "abstract: no check arc found in $view"
+}
 set channel [open $view w]
 puts -nonewline $channel [join $output \n]
 close $channel
