@@ -270,3 +270,12 @@ handoff: $(SLICE_DIR)/views/atc_slice.lef $(TOP_DIR)/views/atc_top.lef
 	done
 	cp build/power/power-ratio.txt build/power/power-breakdown.txt build/static/ir-sum.txt $(HANDOFF)/reports/
 	@python3 scripts/handoff_manifest.py $(HANDOFF) > $(HANDOFF)/MANIFEST.txt; status=$$?; tail -n 1 $(HANDOFF)/MANIFEST.txt; exit $$status
+
+# Each level's LEF read into OpenROAD, its Liberty views into OpenSTA and its
+# GDS into KLayout, from the hand-off folder.
+.PHONY: handoff-readback
+handoff-readback:
+	@mkdir -p build/static
+	@status=0; for level in atc_slice atc_top; do \
+	  python3 scripts/handoff_readback.py $$level $(HANDOFF) || status=1; \
+	done > build/static/handoff-readback.txt; cat build/static/handoff-readback.txt; exit $$status
