@@ -60,6 +60,7 @@ proc atc_overlaps {x1 y1 x2 y2 boxes} {
 
 set moved 0
 set skipped 0
+set in_channel 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
@@ -94,7 +95,27 @@ foreach bterm [$block getBTerms] {
       }
     }
   }
+  # The clocks and resets enter in the lower channel, with the clock trunks,
+  # and keep their cells where placement put them. A pin between two
+  # partitions of its row is such a pin, any other pin without a partition
+  # under it is an error.
   if {$edge eq ""} {
+    set row_low ""
+    set row_high ""
+    foreach box $macros {
+      if {($side eq "north" && [$box yMax] == [$core yMax]) || ($side eq "south" && [$box yMin] == [$core yMin])} {
+        if {[$box xMax] <= $pin_x && ($row_low eq "" || [$box xMax] > $row_low)} {
+          set row_low [$box xMax]
+        }
+        if {[$box xMin] >= $pin_x && ($row_high eq "" || [$box xMin] < $row_high)} {
+          set row_high [$box xMin]
+        }
+      }
+    }
+    if {$row_low ne "" && $row_high ne ""} {
+      incr in_channel
+      continue
+    }
     utl::error FLW 100 "port cells: no partition under [$bterm getName]"
   }
 
@@ -148,4 +169,4 @@ foreach bterm [$block getBTerms] {
   $net setDoNotTouch 1
   incr moved
 }
-utl::info FLW 102 "port cells: $moved moved to the spine edge under their pins, $skipped multi-load port nets left"
+utl::info FLW 102 "port cells: $moved moved to the spine edge under their pins, $skipped multi-load port nets and $in_channel channel pins left"
