@@ -103,10 +103,6 @@ export CTS_CLUSTER_DIAMETER = 60
 
 # TIMING REPAIR
 export HOLD_SLACK_MARGIN = 10
-# Hold repair after the tree may use the RVT delay cells, which the flow's
-# dont-use pattern *xp* bars elsewhere. With them the ninth build's tree stage
-# took 3,573 hold cells in place of 7,752 buffers, setup unchanged.
-export ATC_HOLD_DELAY_CELLS = */HB*xp67_ASAP7_75t_R
 # Hold repair after the first tree needed 6,780 buffers, over the stock limit
 # of 20% of the instances.
 export ATC_REPAIR_BUFFER_PERCENT = 40
