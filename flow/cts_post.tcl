@@ -107,17 +107,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 utl::info FLW 35 "cts: $kept tree cells kept out of repair"
 
-# HOLD DELAY CELLS
-# The flow's dont-use pattern *xp* is meant for the weak drives, but it also
-# bars the HB delay cells. At the top, port budgets count from a reference
-# register whose clock path gets no common-path credit against the capture's,
-# so the 5% derates on the 870 ps insertion cost each bus input 72 ps of hold
-# at SS, and chains of BUFx2 bought that and the scan shift paths with 7,752
-# buffers (ninth build). The cells named here are freed for this repair only.
-if {[env_var_exists_and_non_empty ATC_HOLD_DELAY_CELLS]} {
-  unset_dont_use [get_lib_cells $::env(ATC_HOLD_DELAY_CELLS)]
-}
-
 # TIMING REPAIR
 set repair_args {}
 if {[info exists ::env(ATC_REPAIR_BUFFER_PERCENT)]} {
