@@ -800,6 +800,120 @@ foreach net $touched {
   }
 }
 
+# A kept wire that ends on a gcell line over a pin of its own net, away from
+# that pin's access point, stops the incremental route (DRT-1231). The
+# worker on the far side of the line takes the pin from the wire's end but
+# holds none of its access points. The plain route leaves such ends at its
+# own worker edges on the M2 bars of the SDFH pins D, SI and SE, so their
+# nets lose their wires here too.
+set grid [$block getGCellGrid]
+set lines_x [dict create]
+foreach x [$grid getGridX] {
+  dict set lines_x $x 1
+}
+set lines_y [dict create]
+foreach y [$grid getGridY] {
+  dict set lines_y $y 1
+}
+set edge_pins {}
+set decoder [odb::dbWireDecoder]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net isSpecial] || $wire eq "NULL"} {
+    continue
+  }
+
+  # Wire ends and vias on a gcell line
+  set points {}
+  set last -1
+  $decoder begin $wire
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op == $odb::dbWireDecoder_POINT} {
+      lassign [$decoder getPoint] x y
+      set last -1
+      if {[dict exists $lines_x $x] || [dict exists $lines_y $y]} {
+        lappend points [list $x $y [list [[$decoder getLayer] getName]]]
+        set last [expr {[llength $points] - 1}]
+      }
+    } elseif {$op == $odb::dbWireDecoder_POINT_EXT} {
+      set last -1
+    } elseif {$last >= 0 && ($op == $odb::dbWireDecoder_VIA || $op == $odb::dbWireDecoder_TECH_VIA)} {
+      set via [expr {$op == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+      set layers [lindex $points $last 2]
+      lappend layers [[$via getBottomLayer] getName] [[$via getTopLayer] getName]
+      lset points $last 2 $layers
+    }
+  }
+  if {[llength $points] == 0} {
+    continue
+  }
+
+  # Pin shapes of the net under those points
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set box [$inst getBBox]
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set flip_x [expr {[$inst getOrient] in {MY R180}}]
+    set flip_y [expr {[$inst getOrient] in {MX R180}}]
+    set access {}
+    foreach access_point [$iterm getPrefAccessPoints] {
+      lassign [$access_point getPoint] x y
+      if {$flip_x} {
+        set x [expr {$width - $x}]
+      }
+      if {$flip_y} {
+        set y [expr {$height - $y}]
+      }
+      lappend access [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}]
+    }
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        set layer [$shape getTechLayer]
+        if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+          continue
+        }
+        lassign [list [$shape xMin] [$shape xMax] [$shape yMin] [$shape yMax]] x1 x2 y1 y2
+        if {$flip_x} {
+          lassign [list [expr {$width - $x2}] [expr {$width - $x1}]] x1 x2
+        }
+        if {$flip_y} {
+          lassign [list [expr {$height - $y2}] [expr {$height - $y1}]] y1 y2
+        }
+        set x1 [expr {$x1 + [$box xMin]}]
+        set x2 [expr {$x2 + [$box xMin]}]
+        set y1 [expr {$y1 + [$box yMin]}]
+        set y2 [expr {$y2 + [$box yMin]}]
+        foreach point $points {
+          lassign $point x y layers
+          if {[$layer getName] ni $layers || $x < $x1 || $x > $x2 || $y < $y1 || $y > $y2} {
+            continue
+          }
+          set reached 0
+          foreach {access_x access_y} $access {
+            if {($access_x == $x || ![dict exists $lines_x $x]) && ($access_y == $y || ![dict exists $lines_y $y])} {
+              set reached 1
+            }
+          }
+          if {!$reached} {
+            lappend edge_pins "[$inst getName]/[[$iterm getMTerm] getName]"
+            lappend touched $net
+          }
+        }
+      }
+    }
+  }
+}
+set touched [lsort -unique $touched]
+foreach net $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+set edge_pins [lsort -unique $edge_pins]
+utl::info FLW 97 "eco: [llength $edge_pins] pins under kept wires that end on a gcell line, their nets routed again: [join [lrange $edge_pins 0 4] {, }]"
+
 # The router skips a net without guides and says nothing, which showed only
 # as unrouted nets an hour later. Such nets stop the stage here.
 set unguided {}
