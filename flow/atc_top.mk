@@ -103,6 +103,9 @@ export CTS_CLUSTER_DIAMETER = 60
 
 # TIMING REPAIR
 export HOLD_SLACK_MARGIN = 10
+# Hold repair after the tree takes the RVT delay cells, with the port nets
+# kept out of it (flow/cts_post.tcl).
+export ATC_HOLD_DELAY_CELLS = */HB*xp67_ASAP7_75t_R
 # Hold repair after the first tree needed 6,780 buffers, over the stock limit
 # of 20% of the instances.
 export ATC_REPAIR_BUFFER_PERCENT = 40

@@ -107,6 +107,29 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 utl::info FLW 35 "cts: $kept tree cells kept out of repair"
 
+# HOLD DELAY CELLS
+# The flow's dont-use pattern *xp* is meant for the weak drives, but it also
+# bars the HB delay cells. At the top, port budgets count from a reference
+# register whose clock path gets no common-path credit against the capture's,
+# so the 5% derates on the 870 ps insertion cost each bus input about 72 ps
+# of hold at SS, and chains of BUFx2 bought that and the scan shift paths with
+# 7,387 buffers (tenth build). Where ATC_HOLD_DELAY_CELLS names the delay
+# cells, they are freed for this repair, and every port net is kept out of
+# it: an HB4xp67 put on a bus input's port net drove the wire to the input
+# buffer with a 421 ps slew and took setup to -109 ps at global route.
+if {[env_var_exists_and_non_empty ATC_HOLD_DELAY_CELLS]} {
+  unset_dont_use [get_lib_cells $::env(ATC_HOLD_DELAY_CELLS)]
+  set kept_ports 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      incr kept_ports
+    }
+  }
+  utl::info FLW 43 "cts: delay cells $::env(ATC_HOLD_DELAY_CELLS) freed for hold repair, $kept_ports port nets kept out of it"
+}
+
 # TIMING REPAIR
 set repair_args {}
 if {[info exists ::env(ATC_REPAIR_BUFFER_PERCENT)]} {
