@@ -127,7 +127,7 @@ if {[env_var_exists_and_non_empty ATC_HOLD_DELAY_CELLS]} {
       incr kept_ports
     }
   }
-  utl::info FLW 43 "cts: delay cells $::env(ATC_HOLD_DELAY_CELLS) freed for hold repair, $kept_ports port nets kept out of it"
+  utl::info FLW 45 "cts: delay cells $::env(ATC_HOLD_DELAY_CELLS) freed for hold repair, $kept_ports port nets kept out of it"
 }
 
 # TIMING REPAIR
