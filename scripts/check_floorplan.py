@@ -421,7 +421,7 @@ def check_port_cells(block, checks):
         if net is None or not list(net.getITerms()):
             continue
         iterms = list(net.getITerms())
-        if len(iterms) != 1 or net.getSigType() == "CLOCK":
+        if len(iterms) != 1 or net.getSigType() == "CLOCK" or bterm.getName() in CHANNEL_PORTS:
             trees += 1
             continue
         inst = iterms[0].getInst()
