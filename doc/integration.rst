@@ -43,15 +43,15 @@ integrates.
 ============================ ====== ===== ==== ======================= ===============
 interface                    side   layer pins pitch                   budget in / out
 ============================ ====== ===== ==== ======================= ===============
-requests ``tx_req_``         north  M7    98   0.256 um                360 / 360 ps
-requests ``rx_req_``         north  M7    98   0.256 um                360 / 360 ps
-responses ``tx_rsp_``        north  M7    81   0.256 um                360 ps out
-responses ``rx_rsp_``        north  M7    81   0.256 um                360 ps out
-walks ``miss_``              south  M7    66   0.256 um                450 / 450 ps
-fills ``fill_``              south  M7    72   0.256 um                450 / 450 ps
-register port ``cfg_``       south  M7    147  0.256 um                2.0 / 2.0 ns on ``cfg_clk``
-clocks and resets            south  M7    4    0.256 um                see below
-test                         south  M7    44   0.256 um                see below
+requests ``tx_req_``         north  M7    98   0.512 um                360 / 360 ps
+requests ``rx_req_``         north  M7    98   0.512 um                360 / 360 ps
+responses ``tx_rsp_``        north  M7    81   0.512 um                360 ps out
+responses ``rx_rsp_``        north  M7    81   0.512 um                360 ps out
+walks ``miss_``              south  M7    66   0.512 um                450 / 450 ps
+fills ``fill_``              south  M7    72   0.512 um                450 / 450 ps
+register port ``cfg_``       south  M7    147  0.512 um                2.0 / 2.0 ns on ``cfg_clk``
+clocks and resets            south  M7    4    0.512 um                see below
+test                         south  M7    44   0.512 um                see below
 DMA bus in ``dma_in_``       west   M4/M6 590  0.256 um per M4/M6 pair 450 ps in
 DMA bus out ``dma_out_``     east   M4/M6 590  0.256 um per M4/M6 pair 450 ps out
 ============================ ====== ===== ==== ======================= ===============

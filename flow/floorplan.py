@@ -41,7 +41,10 @@ SLICE_GROUP_GAP = 2.0
 # TOP
 SPINE_HEIGHT = 100.0
 PARTITION_GAP = 12.0
-TOP_PIN_STEP = 4 * M7_PITCH
+# North and south pins stand 8 M7 pitches apart. At 4 the global router found
+# fewer free M7 columns over the partitions than pins, and 48 port nets
+# stepped sideways below M7 at the die edge or climbed a partition's open rim.
+TOP_PIN_STEP = 8 * M7_PITCH
 BUS_PIN_STEP = 4 * M6_PITCH      # the bus crosses the spine SRAMs on M6 alone
 BUS_FENCE_WIDTH = 14.0
 M7_STRAP_OFFSET = 2.0          # the top grid's M7 supply pairs

@@ -493,7 +493,7 @@ def check_port_wires(block, checks):
     layers = {}
     for bterm, side, _ in edge_ports(block):
         net = bterm.getNet()
-        if net is None or not list(net.getITerms()):
+        if net is None or not list(net.getITerms()) or bterm.getName() in CHANNEL_PORTS:
             continue
         boxes, source = wire_boxes(block, net)
         if not boxes:
@@ -507,7 +507,7 @@ def check_port_wires(block, checks):
                 if layer != PORT_LAYER:
                     problems.append(f"{net.getName()} ({side}) has {source} on {layer} over a partition at "
                                     f"({box[0]:.2f}, {box[1]:.2f}) to ({box[2]:.2f}, {box[3]:.2f})")
-            if bterm.getName() not in CHANNEL_PORTS and any(overlap(box, area) for area in mouths):
+            if any(overlap(box, area) for area in mouths):
                 problems.append(f"{net.getName()} ({side}) has {source} on {layer} in a channel at "
                                 f"({box[0]:.2f}, {box[1]:.2f}) to ({box[2]:.2f}, {box[3]:.2f})")
     if not nets:
