@@ -543,8 +543,10 @@ Floorplan
   repeater can stand, so the first cell of each port stands at the spine's
   edge under its pin. Every such pin stands at least one channel width (12 um)
   from a channel mouth, so that a detour through a channel's free lower layers
-  is at least 24 um longer than the straight run. Only the clocks and resets
-  enter in the lower channel, with the clock trunks. In the eighth build
+  is at least 24 um longer than the straight run. The pins stand 8 M7
+  pitches (0.512 um) apart, so that each gets an M7 column of its own over
+  the partition. Only the clocks and resets enter in the lower channel, with
+  the clock trunks. In the eighth build
   ``cfg_addr[3]`` to ``cfg_addr[7]``, whose pins stood 4 um from that channel,
   ran up it on M3 with slews up to 387 ps (limit 320).
 - The DMA write-data bus runs west to east on M4 and M6 (M6 alone over macros).
