@@ -155,6 +155,28 @@ proc atc_place_gate {name x y} {
   utl::error FLW 13 "floorplan: no free sites for $name near $x $y"
 }
 
+# Cells beside a placed one in its row, each at the next free sites on one
+# side. Placed one row off, the enable registers stood on rail pieces that
+# the grid did not reach (PSM-0069 in the tenth build's final report).
+proc atc_place_beside {anchor cells direction} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set box [[$block findInst $anchor] getBBox]
+  set y [expr {double([$box yMin]) / $dbu}]
+  set site 0.054
+  foreach name $cells {
+    set width [expr {double([[[$block findInst $name] getMaster] getWidth]) / $dbu}]
+    if {$direction < 0} {
+      set x [expr {double([$box xMin]) / $dbu - $width - $site}]
+    } else {
+      set x [expr {double([$box xMax]) / $dbu + $site}]
+    }
+    set x [expr {round($x / $site) * $site}]
+    atc_place_gate $name $x $y
+    set box [[$block findInst $name] getBBox]
+  }
+}
+
 # The cells from a gate's ENA pin back to its enable register, which is
 # placed with them beside the gate. Only an inverter or a buffer may stand
 # between them.
@@ -401,19 +423,17 @@ def top_floorplan(block, slice_size, slice_clock_x, out_dir):
     gates = Script()
     gates.add(GATE_PROCS)
     gates.add("# ROOT CLOCK GATES")
-    gates.add("# Each gate stands beside its partition's clock pin, on the spine side, and")
-    gates.add("# its enable register one row further in.")
+    gates.add("# Each gate stands beside its partition's clock pin, on the spine side, with")
+    gates.add("# its enable register beside it in the same row, away from the channel.")
     for index, (name, _, _) in enumerate(PARTITIONS):
         pin_x, pin_y, place = clock_pins[name]
-        inward = -ROW_HEIGHT if place in ("NW", "NE") else ROW_HEIGHT
+        away = -1 if place in ("NW", "SW") else 1
         gate_y = pin_y - 6 * ROW_HEIGHT if place in ("NW", "NE") else pin_y + 5 * ROW_HEIGHT
         gate_y = MARGIN + math.floor((gate_y - MARGIN) / ROW_HEIGHT) * ROW_HEIGHT
         gate_x = snap(pin_x - 0.5, SITE_WIDTH)
         gate = f"u_slice_gate{index}.u_icg"
         gates.add(f"atc_place_gate {{{gate}}} {gate_x:.3f} {gate_y:.3f}")
-        gates.add(f"foreach cell [atc_enable_cells {{{gate}}}] {{")
-        gates.add(f"  atc_place_gate $cell {gate_x:.3f} {gate_y + inward:.3f}")
-        gates.add("}")
+        gates.add(f"atc_place_beside {{{gate}}} [atc_enable_cells {{{gate}}}] {away}")
     gates.write(os.path.join(out_dir, "root_gates.tcl"))
 
     tcl.add("")

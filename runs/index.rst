@@ -46,6 +46,12 @@ top-eighth-eco              top     GDS        -8.6      -21.1       +0.9     no
 slice-make-eco              slice   GDS        +7.8      0           +3.5     none      0      make signoff's slice, ECO of bcca4ff; sign-off fails on 4 slew pins
 slice-make-eco              slice   GDS        +7.4      0           +0.4     none      0      same route, ECO of 47884a2 (slew margin); SIGNOFF PASS, not recorded
 top-ninth-build             top     GDS        -29.9     -144.5      -7.8     0         0      make signoff in a clean clone, RTL of abbbd43; flat -44.8 ps, skew 74.9 ps
+slice-gating                slice   GDS        -22.0     -690.3      -0.7     none      0      reset-over-enable groups gated; SIGNOFF FAIL (slack, record); not taken
+top-tenth-build             top     global     +0.2      0           -1.6     0         none   probe, RTL of 29d96e9 on the ninth slice views, flow figures; 50,114 cells
+top-tenth-build             top     global     -109.1    -509.3      +5.4     0         none   first pass, HB delay cells in the tree's hold repair, one on a bus port net
+top-tenth-build             top     global     +0.2      0           -2.7     0         none   the build, stock hold buffers, flow figures; 49,624 cells
+top-tenth-build             top     global     +0.5      0           -2.4     0         none   trial from its placement: HB cells with the port nets kept out; 45,561 cells
+top-tenth-build             top     global     +0.04     0           +9.6     0         none   trial at commit ca10f44 with pins 8 M7 pitches apart; port wires on M7
 =========================== ======= ========== ========= =========== ======== ========= ====== ==================
 
 From slice-first-route on, timing is sign-off's (extracted, propagated
