@@ -116,6 +116,8 @@ def summary_timing(sessions):
     worst = None
     for session in sessions:
         for words in session["figures"]:
+            if words[:3] == ["round_trip", "setup", "none"]:
+                continue
             if words[:2] == ["boundary", "setup"] or words[:2] == ["round_trip", "setup"]:
                 slack = float(words[3] if words[0] == "boundary" else words[2])
                 if worst is None or slack < worst[0]:

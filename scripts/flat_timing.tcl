@@ -222,7 +222,9 @@ foreach {check side} {setup max hold min} {
 }
 
 # A handshake that turns round in the top within one cycle leaves a slice
-# and comes back into one.
+# and comes back into one. Since the tenth build's RTL the top has none (a
+# slice's lkp_valid no longer waits for its lkp_ready), so none is a figure;
+# the boundary paths above show that the slices' pins are timed.
 set path_ends [find_timing_paths -through $slice_outputs -through $slice_inputs \
   -path_delay max -group_path_count 1 -sort_by_slack]
 if {[llength $path_ends]} {
@@ -230,7 +232,7 @@ if {[llength $path_ends]} {
   figure round_trip setup [format %.1f [get_property $worst slack]] \
     [get_full_name [get_property $worst startpoint]] -> [get_full_name [get_property $worst endpoint]]
 } else {
-  fail input "no path leaves a slice and comes back into one"
+  figure round_trip setup none
 }
 unset -nocomplain path_ends worst
 report_checks -through $slice_outputs -through $slice_inputs -path_delay max \

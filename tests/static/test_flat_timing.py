@@ -47,3 +47,11 @@ def test_failures_keep_their_kind():
                          "flat func slow fail timing setup slack -3.2 ps\nflat func slow result FAIL")
     session = flat.parse_log(text, "func", "slow", 1)
     assert session["fail"] == [["timing", "setup slack -3.2 ps"]]
+
+
+def test_no_round_trip_is_a_figure():
+    text = CLEAN.replace("flat func slow round_trip setup 15.0 u_slice1/c/QN -> u_slice2/d/D",
+                         "flat func slow round_trip setup none")
+    session = flat.parse_log(text, "func", "slow", 0)
+    assert session["fail"] == []
+    assert flat.summary_timing([session]).endswith("worst boundary setup 20.1 ps (func slow)")
