@@ -230,4 +230,8 @@ Changes after the plan
        slice queues' room, which was then rewritten. The next top sign-off
        and flat timing for the enable paths. State: the bench's 12 runs pass
        on RTL, mutants 96.7% and 95%; ``test=wake`` fails with the wake term
-       taken out of the enable; layout not yet signed off.
+       taken out of the enable. Tenth build, sign-off's timing at SS: each
+       root gate enable comes from its own register alone, worst +33.4 ps,
+       and no ``lkp_ready`` reaches a clock-gate enable; the build stopped
+       in its final report (enable registers placed off the grid), so it is
+       not signed off.

@@ -472,6 +472,13 @@ follow the tree builder:
   as late as the partition allows.
 - Each root gate drives a partition's clock pin, about 25 fF with the
   partition's port wire, and is an ICGx5. Each SRAM gate is an ICGx3.
+- At the top, port budgets count from a reference register whose clock path
+  gets no common-path credit against the capture's, so the 5% derates on the
+  875 ps insertion cost each input about 72 ps of hold at SS. Hold repair
+  after the tree uses the HB delay cells for that, with every port net kept
+  out of it, where chains of BUFx2 had taken 7,387 buffers (tenth build).
+  An HB cell on a bus input's own port net drove the wire to the input
+  buffer with a 421 ps slew.
 
 The root gate is clocked one partition latency (gate, port wire and the
 slice's own tree) ahead of the top's registers, so its enable has the period
