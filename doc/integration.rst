@@ -287,18 +287,21 @@ the make target that wrote it, its checksum and the commit in
 Open items
 ----------
 
-The ninth build does not pass sign-off. Each miss stands in
-``signoff/pending`` with its figure:
+The design does not pass sign-off. The tenth build, the last, was routed and
+through its post-route ECO but has no GDS, and the figures above are the
+ninth build's. Each miss stands in ``signoff/pending`` with its figure:
 
-- ``atc_top:slack``: setup -29.9 ps at SS, from a slice's ``lkp_ready`` into
-  the top's clock gate enables, and hold -7.8 ps at FF on scan inputs.
-- ``atc_top:electrical``: 3 pins over the 320 ps slew limit.
-- ``atc_top:levels``: the slice of that run failed its own sign-off on data
-  slew. The same slice route with the current ECO passes.
+- ``atc_top:slack``: setup -16.4 ps at SS (the register block's table write
+  through the ingress stall into the queue entry clock gates), hold -5.6 ps
+  at FF.
+- ``atc_top:electrical``: 2 pins over the 320 ps slew limit at SS.
 - ``atc_top:record``: setup is further from the recorded figure than its
   tolerance.
-- ``flat-timing``: setup -44.8 ps at SS in ``func`` and hold -9.3 ps at SS in
-  ``shift`` over both levels.
+- ``flat-timing``: the same setup and hold figures over both levels.
+- ``floorplan`` and ``port-wires``: three port cells stand 5.13 um into the
+  spine, and 11 north and south port wires leave M7 over a partition, with
+  the pins 0.256 um apart. The pitch above (0.512 um) is the current
+  floorplan's, which kept every such wire on M7 at global route.
 
 IR drop was analysed at full load only, the load that its limit is scaled
 from. No IR report exists for idle or quarter load.

@@ -16,12 +16,12 @@ registers are specified in the interface document (Josselin-ATC interface).
 Levels and sizes
 ----------------
 
-========== ============= ====== =================================== ============ =============
-level      module        copies SRAMs                               signal layers cells (plan)
-========== ============= ====== =================================== ============ =============
-top        ``atc_top``   1      2 x fakeram_256x64, 2 x fakeram_256x128 M1 to M7   16,000 own
-partition  ``atc_slice`` 4      4 x fakeram_256x128                 M1 to M6     24,000
-========== ============= ====== =================================== ============ =============
+========== ============= ====== ======================================= ============= =============
+level      module        copies SRAMs                                   signal layers cells (plan)
+========== ============= ====== ======================================= ============= =============
+top        ``atc_top``   1      2 x fakeram_256x64, 2 x fakeram_256x128 M1 to M7      16,000 own
+partition  ``atc_slice`` 4      4 x fakeram_256x128                     M1 to M6      24,000
+========== ============= ====== ======================================= ============= =============
 
 M8 and M9 carry only power. The sizing parameter is ``MISSQ_DEPTH`` of
 ``atc_slice`` (walk entries per slice), planned at 12 and accepted from 8 to 16.

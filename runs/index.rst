@@ -52,6 +52,7 @@ top-tenth-build             top     global     -109.1    -509.3      +5.4     0 
 top-tenth-build             top     global     +0.2      0           -2.7     0         none   the build, stock hold buffers, flow figures; 49,624 cells
 top-tenth-build             top     global     +0.5      0           -2.4     0         none   trial from its placement: HB cells with the port nets kept out; 45,561 cells
 top-tenth-build             top     global     +0.04     0           +9.6     0         none   trial at commit ca10f44 with pins 8 M7 pitches apart; port wires on M7
+top-tenth-build             top     ECO route  -16.4     -140.9      -5.6     none      0      the build after its ECO, sign-off timing; final report stopped (PSM-0069), no GDS
 =========================== ======= ========== ========= =========== ======== ========= ====== ==================
 
 From slice-first-route on, timing is sign-off's (extracted, propagated
@@ -64,7 +65,7 @@ The placed layouts of the last run:
 
 .. image:: atc_top_placed.png
 
-The routed top of top-eighth-eco, second ECO run:
+The routed top of top-tenth-build after its ECO (its final report stopped):
 
 .. image:: atc_top_routed.png
 
