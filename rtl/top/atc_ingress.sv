@@ -36,6 +36,7 @@ module atc_ingress
   input  logic         table_rgn_write,
   input  logic         table_ep_read,    // transmit copy only
   input  logic         table_rgn_read,   // transmit copy only
+  input  logic         table_busy,       // registered OR of the four above
   input  logic [7:0]   table_address,
   input  logic [127:0] table_write_data,
 
@@ -115,7 +116,6 @@ module atc_ingress
   // found its queue full and waits in the spill register. The hash is then
   // off the stall's fan-out, which reaches every stage enable and both
   // macro enables.
-  logic       table_busy;
   logic       spill_valid;
   logic       stall;
   logic       move_back;
@@ -123,7 +123,6 @@ module atc_ingress
   logic       r3_valid;
   logic [1:0] hash_slice;
 
-  assign table_busy = table_ep_write || table_rgn_write || table_ep_read || table_rgn_read;
   assign stall      = table_busy || spill_valid;
   assign move_back  = !stall;
   assign move_front = !stall && !hold;

@@ -84,7 +84,11 @@ module atc_invalidate (
   end
 
   // SEQUENCE
+  // scrub_wake equals state == SCRUB_WAKE as a register of its own, because
+  // the slice wake-up reaches the root gates' hold-off counters and the state
+  // decode left too little of the cycle.
   logic [3:0] scrub_seen;
+  logic       scrub_wake;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -93,11 +97,13 @@ module atc_invalidate (
       hold         <= 1'b0;
       inv_valid    <= 1'b0;
       scrub_valid  <= 1'b0;
+      scrub_wake   <= 1'b0;
       scrub_seen   <= 4'd0;
       completed    <= 16'd0;
     end else begin
       inv_valid   <= 1'b0;
       scrub_valid <= 1'b0;
+      scrub_wake  <= 1'b0;
       case (state)
         IDLE: begin
           if (bump) begin
@@ -119,7 +125,8 @@ module atc_invalidate (
         // before the scrub may start.
         DRAIN: begin
           if (all_done && (slice_busy == 4'd0)) begin
-            state <= SCRUB_WAKE;
+            scrub_wake <= 1'b1;
+            state      <= SCRUB_WAKE;
           end
         end
         SCRUB_WAKE: begin
@@ -163,7 +170,7 @@ module atc_invalidate (
   assign busy         = (state != IDLE);
   assign wrap_running = (state == DRAIN) || (state == SCRUB_WAKE) || (state == SCRUB_WAIT) || (state == READY);
   assign wrap_ready   = (state == READY);
-  assign slice_wake   = bump || inv_valid || (state == SCRUB_WAKE) || scrub_valid;
+  assign slice_wake   = bump || inv_valid || scrub_wake || scrub_valid;
 
   // CHECK ARMING
   // The checks start once reset has been seen, so that a run from a random
@@ -182,6 +189,7 @@ module atc_invalidate (
       assert (!(tx_leave && (tx_count[tx_leave_epoch] == 8'd0)));
       assert (!(rx_leave && (rx_count[rx_leave_epoch] == 8'd0)));
       assert (!(bump && (state != IDLE) && (state != READY)));
+      assert (scrub_wake == (state == SCRUB_WAKE));
       for (int value = 0; value < 2; value++) begin
         assert (!(tx_zero[value] && (tx_count[value] != 8'd0)));
         assert (!(rx_zero[value] && (rx_count[value] != 8'd0)));

@@ -20,6 +20,8 @@ module atc_registers (
   output logic         table_rgn_write,    // both copies
   output logic         table_ep_read,      // transmit copy
   output logic         table_rgn_read,     // transmit copy
+  output logic         table_busy_tx,      // any of the four above
+  output logic         table_busy_rx,      // either write
   output logic [7:0]   table_address,
   output logic [127:0] table_write_data,
   input  logic [63:0]  tx_ep_read_data,
@@ -195,10 +197,6 @@ module atc_registers (
       ack_level       <= 1'b0;
       active_level    <= 1'b0;
       init_active     <= 1'b1;
-      table_ep_write  <= 1'b0;
-      table_rgn_write <= 1'b0;
-      table_ep_read   <= 1'b0;
-      table_rgn_read  <= 1'b0;
       bump            <= 1'b0;
       table_address   <= 8'd0;
       gate_holdoff    <= 8'd4;
@@ -206,22 +204,13 @@ module atc_registers (
       region_staging  <= 64'd0;
     end else if (init_active) begin
       // Init writes zero to one row of all four top macros per cycle.
-      if (!table_ep_write) begin
-        table_ep_write  <= 1'b1;
-        table_rgn_write <= 1'b1;
-      end else if (table_address == 8'hff) begin
-        table_ep_write  <= 1'b0;
-        table_rgn_write <= 1'b0;
-        init_active     <= 1'b0;
-      end else begin
+      if (table_ep_write && (table_address == 8'hff)) begin
+        init_active <= 1'b0;
+      end else if (table_ep_write) begin
         table_address <= table_address + 8'd1;
       end
     end else begin
-      table_ep_write  <= 1'b0;
-      table_rgn_write <= 1'b0;
-      table_ep_read   <= 1'b0;
-      table_rgn_read  <= 1'b0;
-      bump            <= 1'b0;
+      bump <= 1'b0;
       case (state)
         IDLE: begin
           if (request_sync) begin
@@ -232,17 +221,14 @@ module atc_registers (
         DECODE: begin
           table_address <= row;
           if (is_endpoint && access_write) begin
-            table_ep_write <= 1'b1;
-            state          <= TABLE_WRITE;
+            state <= TABLE_WRITE;
           end else if (is_endpoint) begin
-            table_ep_read <= 1'b1;
-            state         <= TABLE_READ;
+            state <= TABLE_READ;
           end else if (is_region && access_write && !is_region_hi) begin
             region_staging <= access_data;
             state          <= ACK;
           end else if (is_region) begin
-            table_rgn_read <= 1'b1;
-            state          <= TABLE_READ;
+            state <= TABLE_READ;
           end else if (is_inv_cmd && access_write) begin
             state <= INV_WAIT;
           end else begin
@@ -264,31 +250,27 @@ module atc_registers (
           end else if (is_inv_cmd) begin
             state <= MODIFY;
           end else begin
-            table_rgn_write <= 1'b1;
-            state           <= TABLE_WRITE;
+            state <= TABLE_WRITE;
           end
         end
         INV_WAIT: begin
           if (!inv_busy) begin
-            table_address  <= access_data[7:0];
-            table_rgn_read <= 1'b1;
-            state          <= TABLE_READ;
+            table_address <= access_data[7:0];
+            state         <= TABLE_READ;
           end
         end
         MODIFY: begin
           if (last_gen) begin
             state <= WRAP_WAIT;
           end else begin
-            table_rgn_write <= 1'b1;
-            bump            <= 1'b1;
-            state           <= TABLE_WRITE;
+            bump  <= 1'b1;
+            state <= TABLE_WRITE;
           end
         end
         WRAP_WAIT: begin
           if (wrap_ready) begin
-            table_rgn_write <= 1'b1;
-            bump            <= 1'b1;
-            state           <= TABLE_WRITE;
+            bump  <= 1'b1;
+            state <= TABLE_WRITE;
           end
         end
         TABLE_WRITE: begin
@@ -306,6 +288,68 @@ module atc_registers (
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // TABLE ACCESS FLAGS
+  // Each ingress pipe stalls on a table access from its own copy of the
+  // flags' OR, because the stall reaches every queue entry's clock-gate
+  // enable and the four flags sit at the spine's centre.
+  logic ep_write_next;
+  logic rgn_write_next;
+  logic ep_read_next;
+  logic rgn_read_next;
+
+  always_comb begin
+    ep_write_next  = 1'b0;
+    rgn_write_next = 1'b0;
+    ep_read_next   = 1'b0;
+    rgn_read_next  = 1'b0;
+    if (init_active) begin
+      ep_write_next  = !(table_ep_write && (table_address == 8'hff));
+      rgn_write_next = ep_write_next;
+      ep_read_next   = table_ep_read;
+      rgn_read_next  = table_rgn_read;
+    end else begin
+      case (state)
+        DECODE: begin
+          ep_write_next = is_endpoint && access_write;
+          ep_read_next  = is_endpoint && !access_write;
+          rgn_read_next = !is_endpoint && is_region && !(access_write && !is_region_hi);
+        end
+        CAPTURE: begin
+          rgn_write_next = access_write && !is_inv_cmd;
+        end
+        INV_WAIT: begin
+          rgn_read_next = !inv_busy;
+        end
+        MODIFY: begin
+          rgn_write_next = !last_gen;
+        end
+        WRAP_WAIT: begin
+          rgn_write_next = wrap_ready;
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      table_ep_write  <= 1'b0;
+      table_rgn_write <= 1'b0;
+      table_ep_read   <= 1'b0;
+      table_rgn_read  <= 1'b0;
+      table_busy_tx   <= 1'b0;
+      table_busy_rx   <= 1'b0;
+    end else begin
+      table_ep_write  <= ep_write_next;
+      table_rgn_write <= rgn_write_next;
+      table_ep_read   <= ep_read_next;
+      table_rgn_read  <= rgn_read_next;
+      table_busy_tx   <= ep_write_next || rgn_write_next || ep_read_next || rgn_read_next;
+      table_busy_rx   <= ep_write_next || rgn_write_next;
     end
   end
 

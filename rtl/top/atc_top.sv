@@ -145,6 +145,8 @@ module atc_top
   logic         table_rgn_write;
   logic         table_ep_read;
   logic         table_rgn_read;
+  logic         table_busy_tx;
+  logic         table_busy_rx;
   logic [7:0]   table_address;
   logic [127:0] table_write_data;
   logic [63:0]  tx_ep_read_data;
@@ -189,6 +191,8 @@ module atc_top
     .table_rgn_write  (table_rgn_write),
     .table_ep_read    (table_ep_read),
     .table_rgn_read   (table_rgn_read),
+    .table_busy_tx    (table_busy_tx),
+    .table_busy_rx    (table_busy_rx),
     .table_address    (table_address),
     .table_write_data (table_write_data),
     .tx_ep_read_data  (tx_ep_read_data),
@@ -366,6 +370,7 @@ module atc_top
     .table_rgn_write  (table_rgn_write),
     .table_ep_read    (table_ep_read),
     .table_rgn_read   (table_rgn_read),
+    .table_busy       (table_busy_tx),
     .table_address    (table_address),
     .table_write_data (table_write_data),
     .epoch            (epoch),
@@ -411,6 +416,7 @@ module atc_top
     .table_rgn_write  (table_rgn_write),
     .table_ep_read    (1'b0),
     .table_rgn_read   (1'b0),
+    .table_busy       (table_busy_rx),
     .table_address    (table_address),
     .table_write_data (table_write_data),
     .epoch            (epoch),
@@ -672,6 +678,14 @@ module atc_top
         assert (!slice_fill_valid[slice] || gate_enable[slice]);
         assert (!(inv_valid || scrub_valid) || gate_enable[slice]);
       end
+    end
+  end
+
+  // STALL COPIES
+  always_ff @(posedge clk) begin
+    if (checks_armed && rst_n_sync) begin
+      assert (table_busy_tx == (table_ep_write || table_rgn_write || table_ep_read || table_rgn_read));
+      assert (table_busy_rx == (table_ep_write || table_rgn_write));
     end
   end
 
