@@ -41,27 +41,36 @@ ci: test-model bench-signoff flow-check floorplan-slice early-slice early-top
 # FULL SIGN-OFF
 # Both levels from a clean checkout to GDS, the sign-off command at each level,
 # then the project's own checks, which read the top's sign-off netlist and
-# SPEF. The three steps run in that order whatever the one before gave, so
-# that every check runs after a miss, and the target fails if any step failed;
-# its failures are the next work. The top's sign-off reads the slice's own
-# run (its power), so signoff-top stops if that run has not been made.
-# (A slice sign-off that failed once kept the top's from running under
-# make -k, when signoff-top depended on signoff-slice.)
+# SPEF. Each step runs whatever the one before gave, so that every check runs
+# after a miss, and the target fails if any step failed; its failures are the
+# next work. The slice's sign-off runs beside the top's build, from the
+# command itself rather than make, so that only one make reads and writes the
+# content stamps. The top's sign-off reads the slice's own run (its power), so
+# signoff-top stops if that run has not been made.
 SIGNOFF_CORES ?= 8
+SIGNOFF_SLICE_CORES ?= 6
+# --record for the closing run
+SIGNOFF_FLAGS ?=
 
 signoff-slice: slice-final
-	$(SIGNOFF) run signoff/atc_slice.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/atc_slice.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 signoff-top: top-final top-bumps
 	@test -f build/signoff/atc_slice/report.json || { echo "signoff-top: run make signoff-slice first"; exit 1; }
-	$(SIGNOFF) run signoff/atc_top.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/atc_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 own-checks: scan-flush-slice scan-flush-top reset-sim sram-enable-check power-ratio power-breakdown \
   flat-timing flat-skew slvt-share utilization ir-sum floorplan-check port-wires-check
 
 signoff:
 	@status=0; \
-	for step in signoff-slice signoff-top own-checks; do \
+	$(MAKE) --no-print-directory -k slice-final slice-abstract || { status=1; echo "signoff: slice build failed"; }; \
+	mkdir -p build/signoff; \
+	$(SIGNOFF) run signoff/atc_slice.toml -j $(SIGNOFF_SLICE_CORES) $(SIGNOFF_FLAGS) > build/signoff/atc_slice.out 2>&1 & slice_run=$$!; \
+	$(MAKE) --no-print-directory -k top-final top-bumps || { status=1; echo "signoff: top build failed"; }; \
+	wait $$slice_run || { status=1; echo "signoff: signoff-slice failed"; }; \
+	cat build/signoff/atc_slice.out; \
+	for step in signoff-top own-checks; do \
 	  $(MAKE) --no-print-directory -k $$step || { status=1; echo "signoff: $$step failed"; }; \
 	done; \
 	exit $$status

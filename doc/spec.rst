@@ -698,6 +698,26 @@ Each fault response is still counted once; the count is seen one ``clk``
 cycle later. A register read crosses from ``cfg_clk`` and has no fixed cycle
 relation to the responses. The testbench's 16 items pass on the changed RTL.
 
+The sign-off run of the tenth top build (run records, tenth top build) gave
+the reasons for two more changes:
+
+=================================== ========== ===============================
+path at SS                          slack      change
+=================================== ========== ===============================
+``u_registers.table_ep_write``      -16.4 ps   each ingress pipe stalls on its
+through the ingress stall into the             own registered copy of the
+enables of the queue entry gates               table-access flags' OR
+``u_invalidate.state[1]`` through   -9.9 ps    the scrub wake-up is a register
+the slice wake-up into the root                of its own
+gates' hold-off counters
+=================================== ========== ===============================
+
+The copies (``table_busy_tx``, ``table_busy_rx``) are set from the flags'
+next values, so each equals the OR of the flags that its pipe sees in every
+cycle, which an assertion in the top checks. The scrub wake-up register
+equals the invalidation's ``SCRUB_WAKE`` state, also under an assertion.
+No port or register sees a change.
+
 The slice RTL is unchanged. At commit 4923afd the return arbiter was written
 again with one array for each field in place of packed arrays of structs,
 because Icarus stopped on those and the four-state reset simulation of the
