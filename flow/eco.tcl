@@ -529,9 +529,15 @@ utl::info FLW 79 "eco: $port_drivers output port drivers upsized"
 # A buffer or inverter that still drives a pin over the limit is swapped for
 # the strongest of its kind and threshold. BUFx24 is named, not BUFx16f,
 # because the second ECO run swapped two of repair's BUFx24 down to BUFx16f.
+# The rule reads the pins against a limit 10% tighter, as repair does. In
+# the tenth build's ECO a BUFx2 that drove the bus's middle segment 178 um
+# (place9017) passed here and read 338.6 ps at sign-off.
+set slew_limit 320.0                ;# ps, the library's default
+set_max_transition [expr {0.9 * $slew_limit}] [current_design]
 sta::redirect_string_begin
 report_check_types -max_slew -violators -no_line_splits
 set text [sta::redirect_string_end]
+set_max_transition $slew_limit [current_design]
 set slow_drivers {}
 foreach line [split $text \n] {
   if {![regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} {
