@@ -164,16 +164,21 @@ proc atc_place_beside {anchor cells direction} {
   set box [[$block findInst $anchor] getBBox]
   set y [expr {double([$box yMin]) / $dbu}]
   set site 0.054
+
+  # The tree stage swaps the gate for an ICGx5, which grows to the right.
+  set grown [expr {double([[[ord::get_db] findMaster ICGx5_ASAP7_75t_R] getWidth]) / $dbu}]
+  set right [expr {max(double([$box xMax]) / $dbu, double([$box xMin]) / $dbu + $grown)}]
   foreach name $cells {
     set width [expr {double([[[$block findInst $name] getMaster] getWidth]) / $dbu}]
     if {$direction < 0} {
       set x [expr {double([$box xMin]) / $dbu - $width - $site}]
     } else {
-      set x [expr {double([$box xMax]) / $dbu + $site}]
+      set x [expr {$right + $site}]
     }
     set x [expr {round($x / $site) * $site}]
     atc_place_gate $name $x $y
     set box [[$block findInst $name] getBBox]
+    set right [expr {double([$box xMax]) / $dbu}]
   }
 }
 
