@@ -234,4 +234,9 @@ Changes after the plan
        root gate enable comes from its own register alone, worst +33.4 ps,
        and no ``lkp_ready`` reaches a clock-gate enable; the build stopped
        in its final report (enable registers placed off the grid), so it is
-       not signed off.
+       not signed off. Eleventh build, with each ingress pipe's stall taken
+       from its own registered copy of the table flags and a registered
+       scrub wake-up: no root gate enable, table flag or invalidation state
+       is among the failing setup paths; the worst is a queue head's
+       ``not_empty`` through the lookup arbiter's select into slice 1's
+       lookup pins (-16.3 ps).

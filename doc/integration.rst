@@ -287,21 +287,22 @@ the make target that wrote it, its checksum and the commit in
 Open items
 ----------
 
-The design does not pass sign-off. The tenth build, the last, was routed and
-through its post-route ECO but has no GDS, and the figures above are the
-ninth build's. Each miss stands in ``signoff/pending`` with its figure:
+The design does not pass sign-off. The eleventh build, the last, is routed
+to GDS through its post-route ECO, and its sign-off passes DRC, LVS and IR
+drop (1.955% for the top's share). The figures above are the ninth build's
+unless they name another. Each miss stands in ``signoff/pending`` with its
+figure:
 
-- ``atc_top:slack``: setup -16.4 ps at SS (the register block's table write
-  through the ingress stall into the queue entry clock gates), hold -5.6 ps
-  at FF.
-- ``atc_top:electrical``: 2 pins over the 320 ps slew limit at SS.
-- ``atc_top:record``: setup is further from the recorded figure than its
-  tolerance.
-- ``flat-timing``: the same setup and hold figures over both levels.
-- ``floorplan`` and ``port-wires``: three port cells stand 5.13 um into the
-  spine, and 11 north and south port wires leave M7 over a partition, with
-  the pins 0.256 um apart. The pitch above (0.512 um) is the current
-  floorplan's, which kept every such wire on M7 at global route.
+- ``atc_top:slack``: setup -16.3 ps at SS (the lookup arbiter's select into
+  a slice's lookup pins), hold -26.3 ps at SS and -18.7 ps at FF.
+- ``atc_top:clocks``: 15 clock pins over the 60 ps slew limit at TT.
+- ``atc_top:levels`` and ``atc_slice:slack``: the slice of the current flow
+  has not passed sign-off since its ECO's hold margin was last changed.
+- ``atc_top:record``: the figures are further from the recorded ones than
+  their tolerance.
+- ``flat-timing``: not run on the eleventh build.
+- ``port-wires``: every north and south port wire crosses its partition on
+  M7, but 7 port cells stand up to 5.40 um into the spine after the ECO.
 
 IR drop was analysed at full load only, the load that its limit is scaled
 from. No IR report exists for idle or quarter load.

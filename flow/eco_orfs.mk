@@ -3,8 +3,7 @@
 .PHONY: do-atc-eco
 ATC_ECO_IN ?= 5_3_fillcell.odb
 ATC_ECO_OUT ?= 5_4_eco.odb
-ATC_ECO_LOG ?= 5_4_eco.log
 export ATC_ECO_IN ATC_ECO_OUT
 do-atc-eco:
-	$(OPENROAD_CMD) $(ATC_ROOT)/flow/eco.tcl > $(LOG_DIR)/$(ATC_ECO_LOG) 2>&1; \
-	  status=$$?; grep -E "^ECO |FLW-00[789]|^eco: |^Error" $(LOG_DIR)/$(ATC_ECO_LOG); exit $$status
+	$(OPENROAD_CMD) $(ATC_ROOT)/flow/eco.tcl > $(LOG_DIR)/5_4_eco.log 2>&1; \
+	  status=$$?; grep -E "^ECO |FLW-00[789]|^eco: |^Error" $(LOG_DIR)/5_4_eco.log; exit $$status

@@ -182,14 +182,8 @@ $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/4_cts.odb $(FLOW_STAMPS)/top-rou
 	$(TOP_ORFS) do-route
 	rm -f $(TOP_RESULTS)/5_route.odb
 
-# The top's ECO runs twice. The first pass splits slow clock leaves and
-# repairs against estimates of the nets that it changes; the second reads the
-# first's extracted routes and mends what moved once they were routed (the
-# eleventh build's first pass ended at setup -16.3 ps and hold -26.3 ps, on
-# paths that it had repaired to its margins).
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(FLOW_STAMPS)/top-eco.sha
-	$(TOP_ORFS) ATC_ECO_OUT=5_4_eco.odb do-atc-eco
-	$(TOP_ORFS) ATC_ECO_IN=5_4_eco.odb ATC_ECO_OUT=5_route.odb ATC_ECO_LOG=5_5_eco.log do-atc-eco
+	$(TOP_ORFS) ATC_ECO_OUT=5_route.odb do-atc-eco
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb
 	$(TOP_ORFS) clean_finish

@@ -42,3 +42,19 @@ The own checks pass, except flat timing (-44.8 ps). With the current ECO
 (``runs/slice-make-eco.rst``), so ``make`` at the current commit runs the
 slice's ECO again and rebuilds the top after it. ``make handoff`` has not
 been run from the ninth build.
+
+The tenth top build (``runs/top-tenth-build.rst``) took each root gate's
+enable from a register beside the gate and stored a push into a full queue
+from the spill register. It reached setup -16.4 ps, with the register
+block's table flags through the ingress stall as the worst path, and its
+final report stopped on enable registers placed one row off the grid. The
+eleventh (``runs/top-eleventh-build.rst``) registered a copy of those flags
+for each ingress pipe and the invalidation's scrub wake-up, and was the first
+build with the HB delay cells in the tree's hold repair (2,555 hold cells in
+place of 7,387), pins 8 M7 pitches apart and the enable registers in their
+gates' rows. It reached GDS, and its sign-off passed DRC, LVS and IR drop
+but failed setup by 16.3 ps on the lookup arbiter's select, and hold by
+26.3 ps and the clock slew limit on one widely spread leaf of the register
+tree, which the ECO had split. A clean ``make signoff`` at the same commit
+failed the slice's setup by 1.9 ps after an ECO with a 12 ps hold margin,
+which was set back to 4 ps.

@@ -53,6 +53,11 @@ top-tenth-build             top     global     +0.2      0           -2.7     0 
 top-tenth-build             top     global     +0.5      0           -2.4     0         none   trial from its placement: HB cells with the port nets kept out; 45,561 cells
 top-tenth-build             top     global     +0.04     0           +9.6     0         none   trial at commit ca10f44 with pins 8 M7 pitches apart; port wires on M7
 top-tenth-build             top     ECO route  -16.4     -140.9      -5.6     none      0      the build after its ECO, sign-off timing; final report stopped (PSM-0069), no GDS
+top-eleventh-build          top     tree       none      none        none     none      none   first run stopped: ICGx5 swap over the enable inverter (DPL-0033)
+top-eleventh-build          top     global     +0.1      0           +10.0    0         none   the build, flow figures; 2,555 tree hold cells; 45,553 cells
+top-eleventh-build          top     GDS        -16.3     -101.9      -26.3    0         0      sign-off after the ECO, FAIL (clocks 92 ps at TT); IR 1.955%, DRC and LVS pass
+top-eleventh-build          top     ECO route  -23.7     -834.4      -7.0     none      0      second ECO pass on the routed ECO database, ECO's figures; not taken
+top-eleventh-build          slice   GDS        -1.9      -1.9        +6.3     none      0      make signoff at 88962c1, slice sign-off FAIL on slack alone; ECO hold margin 12 ps
 =========================== ======= ========== ========= =========== ======== ========= ====== ==================
 
 From slice-first-route on, timing is sign-off's (extracted, propagated
@@ -65,7 +70,7 @@ The placed layouts of the last run:
 
 .. image:: atc_top_placed.png
 
-The routed top of top-tenth-build after its ECO (its final report stopped):
+The routed top of top-eleventh-build after its first ECO pass:
 
 .. image:: atc_top_routed.png
 

@@ -11,49 +11,53 @@ ASAP7 at 1.1 GHz (SS, 0.63 V, 100 C), with 20 SRAMs.
 
 ![routed top](runs/atc_top_routed.png)
 
-The routed `atc_top` of the tenth build after its post-route ECO: the four
-slices in two rows around the spine, the tables' SRAMs at its ends, the bus
-stages' fences (yellow) and the north and south pin rows (magenta).
+The routed `atc_top` of the eleventh build after its post-route ECO: the
+four slices in two rows around the spine, the tables' SRAMs at its ends, the
+bus stages' fences (yellow) and the north and south pin rows (magenta).
 
 ## Status
 
-The design is not signed off, and release 1.0 has not been made. The slice
-passed sign-off at commit 1540eb3, on the ninth build's route with that
-commit's ECO. The ECO has since gained a rule for pins without access point,
-which has not yet run. The top's last build (the tenth) is routed and through
-its post-route ECO, but its final report stopped on an unconnected supply, so
-it has no GDS. The floorplan has been fixed since, not rebuilt. Its sign-off
-timing reads setup -16.4 ps and hold -5.6 ps at FF. Every miss stands in
-`signoff/pending` with its figure and cause. `make signoff` has not yet run
-end to end at the current commit, whose floorplan and hold repair differ from
-the tenth build's (see `runs/top-tenth-build.rst`).
+The design is not signed off, and release 1.0 has not been made. The top's
+last build (the eleventh, `runs/top-eleventh-build.rst`) is routed to GDS
+through its post-route ECO. Its sign-off passed 24 checks, DRC, LVS, IR
+drop and routing among them, and data slew is within its limit. It fails setup by 16.3 ps (the lookup
+arbiter's select into a slice's lookup pins), hold by 26.3 ps at SS and
+18.7 ps at FF, and the 60 ps clock slew limit on 15 pins. The hold and
+clock slew misses come from one widely spread leaf of the register tree,
+which the ECO splits. The slice passed sign-off at commit 1540eb3; a clean
+`make signoff` at commit 88962c1 failed the slice's setup by 1.9 ps, with an
+ECO hold margin that has since been set back. Every miss stands in
+`signoff/pending` with its figure and cause.
 
 ## Targets and results
 
 Slice figures come from `signoff run signoff/atc_slice.toml` at commit
-1540eb3 on the slice of the ninth build's route with the current ECO.
-Top figures come from the tenth top build and its sign-off run
-(`runs/top-tenth-build.rst`), at the commit that the record names. Placed and
-routed timing rests on the fakeram's typical-only timing view, so paths
-through the SRAMs are estimates.
+1540eb3 on the slice of the ninth build's route with that commit's ECO,
+unless a row says otherwise. Top figures come from the eleventh top build
+and its sign-off run (`runs/top-eleventh-build.rst`, commit 88962c1), or
+from the tenth where the row says so. Placed and routed timing rests on the
+fakeram's typical-only timing view, so paths through the SRAMs are
+estimates.
 
 | target | limit | result | run |
 |---|---|---|---|
-| setup and hold, slice | closed at SS, hold at FF too | pass: setup +7.4 ps at SS, hold +0.4 ps at FF; SIGNOFF PASS, 28 checks (not recorded) | slice of the ninth build's route with the current ECO, sign-off at 1540eb3 |
-| setup, top | closed at SS | -16.4 ps on 17 endpoints (register block's table write through the ingress stall into the queue entry gates) | runs/top-tenth-build.rst |
-| hold, top | closed at SS and FF | +8.7 ps at SS, -5.6 ps at FF on 6 endpoints | runs/top-tenth-build.rst |
+| setup and hold, slice | closed at SS, hold at FF too | pass: setup +7.4 ps at SS, hold +0.4 ps at FF; SIGNOFF PASS, 28 checks (not recorded). At 88962c1, with a 12 ps ECO hold margin: setup -1.9 ps on 1 endpoint | slice sign-off at 1540eb3; runs/top-eleventh-build.rst |
+| setup, top | closed at SS | -16.3 ps on 20 endpoints (a queue head's `not_empty` through the lookup arbiter's select into slice 1's lookup pins) | runs/top-eleventh-build.rst |
+| hold, top | closed at SS and FF | -26.3 ps at SS, -18.7 ps at FF (`fill_valid` into a register on a clock leaf that the ECO split) | runs/top-eleventh-build.rst |
 | root gate enables | from top registers alone | each from its own register, worst +33.4 ps at SS; no `lkp_ready` reaches a clock-gate enable | runs/top-tenth-build.rst |
-| data slew, top | 320 ps | 2 pins up to 338.6 ps at SS in func, 4 in shift | runs/top-tenth-build.rst |
-| DRC, LVS, grid, IR, top | clean; IR top share 2.08% | not reached: the tenth build's final report stopped on enable registers placed off the grid (fixed at de53fc3, not rebuilt); the eighth build's third ECO had DRC and LVS clean and IR 1.952% | runs/top-tenth-build.rst |
+| data slew, top | 320 ps | pass at SS and FF in both modes | runs/top-eleventh-build.rst |
+| clock slew, top | 60 ps at TT | 15 pins up to 92.0 ps | runs/top-eleventh-build.rst |
+| DRC, LVS, top | clean | pass | runs/top-eleventh-build.rst |
+| IR drop, top share | 2.08% | 1.955% | runs/top-eleventh-build.rst |
 | IR drop, slice share | 0.32% | 0.159% | slice sign-off at 1540eb3 |
-| IR drop, levels added | 3% at 1.25 times full load | not reached in the tenth build; 2.631% in the ninth | runs/top-ninth-build.rst |
-| flat timing | closed | setup -16.4 ps, hold -5.6 ps at FF, the top sign-off's own figures; worst slice-edge path -6.2 ps (ninth build: -44.8 ps) | `make flat-timing`, tenth build |
+| IR drop, levels added | 3% at 1.25 times full load | not run on the eleventh build; 2.631% in the ninth | runs/top-ninth-build.rst |
+| flat timing | closed | not run on the eleventh build; tenth build: setup -16.4 ps, hold -5.6 ps at FF | `make flat-timing`, tenth build |
 | flat clk skew | at most 100 ps | 77.8 ps | `make flat-skew`, tenth build |
-| idle and quarter-load power | 15% and 40% of full load | idle 7.9%, quarter load 39.1% (tenth build; 7.6% and 38.8% in the ninth) | `make power-ratio`, tenth build |
+| idle and quarter-load power | 15% and 40% of full load | idle 7.9%, quarter load 39.1% (tenth build) | `make power-ratio`, tenth build |
 | SRAM enables without an access | none | none, flat netlists of both levels | `make sram-enable-check`, tenth build |
 | SLVT share | at most 35% of cells | 3.1% flat (slice 3.2%, top 2.6%) | `make slvt-share`, tenth build |
 | partition utilization, channels | 53%, at most 12 um | 51.6%, 11.954 um | `make utilization`, tenth build |
-| north and south port wires | M7 over partitions, none in a channel | 11 nets below M7 over a partition at 4 pin pitches (tenth build); none at global route with 8 pitches (commit 82fa324 on) | runs/top-tenth-build.rst |
+| north and south port wires | M7 over partitions, none in a channel | every one on M7 over the partitions (676 nets); 7 port cells moved by the ECO stand up to 5.40 um into the spine | runs/top-eleventh-build.rst |
 | scan flush | every chain, both levels | pass: slice 4 chains, 6,006 flops; top 21 chains, 31,426 flops | `make scan-flush-slice`, `make scan-flush-top`, tenth build |
 | reset simulation (Icarus) | no control output unknown | pass on both levels' RTL and netlists | `make reset-sim`, tenth build |
 | hit translations per cycle | at least 1.98 | 1.9973 | bench `test=hit_stream` |
@@ -87,7 +91,7 @@ rumur (`apt-get install rumur`).
 | command | what it does |
 |---|---|
 | `make ci` | what CI runs: model and script tests, bench, mutants and coverage sign-off of both levels, the slice's flow check to global placement, the slice placed and held to its floorplan and scan targets, early sign-off of both levels |
-| `make signoff` | both levels from a clean checkout to GDS, ECOs included, `signoff run` at each level, then the project's own checks; each step runs whatever the one before gave, and the target fails if any failed |
+| `make signoff` | both levels from a clean checkout to GDS, ECOs included, `signoff run` at each level (the slice's beside the top's build), then the project's own checks; each step runs whatever the one before gave, and the target fails if any failed. `SIGNOFF_FLAGS=--record` records the run |
 | `make handoff`, `make handoff-readback` | both levels' database, GDS, LEF, Liberty (three corners), netlist, SPEF per corner and SDC per mode, with the IR, power and IR-sum reports and a manifest, in `build/handoff`; then each level's views read back into OpenROAD, OpenSTA and KLayout |
 | `make slice-final`, `make top-final` | each level to GDS |
 | `make sim` | the testbench locally with Verilator |
