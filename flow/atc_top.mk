@@ -99,7 +99,11 @@ export POST_CTS_TCL = $(ATC_ROOT)/flow/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_R
 export CTS_CLUSTER_SIZE = 30
-export CTS_CLUSTER_DIAMETER = 60
+
+# At 60 um a leaf of the register tree gathered 32 sinks over 128 um of
+# half-perimeter in the eleventh build, its far pins saw 92 ps at TT, and the
+# ECO's split of it moved hold by 26 ps once routed.
+export CTS_CLUSTER_DIAMETER = 30
 
 # TIMING REPAIR
 export HOLD_SLACK_MARGIN = 10

@@ -57,6 +57,7 @@ top-eleventh-build          top     tree       none      none        none     no
 top-eleventh-build          top     global     +0.1      0           +10.0    0         none   the build, flow figures; 2,555 tree hold cells; 45,553 cells
 top-eleventh-build          top     GDS        -16.3     -101.9      -26.3    0         0      sign-off after the ECO, FAIL (clocks 92 ps at TT); IR 1.955%, DRC and LVS pass
 top-eleventh-build          top     ECO route  -23.7     -834.4      -7.0     none      0      second ECO pass on the routed ECO database, ECO's figures; not taken
+top-eleventh-build          top     global     +0.1      0           none     0         none   trial from its placement, cluster diameter 30 um; no leaf over 90 um
 top-eleventh-build          slice   GDS        -1.9      -1.9        +6.3     none      0      make signoff at 88962c1, slice sign-off FAIL on slack alone; ECO hold margin 12 ps
 =========================== ======= ========== ========= =========== ======== ========= ====== ==================
 

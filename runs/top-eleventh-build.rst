@@ -147,6 +147,30 @@ flow. The leaf's spread is a clock tree matter, to be settled at the tree
 stage (a smaller cluster diameter than the top's 60 um) so that the ECO has
 no leaf to split.
 
+A tree with a smaller cluster diameter
+--------------------------------------
+
+The tree stage and global route were run again from the build's placement
+with ``CTS_CLUSTER_DIAMETER`` 30 in place of 60 (the top's only change).
+Half-perimeters of the clock nets at global route, from the databases:
+
+=========================== ================== ==================
+figure (global route)       diameter 60        diameter 30
+=========================== ================== ==================
+widest register-tree leaf   128.2 um (leaf 9)  none over 90 um
+clock nets over 60 um       25                 17, all trunk or
+                                               delay nets
+tree-stage hold cells       2,555              2,444
+setup, flow                 +0.1 ps            +0.1 ps, TNS 0
+overflow                    0                  0
+cells                       45,553             45,697
+=========================== ================== ==================
+
+The leaves that the ECO had split (4, 6 and 9 of the register tree) are
+gone at the tree stage, at no cost in setup at global route. Commit
+``CTS_CLUSTER_DIAMETER`` 30 follows from this. The trial was not routed, so
+its clock slews at TT and its hold after routing are not known.
+
 The slice of the same commit
 ----------------------------
 
