@@ -97,4 +97,4 @@ rumur (`apt-get install rumur`).
 | `make sim` | the testbench locally with Verilator |
 | `make model` | the Murphi models (outside CI) |
 
-`.ci/run` installs what CI needs and calls `make ci`. A clean-clone run of `.ci/run` with an empty HOME took 20 minutes (1,219 s) at commit 5f67607, beside other runs.
+`.ci/run` installs what CI needs and calls `make ci`. A clean-clone run of `.ci/run` with an empty HOME took 20 minutes (1,170 s) at commit 81b8d6b.
