@@ -322,17 +322,74 @@ foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# A port's only cell stands at the spine's edge under its pin, and the
+# legalizer moved upsized ones up to 9.8 um away (eleventh build). A resized
+# port cell therefore keeps its place wherever its new outline meets no fixed
+# cell, other port cell or blockage, and the cells under that outline move
+# instead.
+set port_cells {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] == 1} {
+    lappend port_cells [[lindex [$net getITerms] 0] getInst]
+  }
+}
+
+proc atc_eco_box_overlaps {box boxes} {
+  foreach other $boxes {
+    if {[$box xMin] < [$other xMax] && [$other xMin] < [$box xMax]
+        && [$box yMin] < [$other yMax] && [$other yMin] < [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc atc_eco_legalize {} {
-  global cells_before block
-  set locked {}
+  global cells_before block port_cells
+  set unchanged [dict create]
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
         && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-      $inst setPlacementStatus LOCKED
+      dict set unchanged $inst 1
+    }
+  }
+
+  set obstacles [lmap blockage [$block getBlockages] {$blockage getBBox}]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+      lappend obstacles [$inst getBBox]
+    }
+  }
+  set resized_ports {}
+  set port_boxes {}
+  foreach inst $port_cells {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $unchanged $inst]} {
+      lappend resized_ports $inst
+    } else {
+      lappend port_boxes [$inst getBBox]
+    }
+  }
+  set held_ports {}
+  foreach inst $resized_ports {
+    if {![atc_eco_box_overlaps [$inst getBBox] [concat $obstacles $port_boxes]]} {
+      lappend held_ports $inst
+      lappend port_boxes [$inst getBBox]
+    }
+  }
+  set held_boxes [lmap inst $held_ports {$inst getBBox}]
+
+  set locked $held_ports
+  dict for {inst flag} $unchanged {
+    if {![atc_eco_box_overlaps [$inst getBBox] $held_boxes]} {
       lappend locked $inst
     }
   }
+  foreach inst $locked {
+    $inst setPlacementStatus LOCKED
+  }
+  utl::info FLW 98 "eco: [llength $held_ports] of [llength $resized_ports] resized port cells held in place"
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED

@@ -1,9 +1,11 @@
 # SETTINGS
 FLOW_THREADS ?= 8
+SLICE_THREADS ?= $(FLOW_THREADS)
+TOP_THREADS ?= $(FLOW_THREADS)
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*
 FLOW_STAMPS := build/flow/stamps
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DONT_USE_CELLS="$(FLOW_DONT_USE)" NUM_CORES=$(FLOW_THREADS)
+  DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
 # Each level keeps its results, logs and reports one folder deep, where the
 # sign-off configurations look for them.
@@ -13,10 +15,10 @@ level_dirs = WORK_HOME=$(CURDIR)/$(1) ATC_LEVEL_DIR=$(CURDIR)/$(1) \
 
 SLICE_DIR := build/atc_slice
 SLICE_RESULTS := $(SLICE_DIR)/results
-SLICE_ORFS := $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/atc_slice.mk $(call level_dirs,$(SLICE_DIR))
+SLICE_ORFS := $(ORFS) NUM_CORES=$(SLICE_THREADS) DESIGN_CONFIG=$(CURDIR)/flow/atc_slice.mk $(call level_dirs,$(SLICE_DIR))
 TOP_DIR := build/atc_top
 TOP_RESULTS := $(TOP_DIR)/results
-TOP_ORFS := $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/atc_top.mk $(call level_dirs,$(TOP_DIR)) \
+TOP_ORFS := $(ORFS) NUM_CORES=$(TOP_THREADS) DESIGN_CONFIG=$(CURDIR)/flow/atc_top.mk $(call level_dirs,$(TOP_DIR)) \
   ATC_SLICE_VIEWS=$(CURDIR)/$(SLICE_DIR)/views
 
 # CONTENT STAMPS

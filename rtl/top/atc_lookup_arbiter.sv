@@ -6,9 +6,11 @@ module atc_lookup_arbiter
   input  logic    rst_n,
 
   input  logic    tx_valid,
+  input  logic    tx_valid_next,
   input  lookup_t tx_head,
   output logic    tx_pop,
   input  logic    rx_valid,
+  input  logic    rx_valid_next,
   input  lookup_t rx_head,
   output logic    rx_pop,
 
@@ -27,6 +29,7 @@ module atc_lookup_arbiter
 );
 
   logic    prefer_rx;
+  logic    prefer_rx_next;
   logic    grant_rx;
   logic    take;
   lookup_t chosen;
@@ -34,7 +37,6 @@ module atc_lookup_arbiter
   // The valid does not wait for lkp_ready, which the slice itself combines
   // with it. Through this arbiter lkp_ready came back into the slice's input
   // register gate, a round trip through the partition's pins in one cycle.
-  assign grant_rx  = rx_valid && (!tx_valid || prefer_rx);
   assign lkp_valid = tx_valid || rx_valid;
   assign take      = lkp_valid && lkp_ready;
   assign lkp_port  = grant_rx;
@@ -52,11 +54,35 @@ module atc_lookup_arbiter
   assign lkp_iova_low = chosen.iova_low;
   assign lkp_epoch    = chosen.epoch;
 
+  // GRANT
+  // The grant is a register, computed from the queues' next flags, because
+  // it selects every lookup field (about 120 loads) on a path that ends at
+  // the partition's pins. Taken from the flags' outputs it missed setup by
+  // 16 ps there.
+  assign prefer_rx_next = take ? !grant_rx : prefer_rx;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       prefer_rx <= 1'b0;
-    end else if (take) begin
-      prefer_rx <= !grant_rx;
+      grant_rx  <= 1'b0;
+    end else begin
+      prefer_rx <= prefer_rx_next;
+      grant_rx  <= rx_valid_next && (!tx_valid_next || prefer_rx_next);
+    end
+  end
+
+  // CHECK ARMING
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && rst_n) begin
+      assert (grant_rx == (rx_valid && (!tx_valid || prefer_rx)));
     end
   end
 

@@ -12,6 +12,7 @@ module atc_queue #(
   input  logic [WIDTH-1:0] late_data,
   input  logic             pop,
   output logic             not_empty,
+  output logic             not_empty_next,
   output logic             full,
   output logic [WIDTH-1:0] head
 );
@@ -25,8 +26,9 @@ module atc_queue #(
   logic [INDEX_W:0]   count;
   logic [INDEX_W:0]   count_next;
 
-  assign head       = entry[read_index];
-  assign last_index = write_index - 1'b1;
+  assign head           = entry[read_index];
+  assign last_index     = write_index - 1'b1;
+  assign not_empty_next = (count_next != '0);
 
   always_comb begin
     count_next = count;
@@ -53,7 +55,7 @@ module atc_queue #(
         read_index <= read_index + 1'b1;
       end
       count     <= count_next;
-      not_empty <= (count_next != '0);
+      not_empty <= not_empty_next;
       full      <= (count_next == DEPTH[INDEX_W:0]);
     end
   end

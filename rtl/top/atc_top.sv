@@ -339,6 +339,8 @@ module atc_top
   fault_t     rx_fault;
   logic [3:0] tx_head_valid;
   logic [3:0] rx_head_valid;
+  logic [3:0] tx_head_valid_next;
+  logic [3:0] rx_head_valid_next;
   logic [3:0][LOOKUP_BITS-1:0] tx_head;
   logic [3:0][LOOKUP_BITS-1:0] rx_head;
   logic [3:0] tx_pop;
@@ -448,34 +450,36 @@ module atc_top
       .WIDTH   (LOOKUP_BITS),
       .INDEX_W (1)
     ) u_voq_tx (
-      .clk        (clk),
-      .rst_n      (rst_n_sync),
-      .push       (tx_slice_push[slice]),
-      .write      (tx_slice_write[slice]),
-      .push_data  (tx_lookup),
-      .write_last (tx_slice_write_last[slice]),
-      .late_data  (tx_late_lookup),
-      .pop        (tx_pop[slice]),
-      .not_empty  (tx_head_valid[slice]),
-      .full       (tx_slice_full[slice]),
-      .head       (tx_head[slice])
+      .clk            (clk),
+      .rst_n          (rst_n_sync),
+      .push           (tx_slice_push[slice]),
+      .write          (tx_slice_write[slice]),
+      .push_data      (tx_lookup),
+      .write_last     (tx_slice_write_last[slice]),
+      .late_data      (tx_late_lookup),
+      .pop            (tx_pop[slice]),
+      .not_empty      (tx_head_valid[slice]),
+      .not_empty_next (tx_head_valid_next[slice]),
+      .full           (tx_slice_full[slice]),
+      .head           (tx_head[slice])
     );
 
     atc_queue #(
       .WIDTH   (LOOKUP_BITS),
       .INDEX_W (1)
     ) u_voq_rx (
-      .clk        (clk),
-      .rst_n      (rst_n_sync),
-      .push       (rx_slice_push[slice]),
-      .write      (rx_slice_write[slice]),
-      .push_data  (rx_lookup),
-      .write_last (rx_slice_write_last[slice]),
-      .late_data  (rx_late_lookup),
-      .pop        (rx_pop[slice]),
-      .not_empty  (rx_head_valid[slice]),
-      .full       (rx_slice_full[slice]),
-      .head       (rx_head[slice])
+      .clk            (clk),
+      .rst_n          (rst_n_sync),
+      .push           (rx_slice_push[slice]),
+      .write          (rx_slice_write[slice]),
+      .push_data      (rx_lookup),
+      .write_last     (rx_slice_write_last[slice]),
+      .late_data      (rx_late_lookup),
+      .pop            (rx_pop[slice]),
+      .not_empty      (rx_head_valid[slice]),
+      .not_empty_next (rx_head_valid_next[slice]),
+      .full           (rx_slice_full[slice]),
+      .head           (rx_head[slice])
     );
   end
 
@@ -483,34 +487,36 @@ module atc_top
     .WIDTH   (FAULT_BITS),
     .INDEX_W (2)
   ) u_fault_queue_tx (
-    .clk        (clk),
-    .rst_n      (rst_n_sync),
-    .push       (tx_fault_push),
-    .write      (tx_fault_push),
-    .push_data  (tx_fault),
-    .write_last (1'b0),
-    .late_data  ('0),
-    .pop        (tx_fault_pop),
-    .not_empty  (tx_fault_valid),
-    .full       (tx_fault_full),
-    .head       (tx_fault_head)
+    .clk            (clk),
+    .rst_n          (rst_n_sync),
+    .push           (tx_fault_push),
+    .write          (tx_fault_push),
+    .push_data      (tx_fault),
+    .write_last     (1'b0),
+    .late_data      ('0),
+    .pop            (tx_fault_pop),
+    .not_empty      (tx_fault_valid),
+    .not_empty_next (),
+    .full           (tx_fault_full),
+    .head           (tx_fault_head)
   );
 
   atc_queue #(
     .WIDTH   (FAULT_BITS),
     .INDEX_W (2)
   ) u_fault_queue_rx (
-    .clk        (clk),
-    .rst_n      (rst_n_sync),
-    .push       (rx_fault_push),
-    .write      (rx_fault_push),
-    .push_data  (rx_fault),
-    .write_last (1'b0),
-    .late_data  ('0),
-    .pop        (rx_fault_pop),
-    .not_empty  (rx_fault_valid),
-    .full       (rx_fault_full),
-    .head       (rx_fault_head)
+    .clk            (clk),
+    .rst_n          (rst_n_sync),
+    .push           (rx_fault_push),
+    .write          (rx_fault_push),
+    .push_data      (rx_fault),
+    .write_last     (1'b0),
+    .late_data      ('0),
+    .pop            (rx_fault_pop),
+    .not_empty      (rx_fault_valid),
+    .not_empty_next (),
+    .full           (rx_fault_full),
+    .head           (rx_fault_head)
   );
 
   // SLICE ARBITRATION (E6)
@@ -529,26 +535,28 @@ module atc_top
 
   for (genvar slice = 0; slice < 4; slice++) begin : g_lookup
     atc_lookup_arbiter u_lookup_arbiter (
-      .clk          (clk),
-      .rst_n        (rst_n_sync),
-      .tx_valid     (tx_head_valid[slice]),
-      .tx_head      (tx_head[slice]),
-      .tx_pop       (tx_pop[slice]),
-      .rx_valid     (rx_head_valid[slice]),
-      .rx_head      (rx_head[slice]),
-      .rx_pop       (rx_pop[slice]),
-      .lkp_ready    (lkp_ready[slice]),
-      .lkp_valid    (lkp_valid[slice]),
-      .lkp_port     (lkp_port[slice]),
-      .lkp_tag      (lkp_tag[slice]),
-      .lkp_access   (lkp_access[slice]),
-      .lkp_region   (lkp_region[slice]),
-      .lkp_gen      (lkp_gen[slice]),
-      .lkp_size     (lkp_size[slice]),
-      .lkp_page     (lkp_page[slice]),
-      .lkp_set      (lkp_set[slice]),
-      .lkp_iova_low (lkp_iova_low[slice]),
-      .lkp_epoch    (lkp_epoch[slice])
+      .clk           (clk),
+      .rst_n         (rst_n_sync),
+      .tx_valid      (tx_head_valid[slice]),
+      .tx_valid_next (tx_head_valid_next[slice]),
+      .tx_head       (tx_head[slice]),
+      .tx_pop        (tx_pop[slice]),
+      .rx_valid      (rx_head_valid[slice]),
+      .rx_valid_next (rx_head_valid_next[slice]),
+      .rx_head       (rx_head[slice]),
+      .rx_pop        (rx_pop[slice]),
+      .lkp_ready     (lkp_ready[slice]),
+      .lkp_valid     (lkp_valid[slice]),
+      .lkp_port      (lkp_port[slice]),
+      .lkp_tag       (lkp_tag[slice]),
+      .lkp_access    (lkp_access[slice]),
+      .lkp_region    (lkp_region[slice]),
+      .lkp_gen       (lkp_gen[slice]),
+      .lkp_size      (lkp_size[slice]),
+      .lkp_page      (lkp_page[slice]),
+      .lkp_set       (lkp_set[slice]),
+      .lkp_iova_low  (lkp_iova_low[slice]),
+      .lkp_epoch     (lkp_epoch[slice])
     );
   end
 
