@@ -38,9 +38,12 @@ TOP_RTL := $(SLICE_RTL) $(wildcard rtl/top/*.sv)
 # Each level has its own stamps, so that an edit made for one level alone
 # does not rebuild the other. The floorplan stamp covers what floorplan.py
 # writes for the level, not the script, since the script serves both levels.
+# The optional files are listed by the shell, since make expands a recipe
+# before its first line runs: on a clean build they were left out, and the
+# next make saw a new stamp and built the top again from its floorplan.
 define floorplan_stamp
 	@mkdir -p $(@D)
-	@sha256sum $(2) $(1)/floorplan.tcl $(1)/floorplan.mk $(wildcard $(1)/root_gates.tcl $(1)/channels.tcl) > $@.new
+	@sha256sum $(2) $(1)/floorplan.tcl $(1)/floorplan.mk $$(ls $(1)/root_gates.tcl $(1)/channels.tcl 2>/dev/null) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
