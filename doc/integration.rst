@@ -287,22 +287,23 @@ the make target that wrote it, its checksum and the commit in
 Open items
 ----------
 
-The design does not pass sign-off. The eleventh build, the last, is routed
-to GDS through its post-route ECO, and its sign-off passes DRC, LVS and IR
-drop (1.955% for the top's share). The figures above are the ninth build's
-unless they name another. Each miss stands in ``signoff/pending`` with its
-figure:
+The design does not pass sign-off. The twelfth build, the last, is a
+recorded ``make signoff`` at commit be7aa1f (run record "Twelfth build: make
+signoff at one commit"). The slice passes sign-off there. The top's
+sign-off passes hold, clocks, DRC, LVS and IR drop (1.954% for the top's
+share, 2.631% summed with the slice's on VDD). The figures above are the
+ninth build's unless they name another. Each miss stands in
+``signoff/pending`` with its figure:
 
-- ``atc_top:slack``: setup -16.3 ps at SS (the lookup arbiter's select into
-  a slice's lookup pins), hold -26.3 ps at SS and -18.7 ps at FF.
-- ``atc_top:clocks``: 15 clock pins over the 60 ps slew limit at TT.
-- ``atc_top:levels`` and ``atc_slice:slack``: the slice of the current flow
-  has not passed sign-off since its ECO's hold margin was last changed.
-- ``atc_top:record``: the figures are further from the recorded ones than
-  their tolerance.
-- ``flat-timing``: not run on the eleventh build.
-- ``port-wires``: every north and south port wire crosses its partition on
-  M7, but 7 port cells stand up to 5.40 um into the spine after the ECO.
+- ``atc_top:slack``: setup -16.65 ps at SS on 6 endpoints, each of the two
+  worst through a hold cell at its capture pin (the response return's tag
+  register and the walker arbiter's walk register).
+- ``atc_top:electrical``: data slew over 320 ps at SS on 2 pins, up to
+  331.7 ps.
+- ``flat-timing``: setup -16.6 ps on the same paths; hold passes.
+- ``port-wires`` and ``floorplan``: every north and south port wire crosses
+  its partition on M7, but 13 port cells stand more than 5 um into the
+  spine (up to 7.56 um), 9 of them from placement.
 
 IR drop was analysed at full load only, the load that its limit is scaled
 from. No IR report exists for idle or quarter load.

@@ -723,3 +723,21 @@ again with one array for each field in place of packed arrays of structs,
 because Icarus stopped on those and the four-state reset simulation of the
 top RTL failed to compile. Sign-off's equivalence check passes between it
 and the netlist of the seventh top build.
+
+The sign-off run of the eleventh top build (run records, eleventh top build)
+gave the reason for one more change:
+
+=================================== ========== ===============================
+path at SS                          slack      change
+=================================== ========== ===============================
+``g_voq[1].u_voq_tx.not_empty``     -16.3 ps   the lookup arbiter's grant is a
+through the lookup arbiter's                   register, set from the queues'
+select (86 loads) into                         next flags and the next
+``u_slice1``'s lookup pins                     round-robin state
+=================================== ========== ===============================
+
+The grant register equals the grant that the queue flags and the round-robin
+bit gave before, in every cycle, which an assertion in the arbiter checks.
+The arbitration order and the cycle at which each lookup reaches its slice
+are unchanged, and ``hit_stream`` gives 1.9973 translations per cycle. The
+top's 16 bench items, coverage and mutants pass on the changed RTL.

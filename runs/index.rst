@@ -59,6 +59,9 @@ top-eleventh-build          top     GDS        -16.3     -101.9      -26.3    0 
 top-eleventh-build          top     ECO route  -23.7     -834.4      -7.0     none      0      second ECO pass on the routed ECO database, ECO's figures; not taken
 top-eleventh-build          top     global     +0.1      0           none     0         none   trial from its placement, cluster diameter 30 um; no leaf over 90 um
 top-eleventh-build          slice   GDS        -1.9      -1.9        +6.3     none      0      make signoff at 88962c1, slice sign-off FAIL on slack alone; ECO hold margin 12 ps
+twelfth-build               slice   GDS        +9.8      0           +0.3     none      0      make signoff at be7aa1f, SIGNOFF PASS, recorded; 30,112 cells
+twelfth-build               top     global     -35.3     -144.6      +3.6     0         none   flow figures; 1,989 tree and 437 route hold cells; 46,159 cells
+twelfth-build               top     GDS        -16.65    -51.2       +1.5     0         0      sign-off FAIL (slack, 2 slew pins at 331.7 ps), recorded; IR 1.954%
 =========================== ======= ========== ========= =========== ======== ========= ====== ==================
 
 From slice-first-route on, timing is sign-off's (extracted, propagated
@@ -71,7 +74,7 @@ The placed layouts of the last run:
 
 .. image:: atc_top_placed.png
 
-The routed top of top-eleventh-build after its first ECO pass:
+The routed top of twelfth-build after its ECO:
 
 .. image:: atc_top_routed.png
 

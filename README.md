@@ -11,55 +11,56 @@ ASAP7 at 1.1 GHz (SS, 0.63 V, 100 C), with 20 SRAMs.
 
 ![routed top](runs/atc_top_routed.png)
 
-The routed `atc_top` of the eleventh build after its post-route ECO: the
+The routed `atc_top` of the twelfth build after its post-route ECO: the
 four slices in two rows around the spine, the tables' SRAMs at its ends, the
 bus stages' fences (yellow) and the north and south pin rows (magenta).
 
 ## Status
 
-The design is not signed off, and release 1.0 has not been made. The top's
-last build (the eleventh, `runs/top-eleventh-build.rst`) is routed to GDS
-through its post-route ECO. Its sign-off passed 24 checks, DRC, LVS, IR
-drop and routing among them, and data slew is within its limit. It fails setup by 16.3 ps (the lookup
-arbiter's select into a slice's lookup pins), hold by 26.3 ps at SS and
-18.7 ps at FF, and the 60 ps clock slew limit on 15 pins. The hold and
-clock slew misses come from one widely spread leaf of the register tree,
-which the ECO splits. The slice passed sign-off at commit 1540eb3; a clean
-`make signoff` at commit 88962c1 failed the slice's setup by 1.9 ps, with an
-ECO hold margin that has since been set back. Every miss stands in
-`signoff/pending` with its figure and cause.
+The design is not signed off, and release 1.0 has not been made. The last
+run is a recorded `make signoff` from a clean clone at commit be7aa1f
+(`runs/twelfth-build.rst`). The slice passed sign-off (SIGNOFF PASS, 28
+checks). The top ends SIGNOFF FAIL with 27 checks passing, hold, clocks,
+DRC, LVS and IR drop among them. It misses setup by 16.65 ps on 6 endpoints,
+each of the two worst paths through a hold cell at its capture pin, and the
+320 ps data slew limit on 2 pins (331.7 ps). The own checks fail flat timing
+(the same paths) and the rule that each north and south port cell stands
+within 5 um of the spine's edge (13 cells, up to 7.56 um). Every miss
+stands in `signoff/pending` with its figure and cause.
+
+That run was not one uninterrupted make. A floorplan stamp that left out
+files on a clean build made the next make in the target start the top again
+after its GDS was written. The second build was stopped, and the top's
+sign-off and own checks were run on the first build by hand. Commit aeba61c
+fixes the stamp.
 
 ## Targets and results
 
-Slice figures come from `signoff run signoff/atc_slice.toml` at commit
-1540eb3 on the slice of the ninth build's route with that commit's ECO,
-unless a row says otherwise. Top figures come from the eleventh top build
-and its sign-off run (`runs/top-eleventh-build.rst`, commit 88962c1), or
-from the tenth where the row says so. Placed and routed timing rests on the
-fakeram's typical-only timing view, so paths through the SRAMs are
-estimates.
+Figures come from the run at be7aa1f (`runs/twelfth-build.rst`) unless a
+row says otherwise. Placed and routed timing rests on the fakeram's
+typical-only timing view, so paths through the SRAMs are estimates.
 
 | target | limit | result | run |
 |---|---|---|---|
-| setup and hold, slice | closed at SS, hold at FF too | pass: setup +7.4 ps at SS, hold +0.4 ps at FF; SIGNOFF PASS, 28 checks (not recorded). At 88962c1, with a 12 ps ECO hold margin: setup -1.9 ps on 1 endpoint | slice sign-off at 1540eb3; runs/top-eleventh-build.rst |
-| setup, top | closed at SS | -16.3 ps on 20 endpoints (a queue head's `not_empty` through the lookup arbiter's select into slice 1's lookup pins) | runs/top-eleventh-build.rst |
-| hold, top | closed at SS and FF | -26.3 ps at SS, -18.7 ps at FF (`fill_valid` into a register on a clock leaf that the ECO split) | runs/top-eleventh-build.rst |
-| root gate enables | from top registers alone | each from its own register, worst +33.4 ps at SS; no `lkp_ready` reaches a clock-gate enable | runs/top-tenth-build.rst |
-| data slew, top | 320 ps | pass at SS and FF in both modes | runs/top-eleventh-build.rst |
-| clock slew, top | 60 ps at TT | 15 pins up to 92.0 ps | runs/top-eleventh-build.rst |
-| DRC, LVS, top | clean | pass | runs/top-eleventh-build.rst |
-| IR drop, top share | 2.08% | 1.955% | runs/top-eleventh-build.rst |
-| IR drop, slice share | 0.32% | 0.159% | slice sign-off at 1540eb3 |
-| IR drop, levels added | 3% at 1.25 times full load | not run on the eleventh build; 2.631% in the ninth | runs/top-ninth-build.rst |
-| flat timing | closed | not run on the eleventh build; tenth build: setup -16.4 ps, hold -5.6 ps at FF | `make flat-timing`, tenth build |
-| flat clk skew | at most 100 ps | 77.8 ps | `make flat-skew`, tenth build |
-| idle and quarter-load power | 15% and 40% of full load | idle 7.9%, quarter load 39.1% (tenth build) | `make power-ratio`, tenth build |
-| SRAM enables without an access | none | none, flat netlists of both levels | `make sram-enable-check`, tenth build |
-| SLVT share | at most 35% of cells | 3.1% flat (slice 3.2%, top 2.6%) | `make slvt-share`, tenth build |
-| partition utilization, channels | 53%, at most 12 um | 51.6%, 11.954 um | `make utilization`, tenth build |
-| north and south port wires | M7 over partitions, none in a channel | every one on M7 over the partitions (676 nets); 7 port cells moved by the ECO stand up to 5.40 um into the spine | runs/top-eleventh-build.rst |
-| scan flush | every chain, both levels | pass: slice 4 chains, 6,006 flops; top 21 chains, 31,426 flops | `make scan-flush-slice`, `make scan-flush-top`, tenth build |
-| reset simulation (Icarus) | no control output unknown | pass on both levels' RTL and netlists | `make reset-sim`, tenth build |
+| setup and hold, slice | closed at SS, hold at FF too | pass: setup +9.8 ps at SS, hold +0.3 ps at FF; SIGNOFF PASS, 28 checks, recorded | runs/twelfth-build.rst |
+| setup, top | closed at SS | -16.65 ps on 6 endpoints (`u_return_rx.held_valid[0]` into `rsp_tag[4]`, and `u_slice0/miss_vpn[37]` into the walker arbiter, each through a hold cell) | runs/twelfth-build.rst |
+| hold, top | closed at SS and FF | pass: +5.8 ps at SS, +1.5 ps at FF, both modes | runs/twelfth-build.rst |
+| root gate enables | from top registers alone | each from its own register; no `lkp_ready` reaches a clock-gate enable | runs/top-tenth-build.rst |
+| data slew, top | 320 ps | 2 pins over, up to 331.7 ps (`u_bus_stage2.out_data[186]/D`) | runs/twelfth-build.rst |
+| clock slew, top | 60 ps at TT | pass, 55.0 ps | runs/twelfth-build.rst |
+| DRC, LVS, top | clean | pass | runs/twelfth-build.rst |
+| IR drop, top share | 2.08% | 1.954% | runs/twelfth-build.rst |
+| IR drop, slice share | 0.32% | 0.159% | runs/twelfth-build.rst |
+| IR drop, levels added | 3% at 1.25 times full load | VDD 2.631%, VSS 2.533% | `make ir-sum`, runs/twelfth-build.rst |
+| flat timing | closed | setup -16.6 ps (the top's paths), hold +0.1 ps | `make flat-timing`, runs/twelfth-build.rst |
+| flat clk skew | at most 100 ps | 65.1 ps | `make flat-skew`, runs/twelfth-build.rst |
+| idle and quarter-load power | 15% and 40% of full load | idle 8.4%, quarter load 39.7% | `make power-ratio`, runs/twelfth-build.rst |
+| SRAM enables without an access | none, flat netlist | `make sram-enable-check`, runs/twelfth-build.rst |
+| SLVT share | at most 35% of cells | 3.1% flat (slice 3.2%, top 2.7%) | `make slvt-share`, runs/twelfth-build.rst |
+| partition utilization, channels | 53%, at most 12 um | 51.6%, 11.954 um | `make utilization`, runs/twelfth-build.rst |
+| north and south port wires | M7 over partitions, none in a channel, first cell at the spine's edge | every wire on M7 over the partitions; 13 port cells up to 7.56 um into the spine (limit 5 um) | runs/twelfth-build.rst |
+| scan flush | every chain, both levels | pass: slice 4 chains, 6,006 flops; top 21 chains, 31,433 flops | `make scan-flush-slice`, `make scan-flush-top`, runs/twelfth-build.rst |
+| reset simulation (Icarus) | no control output unknown | pass on both levels' RTL and netlists | `make reset-sim`, runs/twelfth-build.rst |
 | hit translations per cycle | at least 1.98 | 1.9973 | bench `test=hit_stream` |
 | hit latency | at most 12 cycles | 12; the first lookup into an idle slice also 12 | bench `test=latency`, `test=wake` |
 | mutants | 85% and 70% | slice 90% and 80%, top 96.7% and 95% | sign-off |
