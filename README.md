@@ -92,10 +92,10 @@ rumur (`apt-get install rumur`).
 | command | what it does |
 |---|---|
 | `make ci` | what CI runs: model and script tests, bench, mutants and coverage sign-off of both levels, the slice's flow check to global placement, the slice placed and held to its floorplan and scan targets, early sign-off of both levels |
-| `make signoff` | both levels from a clean checkout to GDS, ECOs included, `signoff run` at each level (the slice's beside the top's build), then the project's own checks; each step runs whatever the one before gave, and the target fails if any failed. `SIGNOFF_FLAGS=--record` records the run |
+| `make signoff` | both levels from a clean checkout to GDS, ECOs included, `signoff run` at each level (the slice's beside the top's build), then the project's own checks; each step runs whatever the one before gave, and the target fails if any failed. `SIGNOFF_FLAGS=--record` records the run, and `SLICE_THREADS` and `TOP_THREADS` (8 unless set) give each level's flow threads, since a build repeats exactly only at the same count |
 | `make handoff`, `make handoff-readback` | both levels' database, GDS, LEF, Liberty (three corners), netlist, SPEF per corner and SDC per mode, with the IR, power and IR-sum reports and a manifest, in `build/handoff`; then each level's views read back into OpenROAD, OpenSTA and KLayout |
 | `make slice-final`, `make top-final` | each level to GDS |
 | `make sim` | the testbench locally with Verilator |
 | `make model` | the Murphi models (outside CI) |
 
-`.ci/run` installs what CI needs and calls `make ci`. A clean-clone run of `.ci/run` with an empty HOME took 20 minutes (1,170 s) at commit 81b8d6b.
+`.ci/run` installs what CI needs and calls `make ci`. A clean-clone run of `.ci/run` with an empty HOME took 21 minutes (1,243 s) at commit aeba61c.
