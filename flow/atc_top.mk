@@ -85,7 +85,9 @@ export POST_GLOBAL_PLACE_TCL = $(ATC_ROOT)/flow/top_post_global_place.tcl
 # its pin before resizing.
 export PRE_RESIZE_TCL = $(ATC_ROOT)/flow/top_port_buffers.tcl
 export POST_RESIZE_TCL = $(ATC_ROOT)/flow/global_connect.tcl
+export PRE_DETAIL_PLACE_TCL = $(ATC_ROOT)/flow/legalizer_reach.tcl
 export POST_DETAIL_PLACE_TCL = $(ATC_ROOT)/flow/global_connect.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(ATC_ROOT)/flow/legalizer_reach.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(ATC_ROOT)/flow/global_connect.tcl
 
 # REPORTS
@@ -107,6 +109,11 @@ export CTS_CLUSTER_DIAMETER = 30
 
 # TIMING REPAIR
 export HOLD_SLACK_MARGIN = 10
+# Hold repair after the tree and after global routing leaves this much setup
+# slack on the path it delays. Setup at SS fell by 36 ps from the tree stage to
+# the routed database in the twelfth build (-18.8 to -55.2 ps before the ECO),
+# and by 20 ps from global routing.
+export ATC_HOLD_SETUP_MARGIN = 30
 # Hold repair after the tree takes the RVT delay cells, with the port nets
 # kept out of it (flow/cts_post.tcl).
 export ATC_HOLD_DELAY_CELLS = */HB*xp67_ASAP7_75t_R

@@ -135,7 +135,17 @@ set repair_args {}
 if {[info exists ::env(ATC_REPAIR_BUFFER_PERCENT)]} {
   lappend repair_args -max_buffer_percent $::env(ATC_REPAIR_BUFFER_PERCENT)
 }
-repair_timing_helper {*}$repair_args
+# At the top, hold repair keeps a setup margin for what routing takes away.
+# In the twelfth build two HB4xp67 that this repair put at capture pins with
+# their setup met at placement estimates ended 16.6 ps short of it once
+# routed (hold11543 on u_return_rx.rsp_tag[4], hold11258 on out_walk[43]),
+# and the ECO may not resize delay cells.
+if {[env_var_exists_and_non_empty ATC_HOLD_SETUP_MARGIN]} {
+  repair_timing_helper -setup {*}$repair_args
+  repair_timing_helper -hold {*}$repair_args -setup_margin $::env(ATC_HOLD_SETUP_MARGIN)
+} else {
+  repair_timing_helper {*}$repair_args
+}
 detailed_placement
 check_placement -verbose
 global_connect

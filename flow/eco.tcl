@@ -772,6 +772,37 @@ dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
 }
 
 repair_timing -hold -hold_margin $hold_margin -verbose
+
+# DELAY CELLS ON SETUP PATHS
+# A delay cell that hold repair put at a capture pin before routing can sit
+# on a path that misses setup once routed, and repair may not resize it,
+# since the delay cells are dont-use. In the twelfth build two HB4xp67 ended
+# paths at -16.6 ps. Each delay cell whose output misses the setup margin is
+# stepped down to the next shorter delay while its hold slack, with the
+# margins above still set, stays over the hold margin at every corner.
+set delay_cells {HB4xp67 HB3xp67 HB2xp67 HB1xp67}
+set shortened 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(HB[1-4]xp67)_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> size threshold]} {
+    continue
+  }
+  set pin [get_pins [string map {[ \\[ ] \\]} [$inst getName]]/Y]
+  set step [lsearch -exact $delay_cells $size]
+  while {$step < [llength $delay_cells] - 1 && [get_property $pin slack_max] < $setup_margin} {
+    set master [$inst getMaster]
+    incr step
+    $inst swapMaster [[ord::get_db] findMaster [lindex $delay_cells $step]_ASAP7_75t_$threshold]
+    if {[get_property $pin slack_min] < $hold_margin} {
+      $inst swapMaster $master
+      break
+    }
+    incr shortened
+    utl::info FLW 103 [format "eco: %s now %s, setup %.1f ps, hold %.1f ps" [$inst getName] \
+      [lindex $delay_cells $step] [get_property $pin slack_max] [get_property $pin slack_min]]
+  }
+}
+utl::info FLW 104 "eco: $shortened delay cell steps taken on setup paths"
+
 if {[llength $split_clock_pins] + [llength $port_hold_pins] > 0} {
   unset_clock_uncertainty -hold [concat $split_clock_pins $port_hold_pins]
 }

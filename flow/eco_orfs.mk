@@ -6,4 +6,4 @@ ATC_ECO_OUT ?= 5_4_eco.odb
 export ATC_ECO_IN ATC_ECO_OUT
 do-atc-eco:
 	$(OPENROAD_CMD) $(ATC_ROOT)/flow/eco.tcl > $(LOG_DIR)/5_4_eco.log 2>&1; \
-	  status=$$?; grep -E "^ECO |FLW-00[789]|^eco: |^Error" $(LOG_DIR)/5_4_eco.log; exit $$status
+	  status=$$?; grep -E "^ECO |FLW-0(0[789]|10)|^eco: |^Error" $(LOG_DIR)/5_4_eco.log; exit $$status

@@ -67,7 +67,7 @@ $(FLOW_STAMPS)/top-synth.sha: $(TOP_RTL) flow/synth.tcl flow/atc_top.mk FORCE
 $(FLOW_STAMPS)/top-floorplan.sha: $(TOP_RESULTS)/1_synth.odb flow/floorplan.py $(TOP_FLOORPLAN_INPUTS) $(FLOW_STAMPS)/top-views.sha FORCE
 	python3 flow/floorplan.py top $(TOP_RESULTS)/1_synth.odb $(TOP_DIR) --slice-lef $(SLICE_DIR)/views/atc_slice.lef > /dev/null
 	$(call floorplan_stamp,$(TOP_DIR),$(TOP_FLOORPLAN_INPUTS))
-$(FLOW_STAMPS)/top-place.sha: flow/global_connect.tcl flow/scan_stitch.tcl flow/top_post_global_place.tcl flow/top_port_buffers.tcl FORCE
+$(FLOW_STAMPS)/top-place.sha: flow/global_connect.tcl flow/scan_stitch.tcl flow/top_post_global_place.tcl flow/top_port_buffers.tcl flow/legalizer_reach.tcl FORCE
 	$(content_stamp)
 $(FLOW_STAMPS)/top-cts.sha: $(CTS_INPUTS) flow/top_cts_pre.tcl flow/legalizer_reach.tcl FORCE
 	$(content_stamp)

@@ -1,10 +1,17 @@
 # REPAIR BUFFER LIMIT
 # The stock repair stops at buffers for 20% of the instances (RSZ-0060), which
-# the top's hold repair reached after its first tree.
+# the top's hold repair reached after its first tree. Setup is repaired first,
+# and hold then keeps the setup margin of the tree stage (flow/cts_post.tcl).
 if {[info commands ::atc_stock_repair_timing_helper] eq ""} {
   rename ::repair_timing_helper ::atc_stock_repair_timing_helper
   proc ::repair_timing_helper {args} {
-    ::atc_stock_repair_timing_helper -max_buffer_percent $::env(ATC_REPAIR_BUFFER_PERCENT) {*}$args
+    set limit [list -max_buffer_percent $::env(ATC_REPAIR_BUFFER_PERCENT)]
+    if {[llength $args] > 0 || ![env_var_exists_and_non_empty ATC_HOLD_SETUP_MARGIN]} {
+      ::atc_stock_repair_timing_helper {*}$limit {*}$args
+      return
+    }
+    ::atc_stock_repair_timing_helper {*}$limit -setup
+    ::atc_stock_repair_timing_helper {*}$limit -hold -setup_margin $::env(ATC_HOLD_SETUP_MARGIN)
   }
 }
 
