@@ -207,6 +207,12 @@ foreach corner {slow typical fast} {
 # DATABASE AND PARASITICS
 # The constraints are read after the parasitics, since the port budgets count
 # from the registers' mean clock arrival as timed when they are read.
+# A second pass on the routed result (ATC_ECO_PASS=slew) reads the slews of
+# the ECO's own routes and swaps only the drivers that stay over the aim. The
+# first pass's reroute of nearby nets took two of them from 267 and 278 ps to
+# 331.7 and 327.0 ps at sign-off (twelfth build), which no aim read before
+# routing foresaw. It leaves the tree, repair and hold as they are.
+set slew_pass [expr {[env_var_exists_and_non_empty ATC_ECO_PASS] && $::env(ATC_ECO_PASS) eq "slew"}]
 set eco_in [file join $::env(RESULTS_DIR) $::env(ATC_ECO_IN)]
 set eco_out [file join $::env(RESULTS_DIR) $::env(ATC_ECO_OUT)]
 read_db $eco_in
@@ -301,7 +307,9 @@ proc atc_eco_mode_figures {label database spef} {
 }
 
 set clock_pins [atc_eco_figures before]
-atc_eco_mode_figures before $eco_in $::env(OBJECTS_DIR)/eco_before.spef
+if {!$slew_pass} {
+  atc_eco_mode_figures before $eco_in $::env(OBJECTS_DIR)/eco_before.spef
+}
 
 # STARTING STATE
 # Each net keeps its pins and each cell its master and location, so that the
@@ -416,123 +424,125 @@ est::set_parasitics_src placement
 # reports under stray names into the working folder.
 set congestion_report $::env(REPORTS_DIR)/eco_congestion.rpt
 
-# CLOCK PINS
-# A leaf whose sinks see too slow an edge is split in two by location. The
-# copy of its driver, a buffer or a clock gate, hangs on the same input nets
-# and takes the half further from the original, so that every sink keeps the
-# same number of stages and its latency moves little.
-set clock_slew_target 56.0          ;# ps at typical, 4 ps inside the limit
-global_route -start_incremental -congestion_report_file $congestion_report
-set hot_nets {}
-foreach pin $clock_pins {
-  lassign $pin name slew sta_pin
-  if {$slew <= $clock_slew_target} {
-    break
-  }
-  set net [[sta::sta_to_db_pin $sta_pin] getNet]
-  if {$net ni $hot_nets} {
-    lappend hot_nets $net
-  }
-}
-set copies {}
-set copy_index 0
-set split_sinks {}
-foreach net $hot_nets {
-  set driver ""
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    } else {
-      lappend sinks $iterm
+if {!$slew_pass} {
+  # CLOCK PINS
+  # A leaf whose sinks see too slow an edge is split in two by location. The
+  # copy of its driver, a buffer or a clock gate, hangs on the same input nets
+  # and takes the half further from the original, so that every sink keeps the
+  # same number of stages and its latency moves little.
+  set clock_slew_target 56.0          ;# ps at typical, 4 ps inside the limit
+  global_route -start_incremental -congestion_report_file $congestion_report
+  set hot_nets {}
+  foreach pin $clock_pins {
+    lassign $pin name slew sta_pin
+    if {$slew <= $clock_slew_target} {
+      break
+    }
+    set net [[sta::sta_to_db_pin $sta_pin] getNet]
+    if {$net ni $hot_nets} {
+      lappend hot_nets $net
     }
   }
-  if {$driver eq "" || [llength $sinks] < 2} {
-    utl::warn FLW 71 "eco: clock net [$net getName] can't be split"
-    continue
-  }
-  set buffer [$driver getInst]
-  set inputs {}
-  foreach iterm [$buffer getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend inputs $iterm
-    }
-  }
-  set gate [string match ICG* [[$buffer getMaster] getName]]
-  if {[llength $inputs] != 1 && !$gate} {
-    utl::warn FLW 76 "eco: clock net [$net getName] is driven by [$buffer getName], neither a buffer nor a clock gate"
-    continue
-  }
-
-  # Two clusters, seeded by the two sinks furthest apart
-  set points [lmap iterm $sinks {
-    set box [$iterm getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-  }]
-  set furthest -1
-  foreach a $points {
-    foreach b $points {
-      set distance [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
-      if {$distance > $furthest} {
-        set furthest $distance
-        set centres [list $a $b]
+  set copies {}
+  set copy_index 0
+  set split_sinks {}
+  foreach net $hot_nets {
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        lappend sinks $iterm
       }
     }
-  }
-  for {set round 0} {$round < 8} {incr round} {
-    set groups {{} {}}
-    for {set index 0} {$index < [llength $points]} {incr index} {
-      set point [lindex $points $index]
-      set near [lmap centre $centres {
-        expr {abs([lindex $point 0] - [lindex $centre 0]) + abs([lindex $point 1] - [lindex $centre 1])}
-      }]
-      lset groups [expr {[lindex $near 1] < [lindex $near 0]}] end+1 $index
+    if {$driver eq "" || [llength $sinks] < 2} {
+      utl::warn FLW 71 "eco: clock net [$net getName] can't be split"
+      continue
     }
-    set centres [lmap group $groups {
-      list [expr {[tcl::mathop::+ {*}[lmap i $group {lindex $points $i 0}]] / max(1, [llength $group])}] \
-           [expr {[tcl::mathop::+ {*}[lmap i $group {lindex $points $i 1}]] / max(1, [llength $group])}]
-    }]
-  }
-  lassign [$buffer getLocation] buffer_x buffer_y
-  set far [lmap centre $centres {
-    expr {abs([lindex $centre 0] - $buffer_x) + abs([lindex $centre 1] - $buffer_y)}
-  }]
-  set moved [expr {[lindex $far 1] > [lindex $far 0]}]
-  if {[llength [lindex $groups $moved]] == 0} {
-    continue
-  }
+    set buffer [$driver getInst]
+    set inputs {}
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend inputs $iterm
+      }
+    }
+    set gate [string match ICG* [[$buffer getMaster] getName]]
+    if {[llength $inputs] != 1 && !$gate} {
+      utl::warn FLW 76 "eco: clock net [$net getName] is driven by [$buffer getName], neither a buffer nor a clock gate"
+      continue
+    }
 
-  # A database that has been through the ECO already holds the first names.
-  while {[$block findInst eco_clock_buffer_$copy_index] ne "NULL" || [$block findNet eco_clock_net_$copy_index] ne "NULL"} {
-    incr copy_index
+    # Two clusters, seeded by the two sinks furthest apart
+    set points [lmap iterm $sinks {
+      set box [$iterm getBBox]
+      list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    }]
+    set furthest -1
+    foreach a $points {
+      foreach b $points {
+        set distance [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+        if {$distance > $furthest} {
+          set furthest $distance
+          set centres [list $a $b]
+        }
+      }
+    }
+    for {set round 0} {$round < 8} {incr round} {
+      set groups {{} {}}
+      for {set index 0} {$index < [llength $points]} {incr index} {
+        set point [lindex $points $index]
+        set near [lmap centre $centres {
+          expr {abs([lindex $point 0] - [lindex $centre 0]) + abs([lindex $point 1] - [lindex $centre 1])}
+        }]
+        lset groups [expr {[lindex $near 1] < [lindex $near 0]}] end+1 $index
+      }
+      set centres [lmap group $groups {
+        list [expr {[tcl::mathop::+ {*}[lmap i $group {lindex $points $i 0}]] / max(1, [llength $group])}] \
+             [expr {[tcl::mathop::+ {*}[lmap i $group {lindex $points $i 1}]] / max(1, [llength $group])}]
+      }]
+    }
+    lassign [$buffer getLocation] buffer_x buffer_y
+    set far [lmap centre $centres {
+      expr {abs([lindex $centre 0] - $buffer_x) + abs([lindex $centre 1] - $buffer_y)}
+    }]
+    set moved [expr {[lindex $far 1] > [lindex $far 0]}]
+    if {[llength [lindex $groups $moved]] == 0} {
+      continue
+    }
+
+    # A database that has been through the ECO already holds the first names.
+    while {[$block findInst eco_clock_buffer_$copy_index] ne "NULL" || [$block findNet eco_clock_net_$copy_index] ne "NULL"} {
+      incr copy_index
+    }
+    set copy [odb::dbInst_create $block [$buffer getMaster] eco_clock_buffer_$copy_index]
+    set copy_net [odb::dbNet_create $block eco_clock_net_$copy_index]
+    $copy_net setSigType CLOCK
+    foreach input $inputs {
+      [$copy findITerm [[$input getMTerm] getName]] connect [$input getNet]
+    }
+    [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
+    foreach index [lindex $groups $moved] {
+      set iterm [lindex $sinks $index]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    foreach iterm $sinks {
+      lappend split_sinks $iterm
+    }
+    lassign [lindex $centres $moved] x y
+    $copy setLocation [expr {int($x)}] [expr {int($y)}]
+    $copy setPlacementStatus PLACED
+    utl::info FLW 72 "eco: clock net [$net getName] split, [llength [lindex $groups $moved]] of [llength $sinks] sinks to [$copy getName]"
+    lappend copies $copy
   }
-  set copy [odb::dbInst_create $block [$buffer getMaster] eco_clock_buffer_$copy_index]
-  set copy_net [odb::dbNet_create $block eco_clock_net_$copy_index]
-  $copy_net setSigType CLOCK
-  foreach input $inputs {
-    [$copy findITerm [[$input getMTerm] getName]] connect [$input getNet]
+  global_connect
+  foreach copy $copies {
+    $copy setDoNotTouch 1
   }
-  [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
-  foreach index [lindex $groups $moved] {
-    set iterm [lindex $sinks $index]
-    $iterm disconnect
-    $iterm connect $copy_net
-  }
-  foreach iterm $sinks {
-    lappend split_sinks $iterm
-  }
-  lassign [lindex $centres $moved] x y
-  $copy setLocation [expr {int($x)}] [expr {int($y)}]
-  $copy setPlacementStatus PLACED
-  utl::info FLW 72 "eco: clock net [$net getName] split, [llength [lindex $groups $moved]] of [llength $sinks] sinks to [$copy getName]"
-  lappend copies $copy
+  atc_eco_legalize
+  global_route -end_incremental -congestion_report_file $congestion_report
 }
-global_connect
-foreach copy $copies {
-  $copy setDoNotTouch 1
-}
-atc_eco_legalize
-global_route -end_incremental -congestion_report_file $congestion_report
 
 # SLEW
 # Each repair runs inside an incremental global route. Repair estimates its
@@ -543,7 +553,9 @@ global_route -start_incremental -congestion_report_file $congestion_report
 # came out a little slower: the slice's ECO of commit bcca4ff left 4 pins at
 # up to 326.7 ps at SS after routing (limit 320, 2% over). Repair aims 10%
 # inside the limit.
-repair_design -slew_margin 10 -verbose
+if {!$slew_pass} {
+  repair_design -slew_margin 10 -verbose
+}
 
 # An output port's net is kept out of repair, because a buffer on it would
 # land over a partition. Its driver at the spine edge is swapped here for the
@@ -642,173 +654,175 @@ global_connect
 atc_eco_legalize
 global_route -end_incremental -congestion_report_file $congestion_report
 
-# TIMING
-# Sizing goes first; buffering follows only where sizing leaves a miss.
-# Buffers are never removed, because removing one beside a top port stopped
-# the incremental router (GRT-0703), whose routes do not reach the pins that
-# lie half outside the die.
-# The eighth build's first ECO, routed afresh, ended 12.7 ps under its own
-# figure on a slice-edge path (u_slice0/rx_rsp_valid), so the setup margin
-# covers a route that differs from the guides by that much.
-set setup_margin 13                 ;# ps
-set hold_margin 4                   ;# ps, the most by which hold here reads over sign-off
-global_route -start_incremental -congestion_report_file $congestion_report
+if {!$slew_pass} {
+  # TIMING
+  # Sizing goes first; buffering follows only where sizing leaves a miss.
+  # Buffers are never removed, because removing one beside a top port stopped
+  # the incremental router (GRT-0703), whose routes do not reach the pins that
+  # lie half outside the die.
+  # The eighth build's first ECO, routed afresh, ended 12.7 ps under its own
+  # figure on a slice-edge path (u_slice0/rx_rsp_valid), so the setup margin
+  # covers a route that differs from the guides by that much.
+  set setup_margin 13                 ;# ps
+  set hold_margin 4                   ;# ps, the most by which hold here reads over sign-off
+  global_route -start_incremental -congestion_report_file $congestion_report
 
-# The slice's timing view carries derated check arcs, and the top then reads
-# its outputs within 4 ps of flat timing (ninth build). A capture inside a
-# slice still reads up to 22 ps better in the view than flat, since the view
-# assumes a sharp edge at its data pins where the top's wires give 120 ps at
-# SS. While setup is repaired, the slices' own clock pins carry that much
-# more uncertainty. Hold repair sees the constraints as read.
-set boundary_clock_pins {}
-if {[env_var_exists_and_non_empty ATC_ECO_BOUNDARY_MARGIN]} {
-  set boundary_margin $::env(ATC_ECO_BOUNDARY_MARGIN)
-  set clock_uncertainty 27          ;# ps, setup uncertainty of clk
-  set slices [get_cells -quiet u_slice?]
-  set boundary_clock_pins [get_pins -of_objects $slices -filter "name == clk"]
-  set_clock_uncertainty -setup [expr {$clock_uncertainty + $boundary_margin}] $boundary_clock_pins
-  utl::info FLW 81 "eco: [llength $boundary_clock_pins] slice clock pins, $boundary_margin ps more setup uncertainty"
-}
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
-  -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -verbose
-if {[llength $boundary_clock_pins] > 0} {
-  unset_clock_uncertainty -setup $boundary_clock_pins
-}
+  # The slice's timing view carries derated check arcs, and the top then reads
+  # its outputs within 4 ps of flat timing (ninth build). A capture inside a
+  # slice still reads up to 22 ps better in the view than flat, since the view
+  # assumes a sharp edge at its data pins where the top's wires give 120 ps at
+  # SS. While setup is repaired, the slices' own clock pins carry that much
+  # more uncertainty. Hold repair sees the constraints as read.
+  set boundary_clock_pins {}
+  if {[env_var_exists_and_non_empty ATC_ECO_BOUNDARY_MARGIN]} {
+    set boundary_margin $::env(ATC_ECO_BOUNDARY_MARGIN)
+    set clock_uncertainty 27          ;# ps, setup uncertainty of clk
+    set slices [get_cells -quiet u_slice?]
+    set boundary_clock_pins [get_pins -of_objects $slices -filter "name == clk"]
+    set_clock_uncertainty -setup [expr {$clock_uncertainty + $boundary_margin}] $boundary_clock_pins
+    utl::info FLW 81 "eco: [llength $boundary_clock_pins] slice clock pins, $boundary_margin ps more setup uncertainty"
+  }
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -verbose
+  if {[llength $boundary_clock_pins] > 0} {
+    unset_clock_uncertainty -setup $boundary_clock_pins
+  }
 
-# Hold repair times the split leaf nets from their Steiner estimates. In the
-# ninth build's ECO an endpoint on such a net read 4 ps at fast and -7.8 ps
-# once routed, so their registers carry that much more hold uncertainty.
-set clock_hold_uncertainty 8        ;# ps, hold uncertainty of both clocks
-set split_hold_margin 12            ;# ps
-set split_clock_pins [lmap iterm $split_sinks {
-  get_pins [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-}]
-if {[llength $split_clock_pins] > 0} {
-  set_clock_uncertainty -hold [expr {$clock_hold_uncertainty + $split_hold_margin}] $split_clock_pins
-}
+  # Hold repair times the split leaf nets from their Steiner estimates. In the
+  # ninth build's ECO an endpoint on such a net read 4 ps at fast and -7.8 ps
+  # once routed, so their registers carry that much more hold uncertainty.
+  set clock_hold_uncertainty 8        ;# ps, hold uncertainty of both clocks
+  set split_hold_margin 12            ;# ps
+  set split_clock_pins [lmap iterm $split_sinks {
+    get_pins [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }]
+  if {[llength $split_clock_pins] > 0} {
+    set_clock_uncertainty -hold [expr {$clock_hold_uncertainty + $split_hold_margin}] $split_clock_pins
+  }
 
-# In shift mode OpenSTA passes no clock edge through a gate whose SE is held
-# at 1, so the port budgets there count from the ungated register nearest the
-# mean of the ungated registers. Flat timing's reference for cfg_clk at SS sat
-# 21 ps ahead of sign-off's in func (u_cfg_port.held_data[6] at -9.3 ps,
-# ninth build). Registers that input ports reach carry the difference between
-# the two references as hold uncertainty, each clock its own.
-proc atc_eco_gated {pin} {
-  set iterm [sta::sta_to_db_pin $pin]
-  for {set depth 0} {$depth < 32} {incr depth} {
-    set driver ""
-    foreach other [[$iterm getNet] getITerms] {
-      if {[$other isOutputSignal]} {
-        set driver [$other getInst]
+  # In shift mode OpenSTA passes no clock edge through a gate whose SE is held
+  # at 1, so the port budgets there count from the ungated register nearest the
+  # mean of the ungated registers. Flat timing's reference for cfg_clk at SS sat
+  # 21 ps ahead of sign-off's in func (u_cfg_port.held_data[6] at -9.3 ps,
+  # ninth build). Registers that input ports reach carry the difference between
+  # the two references as hold uncertainty, each clock its own.
+  proc atc_eco_gated {pin} {
+    set iterm [sta::sta_to_db_pin $pin]
+    for {set depth 0} {$depth < 32} {incr depth} {
+      set driver ""
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [$other getInst]
+        }
+      }
+      if {$driver eq ""} {
+        return 0
+      }
+      if {[string match ICG* [[$driver getMaster] getName]]} {
+        return 1
+      }
+      set iterm [$driver findITerm A]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        return 0
       }
     }
-    if {$driver eq ""} {
-      return 0
-    }
-    if {[string match ICG* [[$driver getMaster] getName]]} {
-      return 1
-    }
-    set iterm [$driver findITerm A]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      return 0
-    }
+    return 0
   }
-  return 0
-}
 
-# The register nearest the mean at every corner, as the SDC picks it.
-proc atc_eco_reference {pins} {
-  set means {}
-  dict for {pin corners} $pins {
-    dict for {corner time} $corners {
-      dict lappend means $corner $time
+  # The register nearest the mean at every corner, as the SDC picks it.
+  proc atc_eco_reference {pins} {
+    set means {}
+    dict for {pin corners} $pins {
+      dict for {corner time} $corners {
+        dict lappend means $corner $time
+      }
     }
+    set means [dict map {corner times} $means {expr {[tcl::mathop::+ {*}$times] / [llength $times]}}]
+    set best ""
+    dict for {pin corners} $pins {
+      set off 0.0
+      dict for {corner time} $corners {
+        set off [expr {max($off, abs($time - [dict get $means $corner]))}]
+      }
+      if {$best eq "" || $off < $best_off} {
+        set best $pin
+        set best_off $off
+      }
+    }
+    return $best
   }
-  set means [dict map {corner times} $means {expr {[tcl::mathop::+ {*}$times] / [llength $times]}}]
-  set best ""
-  dict for {pin corners} $pins {
-    set off 0.0
-    dict for {corner time} $corners {
-      set off [expr {max($off, abs($time - [dict get $means $corner]))}]
-    }
-    if {$best eq "" || $off < $best_off} {
-      set best $pin
-      set best_off $off
-    }
-  }
-  return $best
-}
 
-set port_hold_pins {}
-dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
-  set ungated [dict filter $pins script {pin corners} {expr {![atc_eco_gated $pin]}}]
-  if {[dict size $ungated] == 0} {
-    continue
+  set port_hold_pins {}
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    set ungated [dict filter $pins script {pin corners} {expr {![atc_eco_gated $pin]}}]
+    if {[dict size $ungated] == 0} {
+      continue
+    }
+    set flow_reference [dict get $pins [atc_eco_reference $pins]]
+    set shift_reference [dict get $pins [atc_eco_reference $ungated]]
+    set shift_offset 0.0
+    dict for {corner time} $flow_reference {
+      set shift_offset [expr {max($shift_offset, [sta::time_sta_ui [expr {$time - [dict get $shift_reference $corner]}]])}]
+    }
+    if {$shift_offset <= 0.0} {
+      continue
+    }
+    set captures {}
+    foreach path [find_timing_paths -from [all_inputs] -path_delay min -slack_max [expr {$hold_margin + $shift_offset}] \
+                    -group_path_count 100000 -endpoint_path_count 1] {
+      if {[get_name [get_property $path endpoint_clock]] eq $clock} {
+        lappend captures [get_property $path endpoint_clock_pin]
+      }
+    }
+    set captures [lsort -unique $captures]
+    if {[llength $captures] > 0} {
+      set_clock_uncertainty -hold [expr {$clock_hold_uncertainty + $shift_offset}] $captures
+      lappend port_hold_pins {*}$captures
+    }
+    utl::info FLW 95 [format "eco: %s shift-mode reference %.1f ps ahead, %d port captures get that much hold uncertainty" \
+      $clock $shift_offset [llength $captures]]
   }
-  set flow_reference [dict get $pins [atc_eco_reference $pins]]
-  set shift_reference [dict get $pins [atc_eco_reference $ungated]]
-  set shift_offset 0.0
-  dict for {corner time} $flow_reference {
-    set shift_offset [expr {max($shift_offset, [sta::time_sta_ui [expr {$time - [dict get $shift_reference $corner]}]])}]
-  }
-  if {$shift_offset <= 0.0} {
-    continue
-  }
-  set captures {}
-  foreach path [find_timing_paths -from [all_inputs] -path_delay min -slack_max [expr {$hold_margin + $shift_offset}] \
-                  -group_path_count 100000 -endpoint_path_count 1] {
-    if {[get_name [get_property $path endpoint_clock]] eq $clock} {
-      lappend captures [get_property $path endpoint_clock_pin]
+
+  repair_timing -hold -hold_margin $hold_margin -verbose
+
+  # DELAY CELLS ON SETUP PATHS
+  # A delay cell that hold repair put at a capture pin before routing can sit
+  # on a path that misses setup once routed, and repair may not resize it,
+  # since the delay cells are dont-use. In the twelfth build two HB4xp67 ended
+  # paths at -16.6 ps. Each delay cell whose output misses the setup margin is
+  # stepped down to the next shorter delay while its hold slack, with the
+  # margins above still set, stays over the hold margin at every corner.
+  set delay_cells {HB4xp67 HB3xp67 HB2xp67 HB1xp67}
+  set shortened 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(HB[1-4]xp67)_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> size threshold]} {
+      continue
+    }
+    set pin [get_pins [string map {[ \\[ ] \\]} [$inst getName]]/Y]
+    set step [lsearch -exact $delay_cells $size]
+    while {$step < [llength $delay_cells] - 1 && [get_property $pin slack_max] < $setup_margin} {
+      set master [$inst getMaster]
+      incr step
+      $inst swapMaster [[ord::get_db] findMaster [lindex $delay_cells $step]_ASAP7_75t_$threshold]
+      if {[get_property $pin slack_min] < $hold_margin} {
+        $inst swapMaster $master
+        break
+      }
+      incr shortened
+      utl::info FLW 103 [format "eco: %s now %s, setup %.1f ps, hold %.1f ps" [$inst getName] \
+        [lindex $delay_cells $step] [get_property $pin slack_max] [get_property $pin slack_min]]
     }
   }
-  set captures [lsort -unique $captures]
-  if {[llength $captures] > 0} {
-    set_clock_uncertainty -hold [expr {$clock_hold_uncertainty + $shift_offset}] $captures
-    lappend port_hold_pins {*}$captures
-  }
-  utl::info FLW 95 [format "eco: %s shift-mode reference %.1f ps ahead, %d port captures get that much hold uncertainty" \
-    $clock $shift_offset [llength $captures]]
-}
+  utl::info FLW 104 "eco: $shortened delay cell steps taken on setup paths"
 
-repair_timing -hold -hold_margin $hold_margin -verbose
-
-# DELAY CELLS ON SETUP PATHS
-# A delay cell that hold repair put at a capture pin before routing can sit
-# on a path that misses setup once routed, and repair may not resize it,
-# since the delay cells are dont-use. In the twelfth build two HB4xp67 ended
-# paths at -16.6 ps. Each delay cell whose output misses the setup margin is
-# stepped down to the next shorter delay while its hold slack, with the
-# margins above still set, stays over the hold margin at every corner.
-set delay_cells {HB4xp67 HB3xp67 HB2xp67 HB1xp67}
-set shortened 0
-foreach inst [$block getInsts] {
-  if {![regexp {^(HB[1-4]xp67)_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> size threshold]} {
-    continue
+  if {[llength $split_clock_pins] + [llength $port_hold_pins] > 0} {
+    unset_clock_uncertainty -hold [concat $split_clock_pins $port_hold_pins]
   }
-  set pin [get_pins [string map {[ \\[ ] \\]} [$inst getName]]/Y]
-  set step [lsearch -exact $delay_cells $size]
-  while {$step < [llength $delay_cells] - 1 && [get_property $pin slack_max] < $setup_margin} {
-    set master [$inst getMaster]
-    incr step
-    $inst swapMaster [[ord::get_db] findMaster [lindex $delay_cells $step]_ASAP7_75t_$threshold]
-    if {[get_property $pin slack_min] < $hold_margin} {
-      $inst swapMaster $master
-      break
-    }
-    incr shortened
-    utl::info FLW 103 [format "eco: %s now %s, setup %.1f ps, hold %.1f ps" [$inst getName] \
-      [lindex $delay_cells $step] [get_property $pin slack_max] [get_property $pin slack_min]]
-  }
+  global_connect
+  atc_eco_legalize
+  global_route -end_incremental -congestion_report_file $congestion_report
 }
-utl::info FLW 104 "eco: $shortened delay cell steps taken on setup paths"
-
-if {[llength $split_clock_pins] + [llength $port_hold_pins] > 0} {
-  unset_clock_uncertainty -hold [concat $split_clock_pins $port_hold_pins]
-}
-global_connect
-atc_eco_legalize
-global_route -end_incremental -congestion_report_file $congestion_report
 check_placement -verbose
 
 # CHANGES
@@ -883,6 +897,11 @@ foreach entry $all_boxes {
 set touched [lsort -unique $touched]
 utl::info FLW 80 "eco: $neighbours cells beside the changes, [llength $touched] nets to route again with theirs"
 utl::info FLW 73 "eco: $added cells added, $resized resized, $moved moved, [llength $touched] nets to route again"
+if {$slew_pass && $added + $resized + $moved == 0} {
+  file copy -force $eco_in $eco_out
+  utl::info FLW 106 "eco: slew pass changed nothing, $eco_out is a copy of $eco_in"
+  exit
+}
 
 # ROUTING
 # Nets whose pins changed or moved lose their wires. The router keeps the

@@ -187,8 +187,10 @@ $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/4_cts.odb $(FLOW_STAMPS)/top-rou
 	$(TOP_ORFS) do-route
 	rm -f $(TOP_RESULTS)/5_route.odb
 
+# The top's ECO takes a second pass on its own routes for data slew alone.
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(FLOW_STAMPS)/top-eco.sha
-	$(TOP_ORFS) ATC_ECO_OUT=5_route.odb do-atc-eco
+	$(TOP_ORFS) ATC_ECO_OUT=5_4_eco.odb do-atc-eco
+	$(TOP_ORFS) ATC_ECO_IN=5_4_eco.odb ATC_ECO_OUT=5_route.odb ATC_ECO_PASS=slew do-atc-eco
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb
 	$(TOP_ORFS) clean_finish

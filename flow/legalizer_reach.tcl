@@ -11,7 +11,8 @@
 # them 5 to 7 um into the spine in the twelfth build, where repair had added
 # cells near the edge. They are held while the legalizer runs, so that the
 # other cells move. A port cell that repair widened can then overlap a held
-# neighbour, so a second pass runs with them free and moves only such cells.
+# neighbour, so where the placement check then fails, a second pass runs with
+# them free and moves only such cells.
 proc ::atc_port_cells {} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
@@ -51,6 +52,9 @@ if {[info commands ::atc_stock_detailed_placement] eq ""} {
     if {$status} {
       return -options $options $message
     }
-    ::atc_stock_detailed_placement -max_displacement $reach {*}$args
+    if {[catch {check_placement} message]} {
+      utl::info FLW 105 "legalizer: placement check failed after the held pass, second pass with the port cells free"
+      ::atc_stock_detailed_placement -max_displacement $reach {*}$args
+    }
   }
 }
