@@ -248,12 +248,13 @@ layout-pictures: $(SLICE_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_6
 # and the constraints of func and shift as the sign-off run wrote them (their
 # budgets resolved to a register, so they need no procedure of the sign-off
 # command), abstract and timing views. The reports folder holds each level's
-# IR drop report from its sign-off run and the flat power ratio, power
-# breakdown and IR sum reports, so those checks must have run. MANIFEST.txt
+# IR drop report from its sign-off run, the top's worst drop instances and
+# the flat power ratio, power breakdown and IR sum reports, so those checks
+# must have run. MANIFEST.txt
 # lists every file with the target that wrote it and the commit.
 HANDOFF := build/handoff
 .PHONY: handoff
-handoff: $(SLICE_DIR)/views/atc_slice.lef $(TOP_DIR)/views/atc_top.lef
+handoff: $(SLICE_DIR)/views/atc_slice.lef $(TOP_DIR)/views/atc_top.lef ir-map
 	rm -rf $(HANDOFF)
 	for level in atc_slice atc_top; do \
 	  mkdir -p $(HANDOFF)/$$level; \
@@ -275,7 +276,7 @@ handoff: $(SLICE_DIR)/views/atc_slice.lef $(TOP_DIR)/views/atc_top.lef
 	    cp build/signoff/$$level/ir/$$rail.log $(HANDOFF)/reports/$${level}_ir_$$rail.log; \
 	  done; \
 	done
-	cp build/power/power-ratio.txt build/power/power-breakdown.txt build/static/ir-sum.txt $(HANDOFF)/reports/
+	cp build/power/power-ratio.txt build/power/power-breakdown.txt build/static/ir-sum.txt build/static/ir-map.txt $(HANDOFF)/reports/
 	@python3 scripts/handoff_manifest.py $(HANDOFF) > $(HANDOFF)/MANIFEST.txt; status=$$?; tail -n 1 $(HANDOFF)/MANIFEST.txt; exit $$status
 
 # Each level's LEF read into OpenROAD, its Liberty views into OpenSTA and its

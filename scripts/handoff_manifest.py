@@ -30,6 +30,7 @@ RULES = [
     (r"reports/power-ratio\.txt", "power-ratio", "build/power/power-ratio.txt"),
     (r"reports/power-breakdown\.txt", "power-breakdown", "build/power/power-breakdown.txt"),
     (r"reports/ir-sum\.txt", "ir-sum", "build/static/ir-sum.txt"),
+    (r"reports/ir-map\.txt", "ir-map", "build/static/ir-map.txt"),
 ]
 
 # Without these the hand-off is not complete.
@@ -38,7 +39,7 @@ REQUIRED = [
     "{level}/{level}_slow.lib", "{level}/{level}_typical.lib", "{level}/{level}_fast.lib",
     "reports/{level}_ir_VDD.log", "reports/{level}_ir_VSS.log",
 ]
-REQUIRED_ONCE = ["reports/power-ratio.txt", "reports/power-breakdown.txt", "reports/ir-sum.txt",
+REQUIRED_ONCE = ["reports/power-ratio.txt", "reports/power-breakdown.txt", "reports/ir-sum.txt", "reports/ir-map.txt",
                  "atc_slice/atc_slice_latency_slow.txt"]
 
 

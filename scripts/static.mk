@@ -11,7 +11,7 @@ define static_check
 	@$(2) > $(STATIC_DIR)/$(1).txt 2>&1; status=$$?; tail -n 1 $(STATIC_DIR)/$(1).txt; exit $$status
 endef
 
-.PHONY: flat-timing flat-skew slvt-share utilization ir-sum static-checks test-static
+.PHONY: flat-timing flat-skew slvt-share utilization ir-sum ir-map static-checks test-static
 
 # FLAT TIMING AND SKEW
 # Both read the same four sessions, and the second reuses the first's run
@@ -34,6 +34,13 @@ utilization:
 # IR DROP
 ir-sum:
 	$(call static_check,ir-sum,$(PYTHON) scripts/ir_sum.py)
+
+# The top's drop map and its worst instances, from the sign-off run's voltages
+ir-map:
+	@mkdir -p $(STATIC_DIR)
+	$(PYTHON) scripts/ir_map.py build/signoff/atc_top/ir/VDD.voltage.csv VDD --bin 1 --picture runs/atc_top_ir_vdd.png > $(STATIC_DIR)/ir-map.txt
+	$(PYTHON) scripts/ir_map.py build/signoff/atc_top/ir/VSS.voltage.csv VSS >> $(STATIC_DIR)/ir-map.txt
+	@cat $(STATIC_DIR)/ir-map.txt
 
 # ALL
 static-checks:

@@ -6,7 +6,7 @@ LEVEL_FILES = ["{level}.odb", "{level}.gds", "{level}.v", "{level}.lef", "{level
                "{level}_fast.lib", "{level}_SS.spef", "{level}_TT.spef", "{level}_FF.spef", "{level}_func.sdc",
                "{level}_shift.sdc"]
 REPORTS = ["atc_slice_ir_VDD.log", "atc_slice_ir_VSS.log", "atc_top_ir_VDD.log", "atc_top_ir_VSS.log",
-           "power-ratio.txt", "power-breakdown.txt", "ir-sum.txt"]
+           "power-ratio.txt", "power-breakdown.txt", "ir-sum.txt", "ir-map.txt"]
 
 
 @pytest.fixture
@@ -38,7 +38,7 @@ def test_complete_handoff_passes(handoff):
     assert rows["atc_top/atc_top_typical.lib"] == "top-abstract"
     assert rows["atc_top/atc_top_shift.sdc"] == "signoff-top"
     assert rows["reports/power-breakdown.txt"] == "power-breakdown"
-    assert lines[-1].startswith("handoff-manifest: PASS (34 files")
+    assert lines[-1].startswith("handoff-manifest: PASS (35 files")
 
 
 def test_missing_view_fails(handoff):
