@@ -40,11 +40,6 @@ if {[info exists ::env(ATC_VIEWS_DIR)] && $::env(ATC_VIEWS_DIR) ne ""} {
 set view $views/$::env(DESIGN_NAME)_$corner.lib
 write_timing_model $view
 
-# Straight after write_timing_model each search below timed the design afresh,
-# about 1 s a search at the top against 80 ms after a full update, and the
-# twelfth build's slow view of the top took 2 h 17 min. One report updates it.
-report_checks -path_delay max -group_path_count 1 > /dev/null
-
 # DERATED CHECKS
 # write_timing_model sets the derates aside while it searches, so its setup
 # and hold arcs are nominal, and the top applies no derate to a check arc.
@@ -73,6 +68,11 @@ foreach port [all_inputs] {
 dict for {name launch} $launch_of {
   set_input_delay 0 -clock $launch -add_delay $data_inputs
 }
+
+# Without a full update here each search below timed the design afresh,
+# about 1 s a search at the top against 80 ms after one, and the twelfth
+# build's slow view of the top took 2 h 17 min.
+report_checks -path_delay max -group_path_count 1 > /dev/null
 
 set margins {}
 foreach port $data_inputs {
