@@ -69,11 +69,6 @@ dict for {name launch} $launch_of {
   set_input_delay 0 -clock $launch -add_delay $data_inputs
 }
 
-# Without a full update here each search below timed the design afresh,
-# about 1 s a search at the top against 80 ms after one, and the twelfth
-# build's slow view of the top took 2 h 17 min.
-report_checks -path_delay max -group_path_count 1 > /dev/null
-
 set margins {}
 foreach port $data_inputs {
   set pin [get_full_name $port]
