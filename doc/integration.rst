@@ -198,6 +198,12 @@ drop in the package, the bumps and the chip's own redistribution is not in
 these figures and is the chip's to budget. Of the block's 3%, 0.37% on VDD
 and 0.47% on VSS were left unused in the ninth build.
 
+``make ir-map`` lists each rail's worst instances and draws the top's VDD
+drop map (``runs/atc_top_ir_vdd.png``) from the sign-off run's voltages. In
+the thirteenth build the worst drop sits at the slices' supply pins (13.68
+mV on VDD at ``u_slice3``, 13.08 mV on VSS at ``u_slice1``), then at the two
+endpoint-table SRAMs (10.7 and 10.4 mV) and the spine's east end.
+
 Power
 -----
 
@@ -280,30 +286,31 @@ the make target that wrote it, its checksum and the commit in
   budgets by the two registers' difference in arrival.
 - The Liberty views are written with the flow's constraints, which are
   neither ``func`` nor ``shift`` and keep the scan arcs.
-- The ninth build wrote no LEF or Liberty view of ``atc_top``, and
-  ``make handoff`` was not run from it. The top's views will come from the
-  build that replaces it.
+- No build has yet given all three Liberty views of ``atc_top``, and
+  ``make handoff`` has not been run on the last build (see the open items).
 
 Open items
 ----------
 
-The design does not pass sign-off. The twelfth build, the last, is a
-recorded ``make signoff`` at commit be7aa1f (run record "Twelfth build: make
-signoff at one commit"). The slice passes sign-off there. The top's
-sign-off passes hold, clocks, DRC, LVS and IR drop (1.954% for the top's
-share, 2.631% summed with the slice's on VDD). The figures above are the
-ninth build's unless they name another. Each miss stands in
-``signoff/pending`` with its figure:
+The design does not pass sign-off. The thirteenth build, the last, is a
+recorded ``make signoff`` at commit 08dda8e (run record "Thirteenth build:
+make signoff at 08dda8e"), which built both levels and ran both sign-offs
+without a hand step. The slice passes sign-off
+there. The top's sign-off passes every check but ``slack``: hold at FF,
+data and clock slew, DRC, LVS and IR drop (1.954% for the top's share) among
+them. The figures above are the ninth build's unless they name another.
+Each miss stands in ``signoff/pending`` with its figure:
 
-- ``atc_top:slack``: setup -16.65 ps at SS on 6 endpoints, each of the two
-  worst through a hold cell at its capture pin (the response return's tag
-  register and the walker arbiter's walk register).
-- ``atc_top:electrical``: data slew over 320 ps at SS on 2 pins, up to
-  331.7 ps.
-- ``flat-timing``: setup -16.6 ps on the same paths; hold passes.
-- ``port-wires`` and ``floorplan``: every north and south port wire crosses
-  its partition on M7, but 13 port cells stand more than 5 um into the
-  spine (up to 7.56 um), 9 of them from placement.
+- ``atc_top:slack``: setup -1.62 ps at SS on one endpoint (a slice's walk
+  field through the walker arbiter's merge and a hold cell), and hold
+  -0.99 ps at SS in both modes on one port capture (``rx_req_tag[4]``).
+- ``port-wires``: every port cell stands at the spine edge, but one north
+  port wire (``rx_rsp_attr[1]``) runs on M4 and M5 up the channel between
+  the upper partitions instead of M7 over a partition.
+
+The top's LEF and Liberty views were last written from the twelfth build
+(slow corner only), and ``make handoff`` has not been run on the
+thirteenth. The top's abstract takes about 2 h 20 min a corner.
 
 IR drop was analysed at full load only, the load that its limit is scaled
 from. No IR report exists for idle or quarter load.

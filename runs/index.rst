@@ -62,6 +62,11 @@ top-eleventh-build          slice   GDS        -1.9      -1.9        +6.3     no
 twelfth-build               slice   GDS        +9.8      0           +0.3     none      0      make signoff at be7aa1f, SIGNOFF PASS, recorded; 30,112 cells
 twelfth-build               top     global     -35.3     -144.6      +3.6     0         none   flow figures; 1,989 tree and 437 route hold cells; 46,159 cells
 twelfth-build               top     GDS        -16.65    -51.2       +1.5     0         0      sign-off FAIL (slack, 2 slew pins at 331.7 ps), recorded; IR 1.954%
+thirteenth-build            top     global     -11.1     -20.4       -2.8     0         none   trial from the twelfth's resized placement at bd62f0c, flow figures; 35 route hold cells
+thirteenth-build            top     GDS        -17.1     -53.5       +1.5     none      0      slew pass alone on a copy of the twelfth's final database; 5 drivers, no pin over 320 ps
+thirteenth-build            slice   GDS        +9.8      0           +0.3     none      0      make signoff at 08dda8e, SIGNOFF PASS, recorded; as the twelfth
+thirteenth-build            top     global     -11.1     -20.4       -2.8     0         none   flow figures, as the trial; 46,254 cells
+thirteenth-build            top     GDS        -1.62     -1.6        -0.99    0         0      sign-off FAIL on slack alone, recorded; data slew 315.5 ps, IR 1.954%; 40,371 placed cells
 =========================== ======= ========== ========= =========== ======== ========= ====== ==================
 
 From slice-first-route on, timing is sign-off's (extracted, propagated
@@ -74,7 +79,7 @@ The placed layouts of the last run:
 
 .. image:: atc_top_placed.png
 
-The routed top of twelfth-build after its ECO:
+The routed top of thirteenth-build after its ECO:
 
 .. image:: atc_top_routed.png
 

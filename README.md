@@ -11,46 +11,40 @@ ASAP7 at 1.1 GHz (SS, 0.63 V, 100 C), with 20 SRAMs.
 
 ![routed top](runs/atc_top_routed.png)
 
-The routed `atc_top` of the twelfth build after its post-route ECO: the
+The routed `atc_top` of the thirteenth build after its post-route ECO: the
 four slices in two rows around the spine, the tables' SRAMs at its ends, the
 bus stages' fences (yellow) and the north and south pin rows (magenta).
 
 ## Status
 
 The design is not signed off, and release 1.0 has not been made. The last
-run is a recorded `make signoff` from a clean clone at commit be7aa1f
-(`runs/twelfth-build.rst`). The slice passed sign-off (SIGNOFF PASS, 28
-checks). The top ends SIGNOFF FAIL with 27 checks passing, hold, clocks,
-DRC, LVS and IR drop among them. It misses setup by 16.65 ps on 6 endpoints,
-each of the two worst paths through a hold cell at its capture pin, and the
-320 ps data slew limit on 2 pins (331.7 ps). The own checks fail flat timing
-(the same paths) and the rule that each north and south port cell stands
-within 5 um of the spine's edge (13 cells, up to 7.56 um). Every miss
-stands in `signoff/pending` with its figure and cause.
-
-That run was not one uninterrupted make. A floorplan stamp that left out
-files on a clean build made the next make in the target start the top again
-after its GDS was written. The second build was stopped, and the top's
-sign-off and own checks were run on the first build by hand. Commit aeba61c
-fixes the stamp.
+run is a recorded `make signoff` from a clean clone at commit 08dda8e
+(`runs/thirteenth-build.rst`), which built both levels and ran both
+sign-offs without a hand step. The slice passed sign-off
+(SIGNOFF PASS, 28 checks). The top ends SIGNOFF FAIL with 28 checks passing
+and only `slack` failing: setup -1.62 ps on one endpoint (a slice's walk
+field through a tree-stage hold cell into the walker arbiter) and hold
+-0.99 ps at SS on one port capture (`rx_req_tag[4]`). Data slew, clocks,
+DRC, LVS and IR drop pass. Of the own checks that `make signoff` runs afterwards, scan flush at both levels and the reset simulation passed. The SRAM enable check, power ratios, flat timing and skew, SLVT share, utilization and IR sum had not finished when this status was written, and their rows below are the twelfth build's. Run by hand on this build, every port cell stands at the spine edge, and one north port wire runs in a channel. Every miss stands in
+`signoff/pending` with its figure and cause.
 
 ## Targets and results
 
-Figures come from the run at be7aa1f (`runs/twelfth-build.rst`) unless a
+Figures come from the run at 08dda8e (`runs/thirteenth-build.rst`) unless a
 row says otherwise. Placed and routed timing rests on the fakeram's
 typical-only timing view, so paths through the SRAMs are estimates.
 
 | target | limit | result | run |
 |---|---|---|---|
-| setup and hold, slice | closed at SS, hold at FF too | pass: setup +9.8 ps at SS, hold +0.3 ps at FF; SIGNOFF PASS, 28 checks, recorded | runs/twelfth-build.rst |
-| setup, top | closed at SS | -16.65 ps on 6 endpoints (`u_return_rx.held_valid[0]` into `rsp_tag[4]`, and `u_slice0/miss_vpn[37]` into the walker arbiter, each through a hold cell) | runs/twelfth-build.rst |
-| hold, top | closed at SS and FF | pass: +5.8 ps at SS, +1.5 ps at FF, both modes | runs/twelfth-build.rst |
+| setup and hold, slice | closed at SS, hold at FF too | pass: setup +9.8 ps at SS, hold +0.3 ps at FF; SIGNOFF PASS, 28 checks, recorded | runs/thirteenth-build.rst |
+| setup, top | closed at SS | -1.62 ps on 1 endpoint (`u_slice0/miss_vpn[35]` into `u_walker_arbiter.out_walk[41]` through a hold cell) | runs/thirteenth-build.rst |
+| hold, top | closed at SS and FF | -0.99 ps at SS on 1 endpoint (`rx_req_tag[4]` into `u_ingress_rx.skid_entry[1][4]`), both modes; +3.0 ps at FF | runs/thirteenth-build.rst |
 | root gate enables | from top registers alone | each from its own register; no `lkp_ready` reaches a clock-gate enable | runs/top-tenth-build.rst |
-| data slew, top | 320 ps | 2 pins over, up to 331.7 ps (`u_bus_stage2.out_data[186]/D`) | runs/twelfth-build.rst |
-| clock slew, top | 60 ps at TT | pass, 55.0 ps | runs/twelfth-build.rst |
-| DRC, LVS, top | clean | pass | runs/twelfth-build.rst |
-| IR drop, top share | 2.08% | 1.954% | runs/twelfth-build.rst |
-| IR drop, slice share | 0.32% | 0.159% | runs/twelfth-build.rst |
+| data slew, top | 320 ps | pass, worst 315.5 ps | runs/thirteenth-build.rst |
+| clock slew, top | 60 ps at TT | pass, 56.5 ps | runs/thirteenth-build.rst |
+| DRC, LVS, top | clean | pass | runs/thirteenth-build.rst |
+| IR drop, top share | 2.08% | VDD 1.954%, VSS 1.868% (worst instances and drop map: `make ir-map`, `runs/atc_top_ir_vdd.png`) | runs/thirteenth-build.rst |
+| IR drop, slice share | 0.32% | 0.159% | runs/thirteenth-build.rst |
 | IR drop, levels added | 3% at 1.25 times full load | VDD 2.631%, VSS 2.533% | `make ir-sum`, runs/twelfth-build.rst |
 | flat timing | closed | setup -16.6 ps (the top's paths), hold +0.1 ps | `make flat-timing`, runs/twelfth-build.rst |
 | flat clk skew | at most 100 ps | 65.1 ps | `make flat-skew`, runs/twelfth-build.rst |
@@ -58,9 +52,9 @@ typical-only timing view, so paths through the SRAMs are estimates.
 | SRAM enables without an access | none, flat netlist | `make sram-enable-check`, runs/twelfth-build.rst |
 | SLVT share | at most 35% of cells | 3.1% flat (slice 3.2%, top 2.7%) | `make slvt-share`, runs/twelfth-build.rst |
 | partition utilization, channels | 53%, at most 12 um | 51.6%, 11.954 um | `make utilization`, runs/twelfth-build.rst |
-| north and south port wires | M7 over partitions, none in a channel, first cell at the spine's edge | every wire on M7 over the partitions; 13 port cells up to 7.56 um into the spine (limit 5 um) | runs/twelfth-build.rst |
-| scan flush | every chain, both levels | pass: slice 4 chains, 6,006 flops; top 21 chains, 31,433 flops | `make scan-flush-slice`, `make scan-flush-top`, runs/twelfth-build.rst |
-| reset simulation (Icarus) | no control output unknown | pass on both levels' RTL and netlists | `make reset-sim`, runs/twelfth-build.rst |
+| north and south port wires | M7 over partitions, none in a channel, first cell at the spine's edge | every port cell within 5 um of the spine edge (675); every wire on M7 over the partitions but `rx_rsp_attr[1]`, which runs on M4 and M5 up the channel between the upper partitions | `check_floorplan.py --routed` by hand, runs/thirteenth-build.rst |
+| scan flush | every chain, both levels | pass: slice 4 chains, 6,006 flops; top 21 chains, 31,433 flops | `make scan-flush-slice`, `make scan-flush-top`, runs/thirteenth-build.rst |
+| reset simulation (Icarus) | no control output unknown | pass on both levels' RTL and netlists, 82 control outputs | `make reset-sim`, runs/thirteenth-build.rst |
 | hit translations per cycle | at least 1.98 | 1.9973 | bench `test=hit_stream` |
 | hit latency | at most 12 cycles | 12; the first lookup into an idle slice also 12 | bench `test=latency`, `test=wake` |
 | mutants | 85% and 70% | slice 90% and 80%, top 96.7% and 95% | sign-off |
@@ -93,9 +87,10 @@ rumur (`apt-get install rumur`).
 |---|---|
 | `make ci` | what CI runs: model and script tests, bench, mutants and coverage sign-off of both levels, the slice's flow check to global placement, the slice placed and held to its floorplan and scan targets, early sign-off of both levels |
 | `make signoff` | both levels from a clean checkout to GDS, ECOs included, `signoff run` at each level (the slice's beside the top's build), then the project's own checks; each step runs whatever the one before gave, and the target fails if any failed. `SIGNOFF_FLAGS=--record` records the run, and `SLICE_THREADS` and `TOP_THREADS` (8 unless set) give each level's flow threads, since a build repeats exactly only at the same count |
+| `make ir-map` | the top's worst IR drop instances on each rail and its VDD drop map (`runs/atc_top_ir_vdd.png`), from the sign-off run's voltages |
 | `make handoff`, `make handoff-readback` | both levels' database, GDS, LEF, Liberty (three corners), netlist, SPEF per corner and SDC per mode, with the IR, power and IR-sum reports and a manifest, in `build/handoff`; then each level's views read back into OpenROAD, OpenSTA and KLayout |
 | `make slice-final`, `make top-final` | each level to GDS |
 | `make sim` | the testbench locally with Verilator |
 | `make model` | the Murphi models (outside CI) |
 
-`.ci/run` installs what CI needs and calls `make ci`. A clean-clone run of `.ci/run` with an empty HOME took 21 minutes (1,243 s) at commit aeba61c.
+`.ci/run` installs what CI needs and calls `make ci`. A clean-clone run of `.ci/run` with an empty HOME took 21 minutes (1,268 s) at commit a79c433.
