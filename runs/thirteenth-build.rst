@@ -227,6 +227,11 @@ scan flush           pass: slice 4 chains, 6,006 flops; top 21 chains,
                      31,433 flops (2,063 cycles)
 reset simulation     pass: RTL and netlists of both levels, 82 control
                      outputs
+SRAM enables         pass: no macro enabled without an access in the
+                     workload, quarter and idle runs, flat netlist
+power ratios         pass: idle 8.4%, quarter load 39.7% of full load
+                     (limits 15% and 40%), extracted wires at both levels;
+                     48.56 mW of standard cells at full load
 floorplan (placed)   pass, read by hand with the same script on the placed
                      database: 675 port cells within 5 um of the spine edge
 port wires (routed)  fail, read by hand with the same script on the final
@@ -236,7 +241,8 @@ port wires (routed)  fail, read by hand with the same script on the final
                      upper partitions (x 188.2 um, y 217 to 339 um)
 ==================== =========================================================
 
-The SRAM enable check, the power ratios and breakdown, flat timing and skew,
+Flat timing and skew,
 the SLVT share, utilization, the IR sum and make's own floorplan and port
 wire targets had not finished when this record was written. They are the
-next figures to read from this build.
+next figures to read from this build. The quarter load ratio is again 0.3
+points under its limit, short of the two-point aim.

@@ -25,7 +25,7 @@ sign-offs without a hand step. The slice passed sign-off
 and only `slack` failing: setup -1.62 ps on one endpoint (a slice's walk
 field through a tree-stage hold cell into the walker arbiter) and hold
 -0.99 ps at SS on one port capture (`rx_req_tag[4]`). Data slew, clocks,
-DRC, LVS and IR drop pass. Of the own checks that `make signoff` runs afterwards, scan flush at both levels and the reset simulation passed. The SRAM enable check, power ratios, flat timing and skew, SLVT share, utilization and IR sum had not finished when this status was written, and their rows below are the twelfth build's. Run by hand on this build, every port cell stands at the spine edge, and one north port wire runs in a channel. Every miss stands in
+DRC, LVS and IR drop pass. Of the own checks that `make signoff` runs afterwards, scan flush at both levels, the reset simulation, the SRAM enable check and the power ratios (idle 8.4%, quarter load 39.7% of full load) passed. Flat timing and skew, SLVT share, utilization and IR sum had not finished when this status was written, and their rows below are the twelfth build's. Run by hand on this build, every port cell stands at the spine edge, and one north port wire runs in a channel. Every miss stands in
 `signoff/pending` with its figure and cause.
 
 ## Targets and results
@@ -48,8 +48,8 @@ typical-only timing view, so paths through the SRAMs are estimates.
 | IR drop, levels added | 3% at 1.25 times full load | VDD 2.631%, VSS 2.533% | `make ir-sum`, runs/twelfth-build.rst |
 | flat timing | closed | setup -16.6 ps (the top's paths), hold +0.1 ps | `make flat-timing`, runs/twelfth-build.rst |
 | flat clk skew | at most 100 ps | 65.1 ps | `make flat-skew`, runs/twelfth-build.rst |
-| idle and quarter-load power | 15% and 40% of full load | idle 8.4%, quarter load 39.7% | `make power-ratio`, runs/twelfth-build.rst |
-| SRAM enables without an access | none, flat netlist | `make sram-enable-check`, runs/twelfth-build.rst |
+| idle and quarter-load power | 15% and 40% of full load | idle 8.4%, quarter load 39.7%; 48.56 mW of standard cells at full load | `make power-ratio`, `make power-breakdown`, runs/thirteenth-build.rst |
+| SRAM enables without an access | none, flat netlist | pass | `make sram-enable-check`, runs/thirteenth-build.rst |
 | SLVT share | at most 35% of cells | 3.1% flat (slice 3.2%, top 2.7%) | `make slvt-share`, runs/twelfth-build.rst |
 | partition utilization, channels | 53%, at most 12 um | 51.6%, 11.954 um | `make utilization`, runs/twelfth-build.rst |
 | north and south port wires | M7 over partitions, none in a channel, first cell at the spine's edge | every port cell within 5 um of the spine edge (675); every wire on M7 over the partitions but `rx_rsp_attr[1]`, which runs on M4 and M5 up the channel between the upper partitions | `check_floorplan.py --routed` by hand, runs/thirteenth-build.rst |
