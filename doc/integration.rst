@@ -8,17 +8,17 @@ that the top can be rebuilt and its timing traced into the partitions. The
 block runs ``clk`` at 1.1 GHz and ``cfg_clk`` at 200 MHz from one supply pair,
 VDD and VSS, and is fed from bumps over its own area.
 
-Unless a line says otherwise, the figures below come from the ninth build, a
-full ``make signoff`` in a clean clone (run record "Top: the ninth build, from
-make signoff in a clean clone"), with the top's RTL of commit abbbd43. They will
-be replaced by those of a later build. That build is not signed off, and the
-open items at the end apply to it.
+Unless a line names another build, the figures below come from the
+thirteenth build, a recorded ``make signoff`` of both levels in a clean clone
+at commit 08dda8e, with the RTL of commit be7aa1f (run record "Thirteenth
+build: make signoff at 08dda8e"). That build is not signed off, and the open
+items at the end apply to it.
 
 Outline and layers
 ------------------
 
 ========================= ===================================================
-item                      value (ninth build)
+item                      value
 ========================= ===================================================
 ``atc_top`` outline       365.85 x 338.85 um
 ``atc_slice`` outline     175.824 x 118.26 um, placed NW (R0), NE (MY),
@@ -35,10 +35,9 @@ Ports
 -----
 
 Every signal pin of ``atc_top`` is on the die edge. The ports are grouped by
-interface, and each group keeps its side and layer. The order and positions
-along the north and south edges are being changed, so we give no
-coordinates here. The chip must take them from the LEF of the build it
-integrates.
+interface, and each group keeps its side and layer. The spans below are those
+of the floorplan. The chip must take exact pin positions from the LEF of the
+build it integrates.
 
 ============================ ====== ===== ==== ======================= ===============
 interface                    side   layer pins pitch                   budget in / out
@@ -56,22 +55,30 @@ DMA bus in ``dma_in_``       west   M4/M6 590  0.256 um per M4/M6 pair 450 ps in
 DMA bus out ``dma_out_``     east   M4/M6 590  0.256 um per M4/M6 pair 450 ps out
 ============================ ====== ===== ==== ======================= ===============
 
-- On the north and south edges the pins stand four M7 tracks apart (0.256
+- On the north and south edges the pins stand eight M7 tracks apart (0.512
   um). A pin is never placed under an M7 supply pair of the top's grid, which
-  repeats every 10.8 um, so each group has a gap of 2.816 um there.
-- North, in the ninth build: the transmit port lay west of the die's
-  vertical centre line and the receive port east of it, each with its
-  responses nearer the centre.
-- South, in the ninth build: the clocks and resets sat at the centre, the
-  walks and fills east of them, and the register port and test pins west of
-  them.
+  repeats every 10.8 um, so the pins on either side of a pair stand about 3
+  um apart (3.072 um in most places).
+- North: the transmit port lies west of the die's vertical centre line and
+  the receive port east of it, each with its responses nearer the centre
+  (``tx_req_`` x 54.4 to 119.4 um, ``tx_rsp_`` 110.1 to 163.9 um,
+  ``rx_rsp_`` 200.9 to 254.7 um, ``rx_req_`` 246.4 to 311.4 um). Where the
+  request and response rows of a port meet, they overlap by 8 to 9 um and
+  their pins interleave, so that neighbouring pins there stand as little as
+  0.128 um (two M7 tracks) apart.
+- South: the clocks and resets sit at the centre (x 181.9 to 183.4 um), the
+  fills and walks east of them (``fill_`` 200.9 to 247.5 um, ``miss_`` 248.0
+  to 291.5 um), and the register port and test pins west of them (``cfg_``
+  66.1 to 163.9 um, test 38.4 to 65.6 um).
 - The bus pins alternate between M4 and M6, one pin of each on every 0.256 um
-  step, over about 75 um centred on the spine (the horizontal band between
-  the two partition rows). Each bus beat appears at ``dma_out_`` exactly two
-  cycles after ``dma_in_``.
+  step, over 75.3 um (y 131.9 to 207.2 um) centred on the spine (the
+  horizontal band between the two partition rows). Each bus beat appears at
+  ``dma_out_`` exactly two cycles after ``dma_in_``.
 - The north and south port wires run on M7 over the partitions, where no
   repeater can be placed, up to about 125 um to the first buffer at the
-  spine's edge. The chip's wire to a pin must therefore be short.
+  spine's edge. The chip's wire to a pin must therefore be short. All 675
+  port cells stand within 5 um of the spine edge, and one port wire leaves
+  M7 (see the open items).
 
 A budget is the share of the 909 ps cycle that the chip uses outside the pin.
 The block is timed with that much input delay or output delay and 27 ps of
@@ -92,8 +99,8 @@ Clocks
 =========== ========= ======== ======== ========================================
 clock       pin       func     shift    latency, pin to registers (SS / TT / FF)
 =========== ========= ======== ======== ========================================
-``clk``     south, M7 909 ps   10 ns    831 / 583 / 442 ps
-``cfg_clk`` south, M7 5.0 ns   10 ns    237 / 172 / 137 ps
+``clk``     south, M7 909 ps   10 ns    895 / 630 / 481 ps
+``cfg_clk`` south, M7 5.0 ns   10 ns    238 / 174 / 139 ps
 =========== ========= ======== ======== ========================================
 
 - ``cfg_clk`` is asynchronous to ``clk`` and serves only the register port.
@@ -105,10 +112,12 @@ clock       pin       func     shift    latency, pin to registers (SS / TT / FF)
   view carries the latency for that timing.
 - Each slice takes ``clk`` from a root clock gate in the top, beside the
   slice's clock pin. The slice's own latency, counted from its clock pin, is
-  400.5 ps at SS, 287.6 ps at TT and 222.9 ps at FF, and the top's tree is
+  417.1 ps at SS, 296.5 ps at TT and 228.1 ps at FF, and the top's tree is
   balanced to it.
-- The skew among the top's own registers is 67.0 ps at SS, and the flat skew
-  over the top and all four slices is 74.9 ps (limit 100 ps).
+- The skew among the top's own registers is 59.5 ps at SS, and the flat skew
+  over the top and all four slices is 65.9 ps (limit 100 ps). The slices'
+  registers are clocked 9.9 ps before the top's on average, and the spread
+  inside a slice is 48.3 ps.
 - Uncertainty is 27 ps for setup and 8 ps for hold in both modes.
 
 Resets
@@ -154,15 +163,15 @@ flops, and since an SDFH has only QN, every stage of a chain inverts.
 ====== =========== ============ ===============================================
 chain  clock       flops        content
 ====== =========== ============ ===============================================
-0-3    ``clk``     1,804 each   the top's own flops
+0-3    ``clk``     1,806-1,807  the top's own flops
 4      ``cfg_clk`` 152          the register port's flops
 5-20   ``clk``     1,503-1,504  slice s chain c on port 5 + 4s + c (1,501 or
                                 1,502 flops), plus one register at each end
 ====== =========== ============ ===============================================
 
-The chain lengths come from ``scan_chains.txt`` of both levels in the ninth
-build. The 21 chains hold 31,424 flops. A full shift takes 1,804 cycles,
-18.0 us at 100 MHz. ``make scan-flush-top`` passed every chain in that build.
+The chain lengths come from ``scan_chains.txt`` of both levels. The 21
+chains hold 31,433 flops. A full shift takes 1,807 cycles, 18.1 us at 100
+MHz. ``make scan-flush-top`` passed every chain, shifting 2,063 cycles.
 
 Supplies and IR drop
 --------------------
@@ -175,11 +184,11 @@ mesh (1.6 um straps every 12.5 um) whose M9 straps are the block's supply
 pins.
 
 The block expects flip-chip bumps at 50 um pitch over its whole area, VDD
-and VSS alternating in both directions. The ninth build's IR check placed 21
-VDD and 21 VSS bumps, each a 16 um footprint on M9 with nine feed points, on
-a 50 um grid offset 2.26 um from the die's centre line (``make top-bumps``
-writes them from the grid). The chip's bump map must match that pattern, or
-the drop must be checked again.
+and VSS alternating in both directions. The IR check placed 21 VDD and 21
+VSS bumps, each a 16 um footprint on M9 with 18 feed points (nine on each of
+the two M9 straps of its net under it), on a 50 um grid offset 2.26 um from
+the die's centre line (``make top-bumps`` writes them from the grid). The
+chip's bump map must match that pattern, or the drop must be checked again.
 
 The limit is 3% of the supply per rail at 1.25 times full-load power, both
 levels added, and is shared as 2.6% for the top and 0.4% for the partition.
@@ -188,21 +197,21 @@ Each level's sign-off runs at full load against 2.08% and 0.32%.
 ============ ============= ============== ================================
 rail         top           slice          both levels x 1.25 (limit 3%)
 ============ ============= ============== ================================
-VDD          1.952%        0.153%         2.631%
-VSS          1.865%        0.159%         2.529%
+VDD          1.954%        0.151%         2.631%
+VSS          1.868%        0.159%         2.533%
 ============ ============= ============== ================================
 
-The top's drop is 13.7 mV on VDD at 0.7 V, with 134.9 mW of full-load
+The top's drop is 13.7 mV on VDD at 0.7 V, with 135.9 mW of full-load
 power. The analysis starts from ideal supplies at the bump footprints, so the
 drop in the package, the bumps and the chip's own redistribution is not in
 these figures and is the chip's to budget. Of the block's 3%, 0.37% on VDD
-and 0.47% on VSS were left unused in the ninth build.
+and 0.47% on VSS are left unused.
 
 ``make ir-map`` lists each rail's worst instances and draws the top's VDD
-drop map (``runs/atc_top_ir_vdd.png``) from the sign-off run's voltages. In
-the thirteenth build the worst drop sits at the slices' supply pins (13.68
-mV on VDD at ``u_slice3``, 13.08 mV on VSS at ``u_slice1``), then at the two
-endpoint-table SRAMs (10.7 and 10.4 mV) and the spine's east end.
+drop map (``runs/atc_top_ir_vdd.png``) from the sign-off run's voltages. The
+worst drop sits at the slices' supply pins (13.68 mV on VDD at ``u_slice3``,
+13.08 mV on VSS at ``u_slice1``), then at the two endpoint-table SRAMs (10.7
+and 10.4 mV) and the spine's east end.
 
 Power
 -----
@@ -219,26 +228,26 @@ requests and bus valid low. ``make power-ratio`` judges the ratios and
 ========================== ========= ========= ======
 design, mW                 full load quarter   idle
 ========================== ========= ========= ======
-clock tree                 11.206    6.621     2.113
-registers                  11.738    4.619     0.843
-clock gates                0.509     0.294     0.037
-combinational logic        18.787    5.391     0.358
-hold buffers               3.875     1.309     0.356
-bus stages                 2.844     0.749     0.004
-standard cells             48.960    18.982    3.710
+clock tree                 11.717    7.075     2.437
+registers                  11.887    4.689     0.853
+clock gates                0.510     0.299     0.037
+combinational logic        19.544    5.741     0.531
+hold buffers               1.837     0.670     0.210
+bus stages                 3.061     0.803     0.004
+standard cells             48.557    19.276    4.072
 SRAMs                      34.117    10.605    2.578
 ========================== ========= ========= ======
 
 ========================== ========= ========= ======
 standard cells, mW         full load quarter   idle
 ========================== ========= ========= ======
-``atc_top`` own cells      27.522    10.119    3.588
-four ``atc_slice``         21.438    8.862     0.122
+``atc_top`` own cells      27.214    10.322    3.950
+four ``atc_slice``         21.343    8.954     0.122
 ========================== ========= ========= ======
 
-Idle is 7.6% of full load (limit 15%) and quarter load 38.8% (limit 40%).
+Idle is 8.4% of full load (limit 15%) and quarter load 39.7% (limit 40%).
 The limits hold for the whole block. At quarter load the slices alone reach
-41.3%, and the top's idle clock tree (2.1 mW) is most of the idle figure.
+42.0%, and the top's idle clock tree (2.4 mW) is most of the idle figure.
 
 The kinds are taken by name and cell: the clock tree is the buffers and
 inverters that the tree builder and the balance step insert, hold buffers are
@@ -246,7 +255,7 @@ the repair's, and the bus stages are the 1,180 bus flops with their two clock
 gates. The root gates and the SRAM wrappers' gates count as clock gates. The
 SRAM figure is the fakeram Liberty's own.
 
-The top's sign-off power run, which also feeds its IR check, gives 134.9 mW
+The top's sign-off power run, which also feeds its IR check, gives 135.9 mW
 at full load. It counts each slice as a macro with the 22.42 mW of the
 slice's own run, and adds 6 mW to each 256x128 and 4 mW to each 256x64 table
 SRAM for the access current that the Liberty leaves out (3.5 mW to each slice
@@ -292,21 +301,27 @@ the make target that wrote it, its checksum and the commit in
 Open items
 ----------
 
-The design does not pass sign-off. The thirteenth build, the last, is a
-recorded ``make signoff`` at commit 08dda8e (run record "Thirteenth build:
-make signoff at 08dda8e"), which built both levels and ran both sign-offs
-without a hand step. The slice passes sign-off
-there. The top's sign-off passes every check but ``slack``: hold at FF,
-data and clock slew, DRC, LVS and IR drop (1.954% for the top's share) among
-them. The figures above are the ninth build's unless they name another.
-Each miss stands in ``signoff/pending`` with its figure:
+The design does not pass sign-off. The thirteenth build, the last, built
+both levels and ran both sign-offs without a hand step. The slice passes
+sign-off there. The top's sign-off ends ``SIGNOFF FAIL`` on ``slack`` alone,
+and the other 28 checks that apply pass, hold at FF, data and clock slew,
+DRC, LVS and IR drop (1.954% for the top's share) among them. Each miss stands in
+``signoff/pending`` with its figure:
 
 - ``atc_top:slack``: setup -1.62 ps at SS on one endpoint (a slice's walk
   field through the walker arbiter's merge and a hold cell), and hold
   -0.99 ps at SS in both modes on one port capture (``rx_req_tag[4]``).
+- ``flat-timing``: across both levels at SS in ``func``, setup -5.2 ps on two
+  endpoints, both on the partition boundary (the worst from the lookup
+  arbiter into ``u_slice3``), and hold -7.5 ps on four port captures of the
+  ingress skid buffers (the worst ``rx_req_tag[4]`` again). In ``shift`` hold
+  is -0.2 ps.
 - ``port-wires``: every port cell stands at the spine edge, but one north
   port wire (``rx_rsp_attr[1]``) runs on M4 and M5 up the channel between
   the upper partitions instead of M7 over a partition.
+
+Quarter load passes at 39.7% of full load, only 0.3 points under its limit
+of 40%.
 
 The top's LEF and Liberty views were last written from the twelfth build
 (slow corner only), and ``make handoff`` has not been run on the

@@ -28,9 +28,14 @@ M8 and M9 carry only power. The sizing parameter is ``MISSQ_DEPTH`` of
 Each walk entry costs about 510 cells, and synthesis gave 17,893, 19,849 and
 22,000 cells a slice at depths 8, 12 and 16 (run record "Slice size against the
 miss-queue depth"). Depth 16 comes nearest the planned 24,000 and is the value
-in force, so the planned partition size is corrected to about 22,000 cells.
-The top has about 22,600 cells of its own against the planned 16,000, mostly
-the two ingress pipes, the queues and the 1,180 bus flops.
+in force. In the thirteenth build the slice synthesized to 22,495 cells
+(macros not counted), so the planned partition size is corrected to 22,500
+cells. Its final layout holds 30,112 placed cells, with the scan flops,
+repair, the clock tree and hold cells. The top synthesized to 28,743 cells of
+its own against the planned 16,000 (40,371 placed on its final layout),
+mostly the two ingress pipes, the queues and the 1,180 bus flops. About 4,600
+of them are the two-way select in front of every queue entry bit that the
+late queue store added (run record "Top: the tenth build").
 
 Translation
 -----------
@@ -144,7 +149,10 @@ Pipeline and cycle table
 Latency counts clock edges from the edge that accepts a request (e0) to the
 first edge at which the engine can sample ``*_rsp_valid``. A hit without
 contention takes 12 edges, the limit. A request that fails a check is written
-into the port's fault queue at e5, answered at e6, and takes 7.
+into the port's fault queue at e5, answered at e6, and takes 7. In the
+thirteenth build the sign-off bench measured 12 (``FIGURE
+hit_latency_cycles``) on the RTL and in four gate-level runs of the top's
+final netlist.
 
 ==== ========== ===============================================================
 edge unit       registered at this edge
@@ -210,7 +218,9 @@ register of its port, and the pipe stalls while the spill register is
 occupied. The stall therefore depends on registers alone. A slice accepts at most one lookup per cycle and picks between
 the two ports' heads by round robin, so a lost arbitration holds only that
 queue. Two translations per cycle are sustained on uniformly hashed pages
-(1.997 per cycle predicted at a depth of two, goal at least 1.98).
+(1.997 per cycle predicted at a depth of two, goal at least 1.98). The same
+build's sign-off bench measured 1.9973 on the RTL (``FIGURE
+hit_translations_per_cycle``).
 
 Every slice has an output queue for each port. A slice takes a lookup of a port
 only while that port's queue has room for every lookup of that port already
@@ -444,8 +454,11 @@ the gate's enable taken as the group's enable or the reset. Yosys's clock
 gating leaves such groups out, and at the top 575 flops were then clocked in
 every cycle (0.81 mW of the 19.8 mW at quarter load in the seventh build's
 power run), 439 of them the register block's counters and staging registers.
-The partition in its current build was synthesized without this step, so
-its own groups of that kind stay ungated until its next build.
+The partition is still synthesized without this step. A slice build with it
+(run record "Slice: reset-over-enable gating, and the ECO's pins without
+access point") gated 65 more flops, but its balance buffers ahead of the
+gates raised the slice's clock power at full load from 1.270 to 1.544 mW,
+and it missed setup by 22.0 ps at sign-off, so it was not taken.
 
 The tree builder gives clock gates and free registers separate trees and
 balances them only coarsely. The first slice tree left 99 to 117 ps between
@@ -491,6 +504,27 @@ Delaying a gated branch ahead of its gate also gives the gate's enable more
 time. The buffers step in about 30 ps, so branch means stay within one step
 plus 6 ps of each other.
 
+Skew within ``clk`` is budgeted as 30 ps inside a partition, 40 ps in the top
+and 30 ps across the boundary, 100 ps in all. The flat skew script measured
+the split on the thirteenth build at SS in ``func``:
+
+================================== ====== ========
+share                              budget measured
+================================== ====== ========
+spread inside a slice              30 ps  48.3 ps
+spread of the top's registers      40 ps  59.5 ps
+boundary, slices' mean to top's    30 ps  9.9 ps
+flat, top and four slices          100 ps 65.9 ps
+================================== ====== ========
+
+Both levels' spreads are over their shares, but the boundary uses 9.9 ps of
+its 30 ps, so the flat skew passes. The slice's latency from its clock pin
+is 417.1 ps at SS, 296.5 ps at TT and 228.1 ps at FF (the latency files
+beside its views), and the top's registers are clocked 895.1 ps after the
+``clk`` pin on average at SS. Each slice's mean lies 0.4 to 17.9 ps ahead of
+the top's. The SRAM clock pins arrive between 8.8 ps before and 55.7 ps after
+the registers' mean, the latest at the top's table SRAMs.
+
 Scan
 ----
 
@@ -506,46 +540,50 @@ inverts.
 level     chain clock     flops                  ports
 ========= ===== ========= ====================== ===================
 slice     0-3   clk       1,501 to 1,502         ``scan_in/out[3:0]``
-top       0-3   clk       1,804                  ``scan_in/out[3:0]``
+top       0-3   clk       1,806 to 1,807         ``scan_in/out[3:0]``
 top       4     cfg_clk   152                    ``scan_in/out[4]``
 top       5-20  slice clk slice chain and 2      ``scan_in/out[20:5]``
 ========= ===== ========= ====================== ===================
 
-The slice figures are those of the third slice, the top's those of its
-seventh build.
+The figures are those of the thirteenth build.
 
 A slice chain meets its top ports through a register at each end, which the
 flow keeps as a plain flop, so a top chain from 5 to 20 is its slice chain plus
 two. The ports' budget counts from the top's registers, and the slice's chain
 ends lie one partition latency later.
 
-A slice has 6,005 flops, so its chains are about 1,500 long, half again the
-plan's 1,000, with the 21 scan ports of the top kept. The top's own chains
-grew to 1,804 with the return arbiters' holding registers. A shift of every
-chain takes 1,804 cycles, 18.0 us at 100 MHz. No chain ends on a synchronizer's
-first stage: the stitch moves such a flop one place inward. Each chain ends
-on a flop that the synchronous reset clears, so that a scan output is known
-after reset outside shift. A strip without such a flop takes the nearest one
-from another chain. The scan outputs
-are tied low in the RTL and reach their ports through buffers, and the stitch
-hangs the chain's last flop on the first of them.
+A slice has 6,006 flops, so its chains are about 1,500 long, half again the
+plan's 1,000, with the 21 scan ports of the top kept. The top's own four
+chains hold 7,225 flops. A shift of every chain takes 1,807 cycles, 18.1 us
+at 100 MHz. No chain ends on a synchronizer's first stage: the stitch
+moves such a flop one place inward. Each chain ends on a flop that the
+synchronous reset clears, so that a scan output is known after reset outside
+shift. A strip without such a flop takes the nearest one from another chain.
+The scan outputs are tied low in the RTL and reach their ports through
+buffers, and the stitch hangs the chain's last flop on the first of them.
 
 Floorplan
 ---------
 
-- Die 365.9 x 338.9 um. Partition core 173.7 x 116.1 um, sized for 53%
-  utilization on the final layout, counted as standard cells, taps and macros
-  over the core. The floorplan script sizes it from the synthesized cell area
-  times 1.40, the growth from synthesis to the routed slice in the first pass
-  (scan flops, repair, the tree and hold buffers). Placement stands about 8%
-  below the final figure.
+The measured figures in this section are those of the thirteenth build.
+
+- Die 365.85 x 338.85 um. Partition 175.824 x 118.26 um with a core of
+  173.664 x 116.1 um, sized for 53% utilization on the final layout, counted
+  as standard cells, taps and macros over the core. The floorplan script
+  sizes it from the synthesized cell area times 1.40, the growth from
+  synthesis to the routed slice in the first pass (scan flops, repair, the
+  tree and hold buffers). It read 3,533 um2 of cells and 5,618 um2 of
+  macros. The utilization check measured 51.6% on the final layout (window
+  50 to 56%) and 48.8% on the placed database.
 - Upper row NW (R0) and NE (MY), lower row SW (MX) and SE (R180). Partition pins
   are on the spine-facing edge, grouped by interface, toward the die's vertical
-  centre line. The gaps between NW and NE and between SW and SE are 12 um and
-  carry the clock trunks.
-- The spine, about 100 um tall, holds the tx ingress and its two macros in the
-  west half, the rx ingress in the east half, and the crossbar, walker arbiter,
-  invalidation, register block and root gates at the centre.
+  centre line. The gaps between NW and NE and between SW and SE are 12 um
+  (11.928 um as the utilization check measures them) and carry the clock
+  trunks.
+- The spine, 100.17 um tall between the partition rows, holds the tx ingress
+  and its two macros in the west half, the rx ingress in the east half, and
+  the crossbar, walker arbiter, invalidation, register block and root gates
+  at the centre.
 - North and south port wires cross a partition on M7 alone, where no
   repeater can stand, so the first cell of each port stands at the spine's
   edge under its pin. Every such pin stands at least one channel width (12 um)
@@ -556,10 +594,16 @@ Floorplan
   the clock trunks. In the eighth build
   ``cfg_addr[3]`` to ``cfg_addr[7]``, whose pins stood 4 um from that channel,
   ran up it on M3 with slews up to 387 ps (limit 320).
+- All 675 port cells stand within 5 um of the spine edge, and every north
+  and south port wire crosses on M7 but ``rx_rsp_attr[1]``, which runs on M4
+  and M5 up the channel between the upper partitions (x 188.2 um). Where the
+  request and response rows of a port meet, the two rows overlap by 8 to 9
+  um and their pins interleave as close as 0.128 um.
 - The DMA write-data bus runs west to east on M4 and M6 (M6 alone over macros).
   Stage 1 sits in the west quarter and stage 2 in the east quarter.
 - In the partition the four macros stand on the far edge in two back-to-back
-  pairs, pins facing the logic, the tag pair nearer the pins.
+  pairs, pins facing the logic, the tag pair nearer the pins. The channel
+  between the frame pair and the tag pair measures 11.954 um.
 
 Partition port budgets
 ----------------------
@@ -644,6 +688,12 @@ slice's ready                                  per slice
 register's clock gate                          ``fill_ready``
 =================================== ========== ===============================
 
+A fairness assertion in the return arbiter (a waiting requester is passed
+over at most four times) came in with its bench case at commit b6667b7 and
+was taken out again at 8fa6a13. Synthesis of the RTL with it mapped the top
+differently (25,033 cells against 24,848 without it, the same flops), and
+the seventh top build had been made from the RTL without it. The bench case stays.
+
 The sign-off run of the eighth top build's second ECO database (run records,
 eighth top build's ECO) gave the reason for the next top change:
 
@@ -682,9 +732,12 @@ then. The entries' write enables and the spill register's enable then depend
 on registers and the hash alone, and ``lkp_ready`` reaches only the queues'
 pointers and flags, which are plain flops. The fault queue's push is written
 from its own full flag, which it always was in effect, so that it carries no
-slice pop either. The order of requests and the cycle at which each reaches
-its slice are unchanged, and ``hit_stream`` gives 1.9943 translations per
-cycle before and after.
+slice pop either. That came as a change of its own (commit 80ba0da), because
+reading the first change against this section showed that the slice queues'
+room term still carried ``lkp_ready`` into the fault queue's entry gates.
+The order of requests and the cycle at which each reaches its slice are
+unchanged, and ``hit_stream`` gives 1.9943 translations per cycle before and
+after.
 
 A root gate now opens one edge later for a fill or an invalidation than it
 did, still one edge before the slice takes it, and at the same edge for a
@@ -741,3 +794,8 @@ bit gave before, in every cycle, which an assertion in the arbiter checks.
 The arbitration order and the cycle at which each lookup reaches its slice
 are unchanged, and ``hit_stream`` gives 1.9973 translations per cycle. The
 top's 16 bench items, coverage and mutants pass on the changed RTL.
+
+No RTL change followed commit be7aa1f. The twelfth and thirteenth builds
+(run records "Twelfth build: make signoff at one commit" and "Thirteenth
+build: make signoff at 08dda8e") were made from that RTL, and their timing misses were worked on in
+the flow and the ECO alone.
