@@ -62,17 +62,36 @@ signoff-top: top-final top-bumps
 own-checks: scan-flush-slice scan-flush-top reset-sim sram-enable-check power-ratio power-breakdown \
   flat-timing flat-skew slvt-share utilization ir-sum floorplan-check port-wires-check
 
+# The netlist simulations run beside the sign-off runs, and the checks that
+# read the top's sign-off results run side by side after it, each group in
+# its own order: the power checks share their simulations, and flat skew
+# reuses flat timing's sessions.
+signoff_after_top = "sram-enable-check power-ratio power-breakdown" "flat-timing flat-skew" \
+  "slvt-share utilization ir-sum floorplan-check port-wires-check"
+
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory -k slice-final slice-abstract || { status=1; echo "signoff: slice build failed"; }; \
 	mkdir -p build/signoff; \
 	$(SIGNOFF) run signoff/atc_slice.toml -j $(SIGNOFF_SLICE_CORES) $(SIGNOFF_FLAGS) > build/signoff/atc_slice.out 2>&1 & slice_run=$$!; \
+	$(MAKE) --no-print-directory -k scan-flush-slice > build/signoff/checks-slice.out 2>&1 & slice_checks=$$!; \
 	$(MAKE) --no-print-directory -k top-final top-bumps || { status=1; echo "signoff: top build failed"; }; \
+	$(MAKE) --no-print-directory -k scan-flush-top reset-sim > build/signoff/checks-netlist.out 2>&1 & netlist_checks=$$!; \
 	wait $$slice_run || { status=1; echo "signoff: signoff-slice failed"; }; \
 	cat build/signoff/atc_slice.out; \
-	for step in signoff-top own-checks; do \
-	  $(MAKE) --no-print-directory -k $$step || { status=1; echo "signoff: $$step failed"; }; \
+	$(MAKE) --no-print-directory -k signoff-top || { status=1; echo "signoff: signoff-top failed"; }; \
+	wait $$slice_checks || { status=1; echo "signoff: slice checks failed"; }; \
+	wait $$netlist_checks || { status=1; echo "signoff: netlist checks failed"; }; \
+	cat build/signoff/checks-slice.out build/signoff/checks-netlist.out; \
+	pids=; group=0; \
+	for steps in $(signoff_after_top); do \
+	  group=$$((group + 1)); \
+	  $(MAKE) --no-print-directory -k $$steps > build/signoff/checks-$$group.out 2>&1 & pids="$$pids $$!"; \
 	done; \
+	for pid in $$pids; do \
+	  wait $$pid || { status=1; echo "signoff: own checks failed"; }; \
+	done; \
+	cat build/signoff/checks-[0-9].out; \
 	exit $$status
 
 clean:

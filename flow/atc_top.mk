@@ -130,5 +130,8 @@ export TNS_END_PERCENT = 10
 # Extra setup margin, in ps, on paths captured across a slice's edge (flat
 # timing against the slice's view, seventh build).
 export ATC_ECO_BOUNDARY_MARGIN = 22
+# Least hold uncertainty, in ps, added at the clk port captures: flat timing's
+# port reference against sign-off's (thirteenth build).
+export ATC_ECO_FLAT_PORT_OFFSET = 7
 
 include $(ATC_ROOT)/flow/orfs_extra.mk

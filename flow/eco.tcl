@@ -207,12 +207,17 @@ foreach corner {slow typical fast} {
 # DATABASE AND PARASITICS
 # The constraints are read after the parasitics, since the port budgets count
 # from the registers' mean clock arrival as timed when they are read.
-# A second pass on the routed result (ATC_ECO_PASS=slew) reads the slews of
-# the ECO's own routes and swaps only the drivers that stay over the aim. The
-# first pass's reroute of nearby nets took two of them from 267 and 278 ps to
-# 331.7 and 327.0 ps at sign-off (twelfth build), which no aim read before
-# routing foresaw. It leaves the tree, repair and hold as they are.
-set slew_pass [expr {[env_var_exists_and_non_empty ATC_ECO_PASS] && $::env(ATC_ECO_PASS) eq "slew"}]
+# A second pass on the routed result (ATC_ECO_PASS=routed) reads the ECO's
+# own routes, swaps the drivers that stay over the slew aim and repairs what
+# is left of setup and hold with small margins. The first pass's reroute of
+# nearby nets took two slews from 267 and 278 ps to 331.7 and 327.0 ps at
+# sign-off (twelfth build), and left setup at -1.6 ps behind a tree-stage
+# HB4xp67 and hold at -1.0 ps at SS on a port capture (thirteenth build),
+# which nothing read before routing foresaw. It leaves the tree as it is.
+set routed_pass [expr {[env_var_exists_and_non_empty ATC_ECO_PASS] && $::env(ATC_ECO_PASS) eq "routed"}]
+if {[env_var_exists_and_non_empty ATC_ECO_PASS] && !$routed_pass} {
+  utl::error FLW 107 "eco: unknown pass $::env(ATC_ECO_PASS)"
+}
 set eco_in [file join $::env(RESULTS_DIR) $::env(ATC_ECO_IN)]
 set eco_out [file join $::env(RESULTS_DIR) $::env(ATC_ECO_OUT)]
 read_db $eco_in
@@ -307,7 +312,7 @@ proc atc_eco_mode_figures {label database spef} {
 }
 
 set clock_pins [atc_eco_figures before]
-if {!$slew_pass} {
+if {!$routed_pass} {
   atc_eco_mode_figures before $eco_in $::env(OBJECTS_DIR)/eco_before.spef
 }
 
@@ -420,11 +425,16 @@ set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
 # net keeps its extracted parasitics.
 est::set_parasitics_src placement
 
+# The top's ECO keeps the upper channel closed below M7, as the flow's global
+# route does, so that no rerouted port wire climbs it.
+source [file join [file dirname [info script]] top_channels.tcl]
+
 # Every incremental global route names its report. Without one, it wrote
 # reports under stray names into the working folder.
 set congestion_report $::env(REPORTS_DIR)/eco_congestion.rpt
 
-if {!$slew_pass} {
+set split_sinks {}
+if {!$routed_pass} {
   # CLOCK PINS
   # A leaf whose sinks see too slow an edge is split in two by location. The
   # copy of its driver, a buffer or a clock gate, hangs on the same input nets
@@ -553,7 +563,7 @@ global_route -start_incremental -congestion_report_file $congestion_report
 # came out a little slower: the slice's ECO of commit bcca4ff left 4 pins at
 # up to 326.7 ps at SS after routing (limit 320, 2% over). Repair aims 10%
 # inside the limit.
-if {!$slew_pass} {
+if {!$routed_pass} {
   repair_design -slew_margin 10 -verbose
 }
 
@@ -654,175 +664,189 @@ global_connect
 atc_eco_legalize
 global_route -end_incremental -congestion_report_file $congestion_report
 
-if {!$slew_pass} {
-  # TIMING
-  # Sizing goes first; buffering follows only where sizing leaves a miss.
-  # Buffers are never removed, because removing one beside a top port stopped
-  # the incremental router (GRT-0703), whose routes do not reach the pins that
-  # lie half outside the die.
-  # The eighth build's first ECO, routed afresh, ended 12.7 ps under its own
-  # figure on a slice-edge path (u_slice0/rx_rsp_valid), so the setup margin
-  # covers a route that differs from the guides by that much.
-  set setup_margin 13                 ;# ps
-  set hold_margin 4                   ;# ps, the most by which hold here reads over sign-off
-  global_route -start_incremental -congestion_report_file $congestion_report
+# TIMING
+# Sizing goes first; buffering follows only where sizing leaves a miss.
+# Buffers are never removed, because removing one beside a top port stopped
+# the incremental router (GRT-0703), whose routes do not reach the pins that
+# lie half outside the die.
+# The eighth build's first ECO, routed afresh, ended 12.7 ps under its own
+# figure on a slice-edge path (u_slice0/rx_rsp_valid), so the first pass's
+# setup margin covers a route that differs from the guides by that much.
+# The routed pass times extracted routes and reroutes only the few nets it
+# changes, so a small margin is enough there.
+set setup_margin [expr {$routed_pass ? 3 : 13}]   ;# ps
+set hold_margin 4                   ;# ps, the most by which hold here reads over sign-off
+global_route -start_incremental -congestion_report_file $congestion_report
 
-  # The slice's timing view carries derated check arcs, and the top then reads
-  # its outputs within 4 ps of flat timing (ninth build). A capture inside a
-  # slice still reads up to 22 ps better in the view than flat, since the view
-  # assumes a sharp edge at its data pins where the top's wires give 120 ps at
-  # SS. While setup is repaired, the slices' own clock pins carry that much
-  # more uncertainty. Hold repair sees the constraints as read.
-  set boundary_clock_pins {}
-  if {[env_var_exists_and_non_empty ATC_ECO_BOUNDARY_MARGIN]} {
-    set boundary_margin $::env(ATC_ECO_BOUNDARY_MARGIN)
-    set clock_uncertainty 27          ;# ps, setup uncertainty of clk
-    set slices [get_cells -quiet u_slice?]
-    set boundary_clock_pins [get_pins -of_objects $slices -filter "name == clk"]
-    set_clock_uncertainty -setup [expr {$clock_uncertainty + $boundary_margin}] $boundary_clock_pins
-    utl::info FLW 81 "eco: [llength $boundary_clock_pins] slice clock pins, $boundary_margin ps more setup uncertainty"
-  }
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
-    -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -verbose
-  if {[llength $boundary_clock_pins] > 0} {
-    unset_clock_uncertainty -setup $boundary_clock_pins
-  }
-
-  # Hold repair times the split leaf nets from their Steiner estimates. In the
-  # ninth build's ECO an endpoint on such a net read 4 ps at fast and -7.8 ps
-  # once routed, so their registers carry that much more hold uncertainty.
-  set clock_hold_uncertainty 8        ;# ps, hold uncertainty of both clocks
-  set split_hold_margin 12            ;# ps
-  set split_clock_pins [lmap iterm $split_sinks {
-    get_pins [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-  }]
-  if {[llength $split_clock_pins] > 0} {
-    set_clock_uncertainty -hold [expr {$clock_hold_uncertainty + $split_hold_margin}] $split_clock_pins
-  }
-
-  # In shift mode OpenSTA passes no clock edge through a gate whose SE is held
-  # at 1, so the port budgets there count from the ungated register nearest the
-  # mean of the ungated registers. Flat timing's reference for cfg_clk at SS sat
-  # 21 ps ahead of sign-off's in func (u_cfg_port.held_data[6] at -9.3 ps,
-  # ninth build). Registers that input ports reach carry the difference between
-  # the two references as hold uncertainty, each clock its own.
-  proc atc_eco_gated {pin} {
-    set iterm [sta::sta_to_db_pin $pin]
-    for {set depth 0} {$depth < 32} {incr depth} {
-      set driver ""
-      foreach other [[$iterm getNet] getITerms] {
-        if {[$other isOutputSignal]} {
-          set driver [$other getInst]
-        }
-      }
-      if {$driver eq ""} {
-        return 0
-      }
-      if {[string match ICG* [[$driver getMaster] getName]]} {
-        return 1
-      }
-      set iterm [$driver findITerm A]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        return 0
-      }
-    }
-    return 0
-  }
-
-  # The register nearest the mean at every corner, as the SDC picks it.
-  proc atc_eco_reference {pins} {
-    set means {}
-    dict for {pin corners} $pins {
-      dict for {corner time} $corners {
-        dict lappend means $corner $time
-      }
-    }
-    set means [dict map {corner times} $means {expr {[tcl::mathop::+ {*}$times] / [llength $times]}}]
-    set best ""
-    dict for {pin corners} $pins {
-      set off 0.0
-      dict for {corner time} $corners {
-        set off [expr {max($off, abs($time - [dict get $means $corner]))}]
-      }
-      if {$best eq "" || $off < $best_off} {
-        set best $pin
-        set best_off $off
-      }
-    }
-    return $best
-  }
-
-  set port_hold_pins {}
-  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
-    set ungated [dict filter $pins script {pin corners} {expr {![atc_eco_gated $pin]}}]
-    if {[dict size $ungated] == 0} {
-      continue
-    }
-    set flow_reference [dict get $pins [atc_eco_reference $pins]]
-    set shift_reference [dict get $pins [atc_eco_reference $ungated]]
-    set shift_offset 0.0
-    dict for {corner time} $flow_reference {
-      set shift_offset [expr {max($shift_offset, [sta::time_sta_ui [expr {$time - [dict get $shift_reference $corner]}]])}]
-    }
-    if {$shift_offset <= 0.0} {
-      continue
-    }
-    set captures {}
-    foreach path [find_timing_paths -from [all_inputs] -path_delay min -slack_max [expr {$hold_margin + $shift_offset}] \
-                    -group_path_count 100000 -endpoint_path_count 1] {
-      if {[get_name [get_property $path endpoint_clock]] eq $clock} {
-        lappend captures [get_property $path endpoint_clock_pin]
-      }
-    }
-    set captures [lsort -unique $captures]
-    if {[llength $captures] > 0} {
-      set_clock_uncertainty -hold [expr {$clock_hold_uncertainty + $shift_offset}] $captures
-      lappend port_hold_pins {*}$captures
-    }
-    utl::info FLW 95 [format "eco: %s shift-mode reference %.1f ps ahead, %d port captures get that much hold uncertainty" \
-      $clock $shift_offset [llength $captures]]
-  }
-
-  repair_timing -hold -hold_margin $hold_margin -verbose
-
-  # DELAY CELLS ON SETUP PATHS
-  # A delay cell that hold repair put at a capture pin before routing can sit
-  # on a path that misses setup once routed, and repair may not resize it,
-  # since the delay cells are dont-use. In the twelfth build two HB4xp67 ended
-  # paths at -16.6 ps. Each delay cell whose output misses the setup margin is
-  # stepped down to the next shorter delay while its hold slack, with the
-  # margins above still set, stays over the hold margin at every corner.
-  set delay_cells {HB4xp67 HB3xp67 HB2xp67 HB1xp67}
-  set shortened 0
-  foreach inst [$block getInsts] {
-    if {![regexp {^(HB[1-4]xp67)_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> size threshold]} {
-      continue
-    }
-    set pin [get_pins [string map {[ \\[ ] \\]} [$inst getName]]/Y]
-    set step [lsearch -exact $delay_cells $size]
-    while {$step < [llength $delay_cells] - 1 && [get_property $pin slack_max] < $setup_margin} {
-      set master [$inst getMaster]
-      incr step
-      $inst swapMaster [[ord::get_db] findMaster [lindex $delay_cells $step]_ASAP7_75t_$threshold]
-      if {[get_property $pin slack_min] < $hold_margin} {
-        $inst swapMaster $master
-        break
-      }
-      incr shortened
-      utl::info FLW 103 [format "eco: %s now %s, setup %.1f ps, hold %.1f ps" [$inst getName] \
-        [lindex $delay_cells $step] [get_property $pin slack_max] [get_property $pin slack_min]]
-    }
-  }
-  utl::info FLW 104 "eco: $shortened delay cell steps taken on setup paths"
-
-  if {[llength $split_clock_pins] + [llength $port_hold_pins] > 0} {
-    unset_clock_uncertainty -hold [concat $split_clock_pins $port_hold_pins]
-  }
-  global_connect
-  atc_eco_legalize
-  global_route -end_incremental -congestion_report_file $congestion_report
+# The slice's timing view carries derated check arcs, and the top then reads
+# its outputs within 4 ps of flat timing (ninth build). A capture inside a
+# slice still reads up to 22 ps better in the view than flat, since the view
+# assumes a sharp edge at its data pins where the top's wires give 120 ps at
+# SS. While setup is repaired, the slices' own clock pins carry that much
+# more uncertainty. Hold repair sees the constraints as read.
+set boundary_clock_pins {}
+if {[env_var_exists_and_non_empty ATC_ECO_BOUNDARY_MARGIN]} {
+  set boundary_margin $::env(ATC_ECO_BOUNDARY_MARGIN)
+  set clock_uncertainty 27          ;# ps, setup uncertainty of clk
+  set slices [get_cells -quiet u_slice?]
+  set boundary_clock_pins [get_pins -of_objects $slices -filter "name == clk"]
+  set_clock_uncertainty -setup [expr {$clock_uncertainty + $boundary_margin}] $boundary_clock_pins
+  utl::info FLW 81 "eco: [llength $boundary_clock_pins] slice clock pins, $boundary_margin ps more setup uncertainty"
 }
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
+  -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -verbose
+if {[llength $boundary_clock_pins] > 0} {
+  unset_clock_uncertainty -setup $boundary_clock_pins
+}
+
+# Hold repair times the split leaf nets from their Steiner estimates. In the
+# ninth build's ECO an endpoint on such a net read 4 ps at fast and -7.8 ps
+# once routed, so their registers carry that much more hold uncertainty.
+set clock_hold_uncertainty 8        ;# ps, hold uncertainty of both clocks
+set split_hold_margin 12            ;# ps
+set split_clock_pins [lmap iterm $split_sinks {
+  get_pins [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}]
+if {[llength $split_clock_pins] > 0} {
+  set_clock_uncertainty -hold [expr {$clock_hold_uncertainty + $split_hold_margin}] $split_clock_pins
+}
+
+# In shift mode OpenSTA passes no clock edge through a gate whose SE is held
+# at 1, so the port budgets there count from the ungated register nearest the
+# mean of the ungated registers. Flat timing's reference for cfg_clk at SS sat
+# 21 ps ahead of sign-off's in func (u_cfg_port.held_data[6] at -9.3 ps,
+# ninth build). Registers that input ports reach carry the difference between
+# the two references as hold uncertainty, each clock its own.
+proc atc_eco_gated {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return 1
+    }
+    set iterm [$driver findITerm A]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      return 0
+    }
+  }
+  return 0
+}
+
+# The register nearest the mean at every corner, as the SDC picks it.
+proc atc_eco_reference {pins} {
+  set means {}
+  dict for {pin corners} $pins {
+    dict for {corner time} $corners {
+      dict lappend means $corner $time
+    }
+  }
+  set means [dict map {corner times} $means {expr {[tcl::mathop::+ {*}$times] / [llength $times]}}]
+  set best ""
+  dict for {pin corners} $pins {
+    set off 0.0
+    dict for {corner time} $corners {
+      set off [expr {max($off, abs($time - [dict get $means $corner]))}]
+    }
+    if {$best eq "" || $off < $best_off} {
+      set best $pin
+      set best_off $off
+    }
+  }
+  return $best
+}
+
+set port_hold_pins {}
+dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+  set ungated [dict filter $pins script {pin corners} {expr {![atc_eco_gated $pin]}}]
+  if {[dict size $ungated] == 0} {
+    continue
+  }
+  set flow_reference [dict get $pins [atc_eco_reference $pins]]
+  set shift_reference [dict get $pins [atc_eco_reference $ungated]]
+  set shift_offset 0.0
+  dict for {corner time} $flow_reference {
+    set shift_offset [expr {max($shift_offset, [sta::time_sta_ui [expr {$time - [dict get $shift_reference $corner]}]])}]
+  }
+
+  # Flat timing takes the budgets from the mean over the slices' registers
+  # too, which arrive about 10 ps ahead of the top's. Its reference for clk
+  # at SS stood 6.5 ps ahead of sign-off's (thirteenth build), where a port
+  # capture missed hold by 1.0 ps at sign-off and by 7.5 ps flat.
+  if {$clock eq "clk" && [env_var_exists_and_non_empty ATC_ECO_FLAT_PORT_OFFSET]} {
+    set shift_offset [expr {max($shift_offset, $::env(ATC_ECO_FLAT_PORT_OFFSET))}]
+  }
+  if {$shift_offset <= 0.0} {
+    continue
+  }
+  set captures {}
+  foreach path [find_timing_paths -from [all_inputs] -path_delay min -slack_max [expr {$hold_margin + $shift_offset}] \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    if {[get_name [get_property $path endpoint_clock]] eq $clock} {
+      lappend captures [get_property $path endpoint_clock_pin]
+    }
+  }
+  set captures [lsort -unique $captures]
+  if {[llength $captures] > 0} {
+    set_clock_uncertainty -hold [expr {$clock_hold_uncertainty + $shift_offset}] $captures
+    lappend port_hold_pins {*}$captures
+  }
+  utl::info FLW 95 [format "eco: %s shift-mode or flat reference %.1f ps ahead, %d port captures get that much hold uncertainty" \
+    $clock $shift_offset [llength $captures]]
+}
+
+# The routed pass keeps its setup margin while it delays paths, because no
+# later pass times them again.
+set hold_options [list -hold_margin $hold_margin]
+if {$routed_pass} {
+  lappend hold_options -setup_margin $setup_margin
+}
+repair_timing -hold {*}$hold_options -verbose
+
+# DELAY CELLS ON SETUP PATHS
+# A delay cell that hold repair put at a capture pin before routing can sit
+# on a path that misses setup once routed, and repair may not resize it,
+# since the delay cells are dont-use. In the twelfth build two HB4xp67 ended
+# paths at -16.6 ps. Each delay cell whose output misses the setup margin is
+# stepped down to the next shorter delay while its hold slack, with the
+# margins above still set, stays over the hold margin at every corner.
+set delay_cells {HB4xp67 HB3xp67 HB2xp67 HB1xp67}
+set shortened 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(HB[1-4]xp67)_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> size threshold]} {
+    continue
+  }
+  set pin [get_pins [string map {[ \\[ ] \\]} [$inst getName]]/Y]
+  set step [lsearch -exact $delay_cells $size]
+  while {$step < [llength $delay_cells] - 1 && [get_property $pin slack_max] < $setup_margin} {
+    set master [$inst getMaster]
+    incr step
+    $inst swapMaster [[ord::get_db] findMaster [lindex $delay_cells $step]_ASAP7_75t_$threshold]
+    if {[get_property $pin slack_min] < $hold_margin} {
+      $inst swapMaster $master
+      break
+    }
+    incr shortened
+    utl::info FLW 103 [format "eco: %s now %s, setup %.1f ps, hold %.1f ps" [$inst getName] \
+      [lindex $delay_cells $step] [get_property $pin slack_max] [get_property $pin slack_min]]
+  }
+}
+utl::info FLW 104 "eco: $shortened delay cell steps taken on setup paths"
+
+if {[llength $split_clock_pins] + [llength $port_hold_pins] > 0} {
+  unset_clock_uncertainty -hold [concat $split_clock_pins $port_hold_pins]
+}
+global_connect
+atc_eco_legalize
+global_route -end_incremental -congestion_report_file $congestion_report
 check_placement -verbose
 
 # CHANGES
@@ -897,9 +921,9 @@ foreach entry $all_boxes {
 set touched [lsort -unique $touched]
 utl::info FLW 80 "eco: $neighbours cells beside the changes, [llength $touched] nets to route again with theirs"
 utl::info FLW 73 "eco: $added cells added, $resized resized, $moved moved, [llength $touched] nets to route again"
-if {$slew_pass && $added + $resized + $moved == 0} {
+if {$routed_pass && $added + $resized + $moved == 0} {
   file copy -force $eco_in $eco_out
-  utl::info FLW 106 "eco: slew pass changed nothing, $eco_out is a copy of $eco_in"
+  utl::info FLW 106 "eco: routed pass changed nothing, $eco_out is a copy of $eco_in"
   exit
 }
 

@@ -467,6 +467,7 @@ def top_floorplan(block, slice_size, slice_clock_x, out_dir):
             x = clear_of_straps(x, step)
             tcl.add(f"place_pin -pin_name {{{name}}} -layer {layer} -location {{{snap(x, M7_PITCH, M7_OFFSET):.3f} {edge_y:.3f}}} -pin_size {{0.032 0.256}}")
             x += step
+        return x
 
     # Every north and south row starts one clearance outside a channel mouth
     # and walks away from it.
@@ -477,9 +478,10 @@ def top_floorplan(block, slice_size, slice_clock_x, out_dir):
     for port, sign, start in (("tx", -1, west_start), ("rx", 1, east_start)):
         requests = ports_matching(block, [f"{port}_req_"])
         responses = ports_matching(block, [f"{port}_rsp_"])
-        request_start = start + sign * (len(responses) * TOP_PIN_STEP + 4.0)
-        row(responses, start, sign * TOP_PIN_STEP, "M7", north)
-        row(requests, request_start, sign * TOP_PIN_STEP, "M7", north)
+        # The requests start where the responses ended, gaps under the
+        # supply straps included, or the two rows interleave.
+        response_end = row(responses, start, sign * TOP_PIN_STEP, "M7", north)
+        row(requests, response_end + sign * 4.0, sign * TOP_PIN_STEP, "M7", north)
 
     tcl.add("# south: clocks and resets in the centre channel, which carries the clock trunks")
     row(ports_matching(block, ["clk", "rst_n", "cfg_clk", "cfg_rst_n"]), centre - 2 * TOP_PIN_STEP, TOP_PIN_STEP, "M7", 0)

@@ -71,9 +71,9 @@ $(FLOW_STAMPS)/top-place.sha: flow/global_connect.tcl flow/scan_stitch.tcl flow/
 	$(content_stamp)
 $(FLOW_STAMPS)/top-cts.sha: $(CTS_INPUTS) flow/top_cts_pre.tcl flow/legalizer_reach.tcl FORCE
 	$(content_stamp)
-$(FLOW_STAMPS)/top-route.sha: flow/grt_pre.tcl flow/legalizer_reach.tcl flow/top_drt_pre.tcl FORCE
+$(FLOW_STAMPS)/top-route.sha: flow/grt_pre.tcl flow/top_channels.tcl flow/legalizer_reach.tcl flow/top_drt_pre.tcl FORCE
 	$(content_stamp)
-$(FLOW_STAMPS)/top-eco.sha: flow/eco.tcl flow/eco_orfs.mk flow/timing_report.tcl FORCE
+$(FLOW_STAMPS)/top-eco.sha: flow/eco.tcl flow/top_channels.tcl flow/eco_orfs.mk flow/timing_report.tcl FORCE
 	$(content_stamp)
 $(FLOW_STAMPS)/abstract.sha: flow/abstract.tcl FORCE
 	$(content_stamp)
@@ -187,10 +187,11 @@ $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/4_cts.odb $(FLOW_STAMPS)/top-rou
 	$(TOP_ORFS) do-route
 	rm -f $(TOP_RESULTS)/5_route.odb
 
-# The top's ECO takes a second pass on its own routes for data slew alone.
+# The top's ECO takes a second pass on its own routes for slew and for what
+# is left of setup and hold.
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(FLOW_STAMPS)/top-eco.sha
 	$(TOP_ORFS) ATC_ECO_OUT=5_4_eco.odb do-atc-eco
-	$(TOP_ORFS) ATC_ECO_IN=5_4_eco.odb ATC_ECO_OUT=5_route.odb ATC_ECO_PASS=slew do-atc-eco
+	$(TOP_ORFS) ATC_ECO_IN=5_4_eco.odb ATC_ECO_OUT=5_route.odb ATC_ECO_PASS=routed do-atc-eco
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb
 	$(TOP_ORFS) clean_finish

@@ -1,3 +1,6 @@
+# UPPER CHANNEL
+source [file join [file dirname [info script]] top_channels.tcl]
+
 # REPAIR BUFFER LIMIT
 # The stock repair stops at buffers for 20% of the instances (RSZ-0060), which
 # the top's hold repair reached after its first tree. Setup is repaired first,
