@@ -219,6 +219,8 @@ Own checks
 ----------
 
 ``make signoff`` runs them after the top's sign-off, one after the other.
+Those that had not finished when the session ended were run afterwards in
+the same clone, with the same commands (flat timing took 5 minutes).
 
 ==================== =========================================================
 check                result
@@ -239,10 +241,27 @@ port wires (routed)  fail, read by hand with the same script on the final
                      north and south port wire on M7 but ``rx_rsp_attr[1]``,
                      which runs on M4 and M5 up the channel between the
                      upper partitions (x 188.2 um, y 217 to 339 um)
+flat timing          fail, run after the make signoff in the same clone (the
+                     run had stopped with the session): func at SS, setup
+                     -5.2 ps on 2 endpoints (``u_slice3/e5_access[1]`` from
+                     the lookup arbiter, -5.22 ps; ``u_return_tx.held_frame
+                     [64]`` from ``u_slice1``, -0.25 ps), hold -7.5 ps on 4
+                     port captures (``rx_req_tag[4]`` into
+                     ``u_ingress_rx.skid_entry[1][4]``, then
+                     ``u_ingress_tx.skid_entry[0][14]`` -5.3 ps); shift hold
+                     -0.2 ps; FF passes
+flat skew            pass: 65.9 ps at SS in func (limit 100); slice 48.3 ps,
+                     top 59.5 ps, boundary 9.9 ps
+SLVT share           pass: slice 3.2%, top 3.5%, flat 3.3% (limit 35%)
+utilization          pass: slice 51.6%, widest channel 11.954 um
+IR sum               pass: VDD 2.631% at 1.25 times full load (top 2.443%,
+                     slice 0.189%), limit 3% a rail
 ==================== =========================================================
 
-Flat timing and skew,
-the SLVT share, utilization, the IR sum and make's own floorplan and port
-wire targets had not finished when this record was written. They are the
-next figures to read from this build. The quarter load ratio is again 0.3
-points under its limit, short of the two-point aim.
+The flat hold misses are the sign-off's port capture read against another
+reference. Flat timing takes the port budgets from the mean clock arrival
+over the top's and the slices' registers, and the slices' registers arrive
+9.9 ps ahead of the top's, so its reference at SS (830.4 ps in the hold
+report) stood 6.5 ps ahead of sign-off's (``u_ingress_rx.r3_rg_base[17]``,
+836.9 ps). Sign-off's -0.99 ps became -7.5 ps flat. The quarter load ratio
+is again 0.3 points under its limit, short of the two-point aim.

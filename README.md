@@ -25,7 +25,14 @@ sign-offs without a hand step. The slice passed sign-off
 and only `slack` failing: setup -1.62 ps on one endpoint (a slice's walk
 field through a tree-stage hold cell into the walker arbiter) and hold
 -0.99 ps at SS on one port capture (`rx_req_tag[4]`). Data slew, clocks,
-DRC, LVS and IR drop pass. Of the own checks that `make signoff` runs afterwards, scan flush at both levels, the reset simulation, the SRAM enable check and the power ratios (idle 8.4%, quarter load 39.7% of full load) passed. Flat timing and skew, SLVT share, utilization and IR sum had not finished when this status was written, and their rows below are the twelfth build's. Run by hand on this build, every port cell stands at the spine edge, and one north port wire runs in a channel. Every miss stands in
+DRC, LVS and IR drop pass. Of the project's own checks, scan flush at both
+levels, the reset simulation, the SRAM enable check, the power ratios (idle
+8.4%, quarter load 39.7% of full load), flat skew, SLVT share, utilization,
+IR sum and the placed floorplan pass. Flat timing misses setup by 5.2 ps
+across a slice edge and hold by 7.5 ps on port captures, and one north port
+wire runs in a channel. Flat timing, skew, SLVT share, utilization, IR sum
+and the port-wire check finished after the session in which the run was
+made, with the same commands in the same clone. Every miss stands in
 `signoff/pending` with its figure and cause.
 
 ## Targets and results
@@ -45,14 +52,14 @@ typical-only timing view, so paths through the SRAMs are estimates.
 | DRC, LVS, top | clean | pass | runs/thirteenth-build.rst |
 | IR drop, top share | 2.08% | VDD 1.954%, VSS 1.868% (worst instances and drop map: `make ir-map`, `runs/atc_top_ir_vdd.png`) | runs/thirteenth-build.rst |
 | IR drop, slice share | 0.32% | 0.159% | runs/thirteenth-build.rst |
-| IR drop, levels added | 3% at 1.25 times full load | VDD 2.631%, VSS 2.533% | `make ir-sum`, runs/twelfth-build.rst |
-| flat timing | closed | setup -16.6 ps (the top's paths), hold +0.1 ps | `make flat-timing`, runs/twelfth-build.rst |
-| flat clk skew | at most 100 ps | 65.1 ps | `make flat-skew`, runs/twelfth-build.rst |
+| IR drop, levels added | 3% at 1.25 times full load | VDD 2.631%, VSS 2.533% | `make ir-sum`, runs/thirteenth-build.rst |
+| flat timing | closed | setup -5.2 ps on 2 endpoints across a slice edge, hold -7.5 ps on 4 port captures, func at SS; FF passes | `make flat-timing`, runs/thirteenth-build.rst |
+| flat clk skew | at most 100 ps | 65.9 ps | `make flat-skew`, runs/thirteenth-build.rst |
 | idle and quarter-load power | 15% and 40% of full load | idle 8.4%, quarter load 39.7%; 48.56 mW of standard cells at full load | `make power-ratio`, `make power-breakdown`, runs/thirteenth-build.rst |
 | SRAM enables without an access | none, flat netlist | pass | `make sram-enable-check`, runs/thirteenth-build.rst |
-| SLVT share | at most 35% of cells | 3.1% flat (slice 3.2%, top 2.7%) | `make slvt-share`, runs/twelfth-build.rst |
-| partition utilization, channels | 53%, at most 12 um | 51.6%, 11.954 um | `make utilization`, runs/twelfth-build.rst |
-| north and south port wires | M7 over partitions, none in a channel, first cell at the spine's edge | every port cell within 5 um of the spine edge (675); every wire on M7 over the partitions but `rx_rsp_attr[1]`, which runs on M4 and M5 up the channel between the upper partitions | `check_floorplan.py --routed` by hand, runs/thirteenth-build.rst |
+| SLVT share | at most 35% of cells | 3.3% flat (slice 3.2%, top 3.5%) | `make slvt-share`, runs/thirteenth-build.rst |
+| partition utilization, channels | 53%, at most 12 um | 51.6%, 11.954 um | `make utilization`, runs/thirteenth-build.rst |
+| north and south port wires | M7 over partitions, none in a channel, first cell at the spine's edge | every port cell within 5 um of the spine edge (675); every wire on M7 over the partitions but `rx_rsp_attr[1]`, which runs on M4 and M5 up the channel between the upper partitions | `make port-wires-check`, runs/thirteenth-build.rst |
 | scan flush | every chain, both levels | pass: slice 4 chains, 6,006 flops; top 21 chains, 31,433 flops | `make scan-flush-slice`, `make scan-flush-top`, runs/thirteenth-build.rst |
 | reset simulation (Icarus) | no control output unknown | pass on both levels' RTL and netlists, 82 control outputs | `make reset-sim`, runs/thirteenth-build.rst |
 | hit translations per cycle | at least 1.98 | 1.9973 | bench `test=hit_stream` |
@@ -86,7 +93,7 @@ rumur (`apt-get install rumur`).
 | command | what it does |
 |---|---|
 | `make ci` | what CI runs: model and script tests, bench, mutants and coverage sign-off of both levels, the slice's flow check to global placement, the slice placed and held to its floorplan and scan targets, early sign-off of both levels |
-| `make signoff` | both levels from a clean checkout to GDS, ECOs included, `signoff run` at each level (the slice's beside the top's build), then the project's own checks; each step runs whatever the one before gave, and the target fails if any failed. `SIGNOFF_FLAGS=--record` records the run, and `SLICE_THREADS` and `TOP_THREADS` (8 unless set) give each level's flow threads, since a build repeats exactly only at the same count |
+| `make signoff` | both levels from a clean checkout to GDS, ECOs included, `signoff run` at each level (the slice's beside the top's build) and the project's own checks (the netlist simulations beside the sign-off runs, the rest after the top's sign-off, in three groups side by side); each step runs whatever the one before gave, and the target fails if any failed. `SIGNOFF_FLAGS=--record` records the run, and `SLICE_THREADS` and `TOP_THREADS` (8 unless set) give each level's flow threads, since a build repeats exactly only at the same count |
 | `make ir-map` | the top's worst IR drop instances on each rail and its VDD drop map (`runs/atc_top_ir_vdd.png`), from the sign-off run's voltages |
 | `make handoff`, `make handoff-readback` | both levels' database, GDS, LEF, Liberty (three corners), netlist, SPEF per corner and SDC per mode, with the IR, power and IR-sum reports and a manifest, in `build/handoff`; then each level's views read back into OpenROAD, OpenSTA and KLayout |
 | `make slice-final`, `make top-final` | each level to GDS |
