@@ -70,8 +70,10 @@ def commit():
     """HEAD of the checkout, and whether tracked files differ from it."""
     try:
         head = subprocess.run(["git", "rev-parse", "HEAD"], cwd=ROOT, capture_output=True, text=True, check=True)
-        changes = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], cwd=ROOT,
-                                 capture_output=True, text=True, check=True)
+        # A recorded sign-off run writes its figures into runs/, which no
+        # view is built from.
+        changes = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no", "--", ".", ":!runs"],
+                                 cwd=ROOT, capture_output=True, text=True, check=True)
     except (OSError, subprocess.CalledProcessError) as error:
         raise ManifestError(f"git could not name the commit ({error})")
     return head.stdout.strip(), bool(changes.stdout.strip())

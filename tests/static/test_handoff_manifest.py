@@ -1,6 +1,10 @@
+import shutil
+import subprocess
+import sys
+
 import pytest
 
-from static_helpers import run_script
+from static_helpers import ROOT, run_script
 
 LEVEL_FILES = ["{level}.odb", "{level}.gds", "{level}.v", "{level}.lef", "{level}_slow.lib", "{level}_typical.lib",
                "{level}_fast.lib", "{level}_SS.spef", "{level}_TT.spef", "{level}_FF.spef", "{level}_func.sdc",
@@ -73,3 +77,38 @@ def test_missing_folder_fails(tmp_path):
     status, lines = manifest(tmp_path / "none")
     assert status == 1
     assert lines[-1].startswith("handoff-manifest: FAIL (no folder")
+
+
+def checkout_with_script(tmp_path):
+    checkout = tmp_path / "checkout"
+    (checkout / "scripts").mkdir(parents=True)
+    (checkout / "runs").mkdir()
+    shutil.copy(ROOT / "scripts" / "handoff_manifest.py", checkout / "scripts")
+    (checkout / "runs" / "signoff.csv").write_text("run,figure\n")
+    (checkout / "flow.tcl").write_text("global_route\n")
+    for command in (["init", "-q"], ["add", "-A"],
+                    ["-c", "user.name=build", "-c", "user.email=build@localhost", "commit", "-q", "-m", "sources"]):
+        subprocess.run(["git", *command], cwd=checkout, check=True)
+    return checkout
+
+
+def strict_manifest(checkout, folder):
+    result = subprocess.run([sys.executable, str(checkout / "scripts" / "handoff_manifest.py"), str(folder)],
+                            cwd=checkout, capture_output=True, text=True, timeout=60)
+    return result.returncode, result.stdout.splitlines()
+
+
+def test_recorded_figures_leave_the_commit_valid(tmp_path, handoff):
+    checkout = checkout_with_script(tmp_path)
+    (checkout / "runs" / "signoff.csv").write_text("run,figure\nclosing,1\n")
+    status, lines = strict_manifest(checkout, handoff)
+    assert status == 0
+    assert lines[-1].startswith("handoff-manifest: PASS")
+
+
+def test_changed_source_fails(tmp_path, handoff):
+    checkout = checkout_with_script(tmp_path)
+    (checkout / "flow.tcl").write_text("global_route -verbose\n")
+    status, lines = strict_manifest(checkout, handoff)
+    assert status == 1
+    assert "tracked files differ from commit" in lines[-1]
