@@ -636,11 +636,16 @@ foreach line [split $text \n] {
     }
   }
 }
-set strongest {BUF BUFx24 INV INVx13}
+# A delay cell of the tree stage's hold repair can drive a long wire too
+# (hold11298, an HB4xp67 50 um from its loads, 339 ps at sign-off in the
+# fourteenth trial). It becomes the strongest buffer, and hold repair below
+# puts back at the capture what hold still needs.
+set strongest {BUF BUFx24 INV INVx13 HB BUFx24}
 set upsized 0
 foreach driver $slow_drivers {
   set master [[$driver getMaster] getName]
-  if {![regexp {^(BUF|INV)x[0-9a-z]+_ASAP7_75t_(R|L|SL)$} $master -> kind threshold]} {
+  if {![regexp {^(BUF|INV|HB)[1-4]?x[0-9a-z]+_ASAP7_75t_(R|L|SL)$} $master -> kind threshold]} {
+    utl::warn FLW 108 "eco: [$driver getName] ($master) drives a pin over the slew limit and is left as it is"
     continue
   }
   set stronger [dict get $strongest $kind]_ASAP7_75t_$threshold
