@@ -658,6 +658,100 @@ foreach driver $slow_drivers {
 }
 utl::info FLW 89 "eco: $upsized slow net drivers upsized"
 
+# SLICE DATA PINS
+# The slice's timing view has scalar setup and hold arcs at its data pins,
+# taken with the sharp edge of a BUFx4, so the time that the slice's input
+# cells lose to a slow edge shows only in flat timing. The boundary margin
+# above holds for about 120 ps at the pin. In the fourteenth trial
+# u_slice2/lkp_tag[0], driven by an AO21x1 at 274 ps, read +41.8 ps in the
+# view and -11.0 ps flat. The driver of a slice data pin slower than that
+# steps up in size, within its function and threshold, until the pin meets
+# that.
+set slice_pin_slew_target 120.0     ;# ps at slow
+set dont_use_patterns $::env(DONT_USE_CELLS)
+set slice_drivers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "atc_slice"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+      continue
+    }
+    set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq "NULL"} {
+      utl::error FLW 112 "eco: no timing pin for [$inst getName]/[[$iterm getMTerm] getName]"
+    }
+    sta::redirect_string_begin
+    report_slews -scenes slow -digits 2 $pin
+    set text [sta::redirect_string_end]
+    set slew 0.0
+    foreach {edge range} [lrange $text 1 end] {
+      set slew [expr {max($slew, [lindex [split $range :] 1])}]
+    }
+    if {$slew <= $slice_pin_slew_target} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {![$other isOutputSignal]} {
+        continue
+      }
+      set driver [$other getInst]
+      set master [$driver getMaster]
+      if {[$master isBlock] || [$master isSequential] || [$driver isDoNotTouch]
+          || ![regexp {^(.+?)x[0-9]+[a-z0-9]*_ASAP7_75t_(R|L|SL)$} [$master getName] -> function threshold]} {
+        utl::warn FLW 109 "eco: [$driver getName] ([$master getName]) drives [$inst getName]/[[$iterm getMTerm] getName] at [format %.0f $slew] ps and is left as it is"
+        continue
+      }
+      set candidates {}
+      foreach lib [[ord::get_db] getLibs] {
+        foreach candidate [$lib getMasters] {
+          set name [$candidate getName]
+          if {![regexp "^${function}x(\\d+)(p(\\d+))?\[a-z\]*_ASAP7_75t_$threshold\$" $name -> whole part fraction]} {
+            continue
+          }
+          set banned 0
+          foreach pattern $dont_use_patterns {
+            if {[string match $pattern $name]} {
+              set banned 1
+            }
+          }
+          if {!$banned} {
+            lappend candidates [list [expr {$whole + ($fraction eq "" ? 0.0 : "0.$fraction")}] $candidate]
+          }
+        }
+      }
+
+      # One size up at a time, until the pin meets the aim
+      set current [lsearch -exact -index 1 [lsort -real -index 0 $candidates] $master]
+      set steps [lrange [lsort -real -index 0 $candidates] [expr {$current + 1}] end]
+      if {$current < 0 || [llength $steps] == 0} {
+        utl::warn FLW 109 "eco: [$driver getName] ([$master getName]) drives [$inst getName]/[[$iterm getMTerm] getName] at [format %.0f $slew] ps and has no stronger size"
+        continue
+      }
+      set after $slew
+      foreach step $steps {
+        $driver swapMaster [lindex $step 1]
+        sta::redirect_string_begin
+        report_slews -scenes slow -digits 2 $pin
+        set text [sta::redirect_string_end]
+        set after 0.0
+        foreach {edge range} [lrange $text 1 end] {
+          set after [expr {max($after, [lindex [split $range :] 1])}]
+        }
+        if {$after <= $slice_pin_slew_target} {
+          break
+        }
+      }
+      incr slice_drivers
+      utl::info FLW 110 [format "eco: %s/%s %.0f ps, now %.0f ps with %s as %s (was %s)" [$inst getName] \
+        [[$iterm getMTerm] getName] $slew $after [$driver getName] [[$driver getMaster] getName] [$master getName]]
+    }
+  }
+}
+utl::info FLW 111 "eco: $slice_drivers slice data pin drivers upsized"
+
 # Input ports are left as they are. The wires from cfg_addr[3] to
 # cfg_addr[7] and fill_frame[17], whose pins lie under the lower slices, run
 # up the channel between them, where a hard placement blockage leaves no site
