@@ -295,8 +295,8 @@ the make target that wrote it, its checksum and the commit in
   budgets by the two registers' difference in arrival.
 - The Liberty views are written with the flow's constraints, which are
   neither ``func`` nor ``shift`` and keep the scan arcs.
-- No build has yet given all three Liberty views of ``atc_top``, and
-  ``make handoff`` has not been run on the last build (see the open items).
+- The top's abstract takes about 2 h 20 min a corner, most of it in the
+  derated check arcs, so the three corners are best run side by side.
 
 Open items
 ----------
@@ -323,9 +323,13 @@ DRC, LVS and IR drop (1.954% for the top's share) among them. Each miss stands i
 Quarter load passes at 39.7% of full load, only 0.3 points under its limit
 of 40%.
 
-The top's LEF and Liberty views were last written from the twelfth build
-(slow corner only), and ``make handoff`` has not been run on the
-thirteenth. The top's abstract takes about 2 h 20 min a corner.
+``make handoff`` has been run on the thirteenth build, with all three
+Liberty views of both levels, and ``make handoff-readback`` passed: the
+top's LEF read into OpenROAD as 365.850 x 338.850 um with 1,873 pins, each
+Liberty view into OpenSTA with 1,873 pins and 2,787 timing arc sets, and the
+GDS into KLayout. Its manifest names commit 08dda8e with local changes, the
+figures that the recorded sign-off run had written into ``runs/``. That
+hand-off is of a design that is not signed off.
 
 IR drop was analysed at full load only, the load that its limit is scaled
 from. No IR report exists for idle or quarter load.

@@ -67,6 +67,9 @@ thirteenth-build            top     GDS        -17.1     -53.5       +1.5     no
 thirteenth-build            slice   GDS        +9.8      0           +0.3     none      0      make signoff at 08dda8e, SIGNOFF PASS, recorded; as the twelfth
 thirteenth-build            top     global     -11.1     -20.4       -2.8     0         none   flow figures, as the trial; 46,254 cells
 thirteenth-build            top     GDS        -1.62     -1.6        -0.99    0         0      sign-off FAIL on slack alone, recorded; data slew 315.5 ps, IR 1.954%; 40,371 placed cells
+fourteenth-trials           top     ECO route  +4.0      0           +6.5     none      none   routed ECO pass on a copy of the thirteenth's first-pass ECO, one SS session; slew 315.4 ps
+fourteenth-trials           top     global     -3.34     -3.34       none     0         none   top from synthesis at dc91818 with the thirteenth slice; 676 port nets on M7
+fourteenth-trials           top     GDS        +4.82     0           +4.24    0         0      same run, sign-off FAIL on 3 slew pins at 338.9 ps (a delay cell); flat setup -11.0 ps
 =========================== ======= ========== ========= =========== ======== ========= ====== ==================
 
 From slice-first-route on, timing is sign-off's (extracted, propagated

@@ -265,3 +265,27 @@ over the top's and the slices' registers, and the slices' registers arrive
 report) stood 6.5 ps ahead of sign-off's (``u_ingress_rx.r3_rg_base[17]``,
 836.9 ps). Sign-off's -0.99 ps became -7.5 ps flat. The quarter load ratio
 is again 0.3 points under its limit, short of the two-point aim.
+
+Hand-off
+--------
+
+The top's abstract ran afterwards in the same clone, the three corners side
+by side at 2 threads each (22:54 to 01:48, under a machine shared with other
+runs). ``make handoff`` then wrote 34 files into ``build/handoff`` (the
+clone's make file predates ``make ir-map``). Its manifest first failed::
+
+  handoff-manifest: FAIL (tracked files differ from commit 08dda8ed2acc, so the commit does not name the sources)
+
+The only changed file was ``runs/signoff.csv``, into which the recorded
+sign-off run had written its figures. Commit ee61732 leaves ``runs/`` out of
+that test. The manifest of this clone was written with
+``--allow-modified`` and says so (``commit 08dda8e... with local changes``).
+``make handoff-readback`` passed at both levels::
+
+  lef: atc_top 365.850 x 338.850 um, 1873 pins, each with a shape (OpenROAD)
+  liberty slow: 1873 pins, 2787 timing arc sets (OpenSTA)
+  liberty typical: 1873 pins, 2787 timing arc sets (OpenSTA)
+  liberty fast: 1873 pins, 2787 timing arc sets (OpenSTA)
+  gds: atc_top 366.106 x 339.106 um, 231 cells, 48 layers (KLayout)
+  handoff-readback atc_top: PASS
+  handoff-readback atc_slice: PASS

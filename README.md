@@ -35,6 +35,13 @@ and the port-wire check finished after the session in which the run was
 made, with the same commands in the same clone. Every miss stands in
 `signoff/pending` with its figure and cause.
 
+Trials of the top after that run (`runs/fourteenth-trials.rst`, not
+recorded, with the thirteenth build's slice) took setup and hold to +4.82 ps
+and +4.24 ps at sign-off, put every north and south port wire on M7, and
+left three slew pins at 338.9 ps behind one delay cell and one flat setup
+path at -11.0 ps into a slice. The ECO rules for both (commits 965fc66 and
+3dd5381) have not yet been through a full run.
+
 ## Targets and results
 
 Figures come from the run at 08dda8e (`runs/thirteenth-build.rst`) unless a
@@ -100,4 +107,4 @@ rumur (`apt-get install rumur`).
 | `make sim` | the testbench locally with Verilator |
 | `make model` | the Murphi models (outside CI) |
 
-`.ci/run` installs what CI needs and calls `make ci`. A clean-clone run of `.ci/run` with an empty HOME took 21 minutes (1,268 s) at commit a79c433.
+`.ci/run` installs what CI needs and calls `make ci`. A clean-clone run of `.ci/run` with an empty HOME took 23 minutes (1,404 s) at commit ee61732, beside a build that held 10 cores.
