@@ -193,7 +193,12 @@ In its first pass the rule stepped 411 drivers up, among them::
 
   [INFO FLW-0110] eco: u_slice2/lkp_tag[0] 276 ps, now 155 ps with _36824_ as AO21x2_ASAP7_75t_R (was AO21x1_ASAP7_75t_R)
 
-TRIAL4
+The pass then found 29 endpoints under the setup margin (trial 2: 48),
+resized 25 cells and inserted 287 hold buffers (trial 2: 288). With the
+rule's swaps it changed 445 cells and moved 180, so 7,193 nets were routed
+again (trial 2: 2,666). A run at the flow's 10 threads from the same
+database followed. Neither had reached sign-off when this record was
+written.
 
 Not run
 -------
