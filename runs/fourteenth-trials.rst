@@ -184,6 +184,13 @@ tighter limit and swapped the cell::
 
 Neither the rest of that pass nor a sign-off ran on it.
 
+The rule also runs in the slice's ECO. The thirteenth build's slice ECO
+listed no slow driver after its repair (``FLW-0089: 0 slow net drivers
+upsized``), and its final layout has no pin over 288 ps at SS (read with the
+sign-off run's SS parasitics), so the rule would not change the slice that
+these trials take over. The slice data pin rule below needs ``atc_slice``
+instances and does nothing in the slice.
+
 Trial 4: the slice data pin rule
 --------------------------------
 
