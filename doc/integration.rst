@@ -65,7 +65,10 @@ DMA bus out ``dma_out_``     east   M4/M6 590  0.256 um per M4/M6 pair 450 ps ou
   ``rx_rsp_`` 200.9 to 254.7 um, ``rx_req_`` 246.4 to 311.4 um). Where the
   request and response rows of a port meet, they overlap by 8 to 9 um and
   their pins interleave, so that neighbouring pins there stand as little as
-  0.128 um (two M7 tracks) apart.
+  0.128 um (two M7 tracks) apart. Builds after the thirteenth place each
+  request row after its response row (``tx_req_`` 40.6 to 105.6 um,
+  ``rx_req_`` 259.2 to 324.2 um), with no two north pins closer than
+  0.512 um.
 - South: the clocks and resets sit at the centre (x 181.9 to 183.4 um), the
   fills and walks east of them (``fill_`` 200.9 to 247.5 um, ``miss_`` 248.0
   to 291.5 um), and the register port and test pins west of them (``cfg_``

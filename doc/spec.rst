@@ -598,7 +598,12 @@ The measured figures in this section are those of the thirteenth build.
   and south port wire crosses on M7 but ``rx_rsp_attr[1]``, which runs on M4
   and M5 up the channel between the upper partitions (x 188.2 um). Where the
   request and response rows of a port meet, the two rows overlap by 8 to 9
-  um and their pins interleave as close as 0.128 um.
+  um and their pins interleave as close as 0.128 um. The floorplan script
+  now starts each request row where its response row ends, so the next
+  build keeps every north pin at least 0.512 um from the next (``tx_req_``
+  40.6 to 105.6 um, ``rx_req_`` 259.2 to 324.2 um). The trials after the
+  thirteenth build also closed the channel between the upper partitions
+  below M7 for global routing, and all 676 port wires then crossed on M7.
 - The DMA write-data bus runs west to east on M4 and M6 (M6 alone over macros).
   Stage 1 sits in the west quarter and stage 2 in the east quarter.
 - In the partition the four macros stand on the far edge in two back-to-back
