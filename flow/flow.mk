@@ -125,10 +125,14 @@ $(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/5_route.odb
 	$(SLICE_ORFS) do-finish
 	$(SLICE_ORFS) do-gds
 
+# One run a corner, the three side by side.
 $(SLICE_DIR)/views/atc_slice.lef: $(SLICE_RESULTS)/6_final.gds $(FLOW_STAMPS)/abstract.sha
-	$(SLICE_ORFS) ATC_ABSTRACT_DB=6_final.odb ATC_VIEW_CORNER=slow do-atc-abstract
-	$(SLICE_ORFS) ATC_ABSTRACT_DB=6_final.odb ATC_VIEW_CORNER=typical do-atc-abstract
-	$(SLICE_ORFS) ATC_ABSTRACT_DB=6_final.odb ATC_VIEW_CORNER=fast do-atc-abstract
+	status=0; pids=; \
+	for corner in slow typical fast; do \
+	  $(SLICE_ORFS) ATC_ABSTRACT_DB=6_final.odb ATC_VIEW_CORNER=$$corner do-atc-abstract & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	exit $$status
 	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_DIR)/views/atc_slice.gds
 
 .PHONY: slice-synth slice-floorplan slice-gp slice-place slice-cts slice-route slice-final slice-abstract
@@ -154,8 +158,12 @@ $(FLOW_STAMPS)/top-views.sha: $(TOP_SLICE_VIEW) FORCE
 # timing view, so that the top's netlist exists without a routed slice.
 SLICE_PLACED_VIEWS := $(SLICE_DIR)/views-placed
 $(SLICE_PLACED_VIEWS)/atc_slice_slow.lib: $(SLICE_RESULTS)/3_6_place_repair_timing.odb $(FLOW_STAMPS)/abstract.sha
-	$(SLICE_ORFS) ATC_ABSTRACT_DB=3_6_place_repair_timing.odb ATC_VIEW_CORNER=slow ATC_VIEWS_DIR=$(CURDIR)/$(SLICE_PLACED_VIEWS) do-atc-abstract
-	$(SLICE_ORFS) ATC_ABSTRACT_DB=3_6_place_repair_timing.odb ATC_VIEW_CORNER=fast ATC_VIEWS_DIR=$(CURDIR)/$(SLICE_PLACED_VIEWS) do-atc-abstract
+	status=0; pids=; \
+	for corner in slow fast; do \
+	  $(SLICE_ORFS) ATC_ABSTRACT_DB=3_6_place_repair_timing.odb ATC_VIEW_CORNER=$$corner ATC_VIEWS_DIR=$(CURDIR)/$(SLICE_PLACED_VIEWS) do-atc-abstract & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	exit $$status
 
 $(TOP_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/top-synth.sha | $(SLICE_PLACED_VIEWS)/atc_slice_slow.lib
 	$(TOP_ORFS) ATC_SLICE_VIEWS=$(CURDIR)/$(SLICE_PLACED_VIEWS) clean_synth
@@ -198,10 +206,15 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb
 	$(TOP_ORFS) do-finish
 	$(TOP_ORFS) do-gds
 
+# One run a corner, the three side by side: each takes over two hours on the
+# top.
 $(TOP_DIR)/views/atc_top.lef: $(TOP_RESULTS)/6_final.gds $(FLOW_STAMPS)/abstract.sha
-	$(TOP_ORFS) ATC_ABSTRACT_DB=6_final.odb ATC_VIEW_CORNER=slow do-atc-abstract
-	$(TOP_ORFS) ATC_ABSTRACT_DB=6_final.odb ATC_VIEW_CORNER=typical do-atc-abstract
-	$(TOP_ORFS) ATC_ABSTRACT_DB=6_final.odb ATC_VIEW_CORNER=fast do-atc-abstract
+	status=0; pids=; \
+	for corner in slow typical fast; do \
+	  $(TOP_ORFS) ATC_ABSTRACT_DB=6_final.odb ATC_VIEW_CORNER=$$corner do-atc-abstract & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	exit $$status
 
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-abstract
 top-abstract: $(TOP_DIR)/views/atc_top.lef

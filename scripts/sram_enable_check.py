@@ -16,12 +16,15 @@ BUILD = ROOT / "build" / "power"
 PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"
 LIBERTY = PLATFORM / "lib" / "NLDM"
 THREADS = 3
+# The flat netlist's C++ build took 17 minutes at three jobs, and make signoff
+# runs it when the sign-off runs have freed the machine.
+COMPILE_JOBS = 12
 PERIOD_NS = 0.909
 SLICES = ["u_slice0", "u_slice1", "u_slice2", "u_slice3"]
 RUNS = ["workload", "quarter", "idle"]
 RUN_SECONDS = 3600
 VERILATOR = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-             "-j", str(THREADS), "--top-module", "atc_tb", "--trace-saif", "--trace-underscore"]
+             "-j", str(COMPILE_JOBS), "--top-module", "atc_tb", "--trace-saif", "--trace-underscore"]
 
 # READ USE OF EACH MACRO
 # A read counts as an access when the register named here takes its data.
