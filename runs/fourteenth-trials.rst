@@ -203,9 +203,31 @@ In its first pass the rule stepped 411 drivers up, among them::
 The pass then found 29 endpoints under the setup margin (trial 2: 48),
 resized 25 cells and inserted 287 hold buffers (trial 2: 288). With the
 rule's swaps it changed 445 cells and moved 180, so 7,193 nets were routed
-again (trial 2: 2,666). A run at the flow's 10 threads from the same
-database followed. Neither had reached sign-off when this record was
-written.
+again (trial 2: 2,666). That run was stopped to give its cores to the same
+trial at the flow's 10 threads, whose first pass gave the same counts and
+then::
+
+  ECO after: setup WNS 0.0 ps, TNS 0.0 ps at slow
+  ECO after: 9 max slew violations
+  ECO after: hold func slow 6.4 ps, 0 endpoints failing
+  ECO after: hold func fast 0.9 ps, 0 endpoints failing
+  ECO after: hold shift slow 12.0 ps, 0 endpoints failing
+  ECO after: hold shift fast 0.9 ps, 0 endpoints failing
+
+Its detailed route of the 7,193 nets took about 40 minutes (trial 2's first
+pass, 2,666 nets, about 25). The second pass was running when this record
+was written, so neither its result nor a sign-off or flat timing of this
+trial is known.
+
+Flow time
+---------
+
+Commit 6b8a391 runs the slice's three abstract corners side by side (the
+views of trial 2's slice came out byte for byte the same, in 4 min 50 s at
+4 threads a corner against 8 minutes one after another), likewise the
+placed slice's two and the top's three, and builds the flat netlist
+simulation of the SRAM enable check with 12 jobs (9 minutes to build and
+pass beside a 10-thread route, 17 minutes to build before).
 
 Not run
 -------

@@ -70,6 +70,7 @@ thirteenth-build            top     GDS        -1.62     -1.6        -0.99    0 
 fourteenth-trials           top     ECO route  +4.0      0           +6.5     none      none   routed ECO pass on a copy of the thirteenth's first-pass ECO, one SS session; slew 315.4 ps
 fourteenth-trials           top     global     -3.34     -3.34       none     0         none   top from synthesis at dc91818 with the thirteenth slice; 676 port nets on M7
 fourteenth-trials           top     GDS        +4.82     0           +4.24    0         0      same run, sign-off FAIL on 3 slew pins at 338.9 ps (a delay cell); flat setup -11.0 ps
+fourteenth-trials           top     ECO route  0.0       0           +0.9     none      none   first ECO pass at 3dd5381 from the same route, flow figures; 411 slice pin drivers stepped up
 =========================== ======= ========== ========= =========== ======== ========= ====== ==================
 
 From slice-first-route on, timing is sign-off's (extracted, propagated
