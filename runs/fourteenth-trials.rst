@@ -215,9 +215,16 @@ then::
   ECO after: hold shift fast 0.9 ps, 0 endpoints failing
 
 Its detailed route of the 7,193 nets took about 40 minutes (trial 2's first
-pass, 2,666 nets, about 25). The second pass was running when this record
-was written, so neither its result nor a sign-off or flat timing of this
-trial is known.
+pass, 2,666 nets, about 25). In the second pass the delay cell rule acted on
+the same cell as in trial 2, and the slice pin rule took 41 more drivers::
+
+  [INFO FLW-0088] eco: hold11298 drives a pin over the slew limit, now BUFx24_ASAP7_75t_R (was HB4xp67_ASAP7_75t_R)
+  [INFO FLW-0089] eco: 2 slow net drivers upsized
+  [INFO FLW-0111] eco: 41 slice data pin drivers upsized
+  [INFO RSZ-0032] Inserted 71 hold buffers.
+
+The second pass was routing when this record was written, so neither its
+result nor a sign-off or flat timing of this trial is known.
 
 Flow time
 ---------
