@@ -107,4 +107,4 @@ rumur (`apt-get install rumur`).
 | `make sim` | the testbench locally with Verilator |
 | `make model` | the Murphi models (outside CI) |
 
-`.ci/run` installs what CI needs and calls `make ci`. A clean-clone run of `.ci/run` with an empty HOME took 23 minutes (1,404 s) at commit ee61732, beside a build that held 10 cores.
+`.ci/run` installs what CI needs and calls `make ci`. A clean-clone run of `.ci/run` with an empty HOME took 24 minutes (1,428 s) at commit 6b8a391, beside a build that held 10 cores.
