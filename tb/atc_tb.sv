@@ -497,6 +497,8 @@ module atc_tb;
     bit     fill_newest_first;
     longint walker_hold_until;
     bit     walker_stop_walks;
+    bit     walks_after_next_fill;  // take walks again from the edge after the next fill handshake
+    longint walk_taken_cycle;
     int     miss_ready_percent;
     int     walk_delay_min;
     int     walk_delay_max;
@@ -1241,6 +1243,7 @@ module atc_tb;
       key.size = bus.miss_size;
       key.vpn = bus.miss_vpn;
       walks_taken++;
+      walk_taken_cycle = cycle;
       if (trace_on) $display("TRACE MISS %0h %0h %0h %0h %0h", bus.miss_id, bus.miss_region, bus.miss_vpn, bus.miss_size, bus.miss_access);
       shift = page_shift(bus.miss_size);
       low_mask = (40'd1 << (shift - 12)) - 40'd1;
@@ -1337,6 +1340,10 @@ module atc_tb;
         fills_taken++;
         fill_taken_cycle = cycle;
         if (fill_current.spurious) fills_dropped_expected++;
+        if (walks_after_next_fill) begin
+          walker_stop_walks = 1'b0;
+          walks_after_next_fill = 1'b0;
+        end
         if (trace_on)
           $display("TRACE FILL %0h %0h %0h %0h", fill_current.id, fill_current.answer.frame, fill_current.answer.attr, fill_current.answer.fault);
         fill_presenting = 1'b0;
@@ -2010,6 +2017,7 @@ module atc_tb;
       fill_newest_first = 1'b0;
       walker_hold_until = 0;
       walker_stop_walks = 1'b0;
+      walks_after_next_fill = 1'b0;
       miss_ready_percent = 100;
       walk_delay_min = 4;
       walk_delay_max = 24;
@@ -2617,6 +2625,33 @@ module atc_tb;
       drain();
       cfg_read_register(REG_FILL_DROPPED, data);
       if (data != 64'(fills_dropped_expected)) fail($sformatf("FILL_DROPPED reads %0d, %0d fills named no taken walk", data, fills_dropped_expected));
+
+      // A STRAY FILL ONE EDGE BEFORE ITS WALK IS TAKEN
+      // The stray is judged at the edge of the walk's handshake. It must be
+      // dropped alone, and the walk's own fill must answer the request.
+      walker_stop_walks = 1'b1;
+      issue_target(0, fresh_target(EP_B0, INDEX_ANY, 10'd0), 64, 8'h01);
+      waited = 0;
+      while (!bus.miss_valid && waited < 300) begin
+        wait_cycles(1);
+        waited++;
+      end
+      if (!bus.miss_valid) fail("no walk appeared on miss_ for a miss");
+      walks_before = walks_taken;
+      spurious_fills.push_back(spurious_fill(bus.miss_id));
+      walks_after_next_fill = 1'b1;
+      waited = 0;
+      while (walks_taken == walks_before && waited < 300) begin
+        wait_cycles(1);
+        waited++;
+      end
+      if (walks_taken == walks_before) fail("the walk was not taken after the stray fill");
+      else if (walk_taken_cycle != fill_taken_cycle + 1)
+        fail($sformatf("walk taken %0d cycles after the stray fill, the case needs exactly one", walk_taken_cycle - fill_taken_cycle));
+      drain();
+      if (pending.num() != 0) fail("a stray fill taken one edge before its walk's handshake lost the walk's own fill");
+      cfg_read_register(REG_FILL_DROPPED, data);
+      if (data != 64'(fills_dropped_expected)) fail($sformatf("FILL_DROPPED reads %0d after a stray fill one edge before its walk, %0d expected", data, fills_dropped_expected));
 
       // LOOKUPS OF ONE PAGE STREAMED ACROSS ITS FILL
       // Every lookup before the write slot merges and every later one hits, so each
