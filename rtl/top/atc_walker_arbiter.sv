@@ -156,7 +156,8 @@ module atc_walker_arbiter (
   // here. A fill at the same edge as its walk's handshake is accepted,
   // because the interface sets no minimum walk latency. The fill is judged
   // in its first capture cycle from the registered id, which keeps the
-  // fill_id pins off the 64-way select.
+  // fill_id pins off the 64-way select. A stray fill judged at the edge of
+  // its walk's handshake must not clear that walk, so the set comes first.
   logic [63:0] walk_out;
   logic        capture_fresh;
   logic        fresh_known;
@@ -168,10 +169,10 @@ module atc_walker_arbiter (
     for (int id = 0; id < 64; id++) begin
       if (!rst_n) begin
         walk_out[id] <= 1'b0;
-      end else if (capture_fresh && capture_id == 6'(id)) begin
-        walk_out[id] <= 1'b0;
       end else if (walk_taken && miss_id == 6'(id)) begin
         walk_out[id] <= 1'b1;
+      end else if (capture_fresh && capture_id == 6'(id)) begin
+        walk_out[id] <= 1'b0;
       end
     end
   end
