@@ -75,8 +75,10 @@ DMA bus out ``dma_out_``     east   M4/M6 590  0.256 um per M4/M6 pair 450 ps ou
   66.1 to 163.9 um, test 38.4 to 65.6 um).
 - The bus pins alternate between M4 and M6, one pin of each on every 0.256 um
   step, over 75.3 um (y 131.9 to 207.2 um) centred on the spine (the
-  horizontal band between the two partition rows). Each bus beat appears at
-  ``dma_out_`` exactly two cycles after ``dma_in_``.
+  horizontal band between the two partition rows). The bus's two-cycle
+  latency, and the cycles around ``rst_n`` in which ``dma_in_valid`` must be
+  0, are given in the interface document (Josselin-ATC interface, section
+  "DMA write-data bus").
 - The north and south port wires run on M7 over the partitions, where no
   repeater can be placed, up to about 125 um to the first buffer at the
   spine's edge. The chip's wire to a pin must therefore be short. All 675
@@ -142,11 +144,11 @@ reset         minimum length   what it clears
               cycles           a running invalidation keep their state.
 ============= ================ ==================================================
 
-Every ready and ``cfg_ack`` is low while the domain behind it is in reset or
-in init. The walker must drop its outstanding walks when ``rst_n`` is asserted
-and send no fill for them. The rules for each reset alone and for the first
-cycle after it are in the specification (Josselin-ATC specification, section
-"Reset and initialization").
+The walker must drop its outstanding walks when ``rst_n`` is asserted and send
+no fill for them. The specification gives when the readies and ``cfg_ack``
+fall and rise around a reset, what each reset alone does and the rules for the
+first cycle after it (Josselin-ATC specification, section "Reset and
+initialization").
 
 Modes and test
 --------------

@@ -3,9 +3,10 @@ Josselin-ATC interface
 
 Every port of ``atc_top`` is synchronous to ``clk`` except the register port,
 which is synchronous to ``cfg_clk``. A handshake transfers on a rising edge at
-which both valid and ready are 1. Widths and field layouts are those of the
-specification (Josselin-ATC specification, sections "Translation" and "Entry
-formats").
+which both valid and ready are 1. A request or fill may be withdrawn or changed
+while its ready is 0. Only the values at the transfer edge count. Widths and
+field layouts are those of the specification (Josselin-ATC specification,
+sections "Translation" and "Entry formats").
 
 Ports
 -----
@@ -81,11 +82,12 @@ fill_attr        in    16    bits 3:0 the page's permissions, others passed on
 fill_fault       in    8     0, or a code of 0x10 and above (unmapped page)
 ================ ===== ===== ==================================================
 
-The walker answers each walk with exactly one fill, in any order. It returns
-the page's permissions whatever the access type and faults only for unmapped
-pages. It must drop every outstanding walk when ``rst_n`` is asserted, and
-send no fill for them afterwards. A fill whose ``fill_id`` names no pending
-walk is dropped and counted in ``FILL_DROPPED``.
+``miss_valid`` and the walk fields hold until the walker takes the walk, or
+until ``rst_n`` is asserted. The walker answers each walk with exactly one
+fill, in any order. It returns the page's permissions whatever the access type
+and faults only for unmapped pages. It must drop every outstanding walk when
+``rst_n`` is asserted, and send no fill for them afterwards. A fill whose
+``fill_id`` names no pending walk is dropped and counted in ``FILL_DROPPED``.
 
 DMA write-data bus (``dma_in_`` west, ``dma_out_`` east)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -101,10 +103,14 @@ dma_in_last      in    1     last beat
 dma_out_*        out   590   the same signals, two cycles later
 ================ ===== ===== ==================================================
 
-Each beat appears at ``dma_out_`` exactly two cycles after it was at
-``dma_in_``. ``dma_out_valid`` follows ``dma_in_valid`` two cycles later in every
-cycle. The other outputs change only with a valid beat and otherwise hold the
-last beat. During ``rst_n`` and the cycle after, ``dma_out_valid`` is 0.
+Apart from the cycles around ``rst_n`` below, each beat appears at
+``dma_out_`` exactly two cycles after it was at ``dma_in_``, and
+``dma_out_valid`` follows ``dma_in_valid`` two cycles later. The other outputs
+change only with a valid beat and otherwise hold the last beat.
+``dma_in_valid`` must be 0 during ``rst_n`` and the first three ``clk`` cycles
+after its release, since beats there may be dropped. During ``rst_n`` and the
+cycle after, ``dma_out_valid`` is 0, and a beat still in the stages when
+``rst_n`` is asserted is lost.
 
 Register port (``cfg_``, south, ``cfg_clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -122,14 +128,21 @@ cfg_rdata        out   64    read data, valid with ``cfg_ack`` (0 for a write)
 
 ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` must be stable while ``cfg_req``
 is 1. After ``cfg_ack``, ``cfg_req`` may stay 1 for the next access from the
-following cycle. An access takes about ten ``cfg_clk`` cycles. No access is
-acknowledged during ``cfg_rst_n``, or during ``rst_n`` and init.
+following cycle. An access other than ``INV_CMD`` is acknowledged within ten
+``cfg_clk`` cycles of ``cfg_req``. An ``INV_CMD`` also waits for a running
+invalidation, and in a wrap for the scrub (see "Invalidation"). No access is
+acknowledged during ``cfg_rst_n``, or during ``rst_n`` and init, except one
+that the ``clk`` side completed just before ``rst_n`` fell (Josselin-ATC
+specification, section "Reset and initialization"). ``cfg_clk`` must run
+during ``cfg_rst_n`` and while an access is pending. It may stop while the
+port is idle.
 
 Registers
 ---------
 
-Addresses are byte addresses of 64-bit registers. An address that is not listed
-reads 0 and ignores writes. Counters are 32 bits, wrap, and clear on ``rst_n``.
+Addresses are byte addresses of 64-bit registers. Addresses that are not
+listed, and bits that a register does not list, read 0 and ignore writes.
+Counters are 32 bits, wrap, and clear on ``rst_n``.
 
 ============= =============== ====== ============= ==================================================
 address       name            access reset         description
@@ -144,7 +157,7 @@ address       name            access reset         description
 0x0038        TX_FAULTS       RO     0             tx responses with a nonzero fault
 0x0040        RX_FAULTS       RO     0             rx responses with a nonzero fault
 0x0048        WALKS           RO     0             walks taken by the walker
-0x0050        FILLS           RO     0             fills taken from the walker
+0x0050        FILLS           RO     0             fill handshakes, dropped fills included
 0x0058        TEST_CTRL       RW     0             [0] generation load: REGION_HI writes take the written generation
 0x1000+8e     ENDPOINT[e]     RW     0             endpoint entry e (0 to 255)
 0x2000+16r    REGION_LO[r]    RW     0             region entry r, bits 63:0
@@ -156,7 +169,9 @@ Tables
 
 - A write of ``ENDPOINT[e]`` writes both copies in one cycle and stalls both
   ingress pipes for that cycle.
-- A write of ``REGION_LO[r]`` goes to a staging register only. A write of
+- A write of ``REGION_LO[r]`` goes to a staging register only. One staging
+  register serves all regions, so the ``REGION_LO`` and ``REGION_HI`` writes of
+  one region must not be interleaved with those of another. A write of
   ``REGION_HI[r]`` writes ``{hi, staged lo}`` to both copies in one cycle, except
   the generation (bits 115:100), which keeps its stored value. The generation
   changes only by invalidation and clears only by ``rst_n``, unless
@@ -202,6 +217,9 @@ register read and write of one register          in the order of the register po
 INV_CMD while an invalidation runs               waits (see above)
 table write while an invalidation runs           done in the order the accesses reach the ``clk`` side
 hits, fill answers and faults on one port        one response per cycle, round robin over sources
-``rst_n`` during a register access               access answered after init
-``cfg_rst_n`` during a register access           done in full or not at all; not acknowledged
+``rst_n`` during a register access               access answered after init, with the one exception that
+                                                 "Register port" gives
+``cfg_rst_n`` during a register access           done in full or not at all; not acknowledged. A request
+                                                 still held after the reset is taken as a new access, so
+                                                 the access that the reset cut off may be done twice
 ================================================ ==========================================================

@@ -52,8 +52,9 @@ and a tag. Translation goes in three steps:
    cache is searched for (region, generation, page size, page number).
 
 Endpoint and region bases must be 4 KiB aligned. Their low 12 bits are ignored
-(taken as zero). Engines must split their transfers at 4 KiB boundaries of the
-offset. A request that crosses a page boundary anyway gets a fault.
+by translation (taken as zero), and are stored and read back as written.
+Engines must split their transfers at 4 KiB boundaries of the offset. A
+request that crosses a page boundary anyway gets a fault.
 
 Checks, in priority order (the first that fails gives the fault code):
 
@@ -64,8 +65,8 @@ ENDPOINT     0x01 endpoint entry not valid
 REGION       0x02 region entry not valid
 PERMISSION   0x03 an access bit (3:0) that the endpoint's permissions lack
 BOUNDS       0x04 length is zero, the region offset overflows 48 bits, or region
-                  offset + length exceeds the region length, or the IOVA
-                  overflows 52 bits
+                  offset + length exceeds the region length, or the IOVA of
+                  the first or the last byte overflows 52 bits
 PAGE_CROSS   0x05 the first and the last byte lie in different pages of the
                   region's page size
 PAGE_PERM    0x06 an access bit (3:0) that the page's permissions (attr 3:0)
@@ -100,7 +101,7 @@ Endpoint entry, 64 bits (``u_ep_tab_tx``, ``u_ep_tab_rx``, fakeram_256x64):
 ======= ====================================================
 bits    field
 ======= ====================================================
-47:0    base offset (bits 11:0 ignored)
+47:0    base offset (bits 11:0 as in "Translation")
 55:48   region
 59:56   permissions: read, write, atomic, execute (bit 56 read)
 62:60   reserved, written as zero
@@ -112,7 +113,7 @@ Region entry, 128 bits (``u_rgn_tab_tx``, ``u_rgn_tab_rx``, fakeram_256x128):
 ======= ====================================================
 bits    field
 ======= ====================================================
-51:0    IOVA base (bits 11:0 ignored)
+51:0    IOVA base (bits 11:0 as in "Translation")
 99:52   length in bytes
 115:100 generation
 117:116 page size: 0 4 KiB, 1 64 KiB, 2 2 MiB, 3 1 GiB
@@ -149,10 +150,11 @@ Pipeline and cycle table
 Latency counts clock edges from the edge that accepts a request (e0) to the
 first edge at which the engine can sample ``*_rsp_valid``. A hit without
 contention takes 12 edges, the limit. A request that fails a check is written
-into the port's fault queue at e5, answered at e6, and takes 7. In the
-thirteenth build the sign-off bench measured 12 (``FIGURE
-hit_latency_cycles``) on the RTL and in four gate-level runs of the top's
-final netlist.
+into the port's fault queue at e5, answered at e6, and takes 7. Under
+contention no latency bound is given. Each arbiter serves its requesters
+round robin. In the thirteenth build the sign-off bench measured 12
+(``FIGURE hit_latency_cycles``) on the RTL and in four gate-level runs of the
+top's final netlist.
 
 ==== ========== ===============================================================
 edge unit       registered at this edge
@@ -244,6 +246,12 @@ output: the top may present a lookup in any cycle in which it is 1, and the
 slice guarantees room for it. The slice drops ``lkp_ready`` one cycle ahead of a
 slot that it needs for itself, and while its queues could not take the
 lookups already inside.
+
+At the slice's ports, ``lkp_port`` is 0 for transmit and 1 for receive.
+``inv_valid`` and ``scrub_valid`` are one-cycle pulses. ``scrub_done`` pulses
+for one cycle when the scrub ends, ``fill_dropped`` pulses once for each
+dropped fill, and a response (``tx_rsp_``, ``rx_rsp_``) holds while its ready
+is 0.
 
 Each slot uses the tag macros at e7 and the frame macro at e9 of its own
 position. Two slots three cycles apart therefore never meet on a macro.
@@ -363,9 +371,12 @@ and one inside the slice. In ``shift`` mode the synchronizer output is bypassed
 by ``test_mode``, and the tester holds both resets inactive while it shifts.
 
 After ``rst_n`` is released, an init sequence writes zero to every table row and
-every tag row (256 cycles, all macros in parallel). The root clock gates are
-held open from the first ``clk`` edge of a reset until init ends. Every ready and
-``cfg_ack`` is low while the domain behind it is in reset or in init.
+every tag row (256 cycles, all macros in parallel). The readies
+(``*_req_ready``, ``fill_ready``) rise at the 260th ``clk`` edge after the
+release (two synchronizer edges, one to start init, 256 writes and one for the
+ready register), or at the 261st if the synchronizer takes the release an
+edge late. The root clock gates are held open from the first ``clk`` edge of a
+reset until init ends.
 
 Minimum lengths. ``rst_n`` must be low for at least 4 ``clk`` cycles: one edge
 for the top's flops, which sets the init flag that opens the root gates and the
@@ -374,12 +385,14 @@ the reset register in the slice, and one for the slice's flops. ``cfg_rst_n`` mu
 at least 4 ``cfg_clk`` cycles, which clears the two-flop synchronizers of the
 register handshake.
 
-The readies (``*_req_ready``, ``fill_ready``), ``*_rsp_valid``, ``miss_valid``,
-``dma_out_valid`` and ``cfg_ack`` are registers gated by the synchronized
-reset, so they fall as soon as the reset is asserted. An access that the
-``clk`` side completed just before ``rst_n`` can still be acknowledged up to two
-``cfg_clk`` cycles into the reset. If that acknowledge is lost, the access is
-done again after init.
+The readies, ``*_rsp_valid``, ``miss_valid``, ``dma_out_valid`` and
+``cfg_ack`` are registers gated by the synchronized reset, so they fall as soon
+as the reset is asserted. Every ready and ``cfg_ack`` then stays low while
+the domain behind it is in reset or in init, with one exception. An access
+that the ``clk`` side completed just before ``rst_n`` fell can still be
+acknowledged, with its read data, up to two ``cfg_clk`` cycles and one ``clk``
+cycle after the fall, even if ``rst_n`` has been released by then. If that
+acknowledge is lost, the access is done again after init.
 
 Reset of one domain alone:
 

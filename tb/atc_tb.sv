@@ -577,7 +577,7 @@ module atc_tb;
         @(negedge bus.cfg_clk);
         if (bus.cfg_ack && bus.cfg_rst_n) cfg_acks_seen++;
         if (bus.cfg_ack && cfg_rst_at_edge && cfg_reset_edges >= 2) fail("cfg_ack during cfg_rst_n");
-        // an access done just before rst_n may be acknowledged up to two cfg_clk cycles into it
+        // an access done just before rst_n may be acknowledged up to two cfg_clk cycles and one clk cycle after its fall
         if (bus.cfg_ack && !clk_ready && $realtime - clk_reset_time > 2.0 * CFG_PERIOD_NS + 5.0) fail("cfg_ack during rst_n or init");
       end
     endtask
