@@ -82,8 +82,11 @@ module atc_cfg_port (
 
   // HELD ACCESS
   // No reset here: the clk side may still be using these after cfg_rst_n.
+  // The enable must not read cfg_rst_n either, because an asserted reset can
+  // reach it and request_level at different edges. Loading in IDLE is
+  // harmless, since the clk side is idle there.
   always_ff @(posedge cfg_clk) begin
-    if ((state == IDLE) && cfg_req && cfg_rst_n) begin
+    if ((state == IDLE) && cfg_req) begin
       held_write   <= cfg_write;
       held_address <= cfg_addr[15:3];
       held_data    <= cfg_wdata;
