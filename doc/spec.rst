@@ -817,3 +817,20 @@ No RTL change followed commit be7aa1f. The twelfth and thirteenth builds
 (run records "Twelfth build: make signoff at one commit" and "Thirteenth
 build: make signoff at 08dda8e") were made from that RTL, and their timing misses were worked on in
 the flow and the ECO alone.
+
+Two failing tests gave the reasons for the next top changes:
+
+=================================== ==================== =====================
+failing test                        fault                change
+=================================== ==================== =====================
+bench ``test=miss``, a stray fill   the walk's own fill  the ``miss_`` hand-
+taken one edge before its walk's    is dropped too, and  shake's set of
+``miss_`` handshake                 its entry is lost    ``walk_out`` takes
+                                                         priority over the
+                                                         stray's clear
+``make reset-race``, ``cfg_rst_n``  the ``clk`` side     the ``held_*``
+reaching ``request_level`` one      repeats the previous enable no longer
+edge after the ``held_*`` enable    access               reads ``cfg_rst_n``
+=================================== ==================== =====================
+
+The bench's 12 runs pass on the changed RTL, and ``hit_stream`` is unchanged.
