@@ -333,6 +333,15 @@ module atc_tb;
     .scan_out        (port_scan_out)
   );
 
+  // SLICE CLOCK EDGES
+  // Read at the slices' clock pins, which keep their names in the netlists.
+  longint slice_clock_edges [4];
+
+  always @(posedge dut.u_slice0.clk) slice_clock_edges[0]++;
+  always @(posedge dut.u_slice1.clk) slice_clock_edges[1]++;
+  always @(posedge dut.u_slice2.clk) slice_clock_edges[2]++;
+  always @(posedge dut.u_slice3.clk) slice_clock_edges[3]++;
+
   // DESIGN OUTPUTS
   // The outputs reach the interface through copies made a quarter period after each
   // rising edge. Driven straight into the interface, Verilator 5.046 re-triggers on
@@ -2155,12 +2164,20 @@ module atc_tb;
     endtask
 
     task test_idle();
-      real start_ns;
+      real    start_ns;
+      longint edges_before [4];
       setup_regions();
       build_hot(64, INDEX_ANY);
       prefill(1'b1);
       start_ns = $realtime;
-      wait_cycles(3000);
+      wait_cycles(100);
+      edges_before = slice_clock_edges;
+      wait_cycles(2900);
+      for (int slice = 0; slice < 4; slice++) begin
+        if (slice_clock_edges[slice] != edges_before[slice])
+          fail($sformatf("slice %0d clock had %0d edges over 2900 idle cycles with GATE_HOLDOFF %0d", slice,
+                         slice_clock_edges[slice] - edges_before[slice], gate_holdoff));
+      end
       $display("FIGURE load_start_ns %0.1f", start_ns);
       $display("FIGURE load_end_ns %0.1f", $realtime);
       finish_run();
