@@ -68,6 +68,7 @@
       "+test=miss",
       "+test=reset",
       "+test=register",
+      "+test=register +period_ns=12",
       "+test=random +seed=1",
       "+test=stall",
       "+test=wake"

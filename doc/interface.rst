@@ -128,8 +128,9 @@ cfg_rdata        out   64    read data, valid with ``cfg_ack`` (0 for a write)
 
 ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` must be stable while ``cfg_req``
 is 1. After ``cfg_ack``, ``cfg_req`` may stay 1 for the next access from the
-following cycle. An access other than ``INV_CMD`` is acknowledged within ten
-``cfg_clk`` cycles of ``cfg_req``. An ``INV_CMD`` also waits for a running
+following cycle. The handshake holds for any ratio of the two clock
+frequencies. With ``clk`` at 1.1 GHz, an access other than ``INV_CMD`` is
+acknowledged within ten ``cfg_clk`` cycles of ``cfg_req``. An ``INV_CMD`` also waits for a running
 invalidation, and in a wrap for the scrub (see "Invalidation"). No access is
 acknowledged during ``cfg_rst_n``, or during ``rst_n`` and init, except one
 that the ``clk`` side completed just before ``rst_n`` fell (Josselin-ATC

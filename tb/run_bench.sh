@@ -14,6 +14,7 @@ runs=(
   "+test=miss"
   "+test=reset"
   "+test=register"
+  "+test=register +period_ns=12"
   "+test=random +seed=1"
   "+test=stall"
   "+test=wake"
