@@ -5,7 +5,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 export TMPDIR ?= /tmp
 
-.PHONY: all ci model sim test-model bench-signoff reset-race early-slice early-top floorplan-slice clean signoff signoff-slice signoff-top own-checks
+.PHONY: all ci model sim test-model bench-signoff reset-race sim-clock-probe early-slice early-top floorplan-slice clean signoff signoff-slice signoff-top own-checks
 
 all: bench-signoff
 
@@ -25,6 +25,15 @@ bench-signoff:
 	$(SIGNOFF) run signoff/atc_slice.toml --only lock,design,bench,mutants,coverage
 	$(SIGNOFF) run signoff/atc_top.toml --only lock,design,bench,mutants,coverage
 
+# LOCAL BENCH
+# sim-clock-probe runs the idle case with the slices' clock pins probed, which
+# only the RTL allows: every slice's clock must stop once its hold-off has run.
+sim:
+	bash tb/run_bench.sh
+
+sim-clock-probe:
+	BENCH_BUILD=$(CURDIR)/build/tb-probe BENCH_DEFINES=+define+ATC_SLICE_CLOCK_PROBE bash tb/run_bench.sh "+test=idle"
+
 # REGISTER PORT RESET RACE
 # Formal check of cfg_rst_n reaching each load of the register port one
 # cfg_clk edge apart.
@@ -42,7 +51,7 @@ floorplan-slice: slice-place
 	$(PYTHON) scripts/check_floorplan.py slice $(SLICE_RESULTS)/3_6_place_repair_timing.odb
 
 # CONTINUOUS INTEGRATION
-ci: test-model reset-race bench-signoff flow-check floorplan-slice early-slice early-top
+ci: test-model reset-race sim-clock-probe bench-signoff flow-check floorplan-slice early-slice early-top
 
 # FULL SIGN-OFF
 # Both levels from a clean checkout to GDS, the sign-off command at each level,

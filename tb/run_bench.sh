@@ -31,7 +31,7 @@ for file in $rtl; do
 done
 files="$files $(ls "$root"/tb/models/*.sv) $root/tb/atc_tb.sv"
 
-if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j "${BENCH_JOBS:-4}" --top-module atc_tb \
+if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j "${BENCH_JOBS:-4}" ${BENCH_DEFINES:-} --top-module atc_tb \
      -Mdir "$build/obj" -o sim $files > "$build/build.log" 2>&1; then
   grep -m 20 '%Error' "$build/build.log"
   echo "bench: build failed, see $build/build.log"
