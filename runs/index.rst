@@ -71,6 +71,9 @@ fourteenth-trials           top     ECO route  +4.0      0           +6.5     no
 fourteenth-trials           top     global     -3.34     -3.34       none     0         none   top from synthesis at dc91818 with the thirteenth slice; 676 port nets on M7
 fourteenth-trials           top     GDS        +4.82     0           +4.24    0         0      same run, sign-off FAIL on 3 slew pins at 338.9 ps (a delay cell); flat setup -11.0 ps
 fourteenth-trials           top     ECO route  0.0       0           +0.9     none      none   first ECO pass at 3dd5381 from the same route, flow figures; 411 slice pin drivers stepped up
+fifteenth-build             slice   GDS        +9.8      0           +0.3     none      0      make signoff at bd4b42a, SIGNOFF PASS, recorded; as the thirteenth
+fifteenth-build             top     global     +0.05     0           none     0         none   flow figures at 14 threads; 418 route hold cells
+fifteenth-build             top     GDS        +8.08     0           +3.62    0         0      sign-off FAIL on 1 slew pin at 385.6 ps (bus stage 2), recorded; IR 1.956%; flat setup -2.7 ps
 =========================== ======= ========== ========= =========== ======== ========= ====== ==================
 
 From slice-first-route on, timing is sign-off's (extracted, propagated
@@ -83,7 +86,7 @@ The placed layouts of the last run:
 
 .. image:: atc_top_placed.png
 
-The routed top of thirteenth-build after its ECO:
+The routed top of fifteenth-build after its ECO:
 
 .. image:: atc_top_routed.png
 
