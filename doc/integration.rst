@@ -11,8 +11,12 @@ VDD and VSS, and is fed from bumps over its own area.
 Unless a line names another build, the figures below come from the
 thirteenth build, a recorded ``make signoff`` of both levels in a clean clone
 at commit 08dda8e, with the RTL of commit be7aa1f (run record "Thirteenth
-build: make signoff at 08dda8e"). That build is not signed off, and the open
-items at the end apply to it.
+build: make signoff at 08dda8e"). That build is not signed off. The
+fifteenth build (run record "Fifteenth build: make signoff at bd4b42a") has
+the same floorplan, pins and outline and the RTL of commit bf0df42, which
+mends two faults of the top (a stray fill one edge before its walk, and a
+register access replayed after ``cfg_rst_n``). Its sign-off status is in the
+open items at the end. No views have been written from it yet.
 
 Outline and layers
 ------------------
@@ -306,27 +310,22 @@ the make target that wrote it, its checksum and the commit in
 Open items
 ----------
 
-The design does not pass sign-off. The thirteenth build, the last, built
-both levels and ran both sign-offs without a hand step. The slice passes
-sign-off there. The top's sign-off ends ``SIGNOFF FAIL`` on ``slack`` alone,
-and the other 28 checks that apply pass, hold at FF, data and clock slew,
-DRC, LVS and IR drop (1.954% for the top's share) among them. Each miss stands in
-``signoff/pending`` with its figure:
+The design does not pass sign-off. The fifteenth build, the last, built
+both levels and ran both sign-offs and every own check without a hand step.
+The slice passes sign-off there. The top's sign-off ends ``SIGNOFF FAIL`` on
+``electrical`` alone, and the other 28 checks that apply pass, setup
+(+8.08 ps at SS) and hold (+3.62 ps at FF) in both modes, clock slew, DRC,
+LVS and IR drop (1.956% for the top's share) among them. Each miss stands
+in ``signoff/pending`` with its figure:
 
-- ``atc_top:slack``: setup -1.62 ps at SS on one endpoint (a slice's walk
-  field through the walker arbiter's merge and a hold cell), and hold
-  -0.99 ps at SS in both modes on one port capture (``rx_req_tag[4]``).
-- ``flat-timing``: across both levels at SS in ``func``, setup -5.2 ps on two
-  endpoints, both on the partition boundary (the worst from the lookup
-  arbiter into ``u_slice3``), and hold -7.5 ps on four port captures of the
-  ingress skid buffers (the worst ``rx_req_tag[4]`` again). In ``shift`` hold
-  is -0.2 ps.
-- ``port-wires``: every port cell stands at the spine edge, but one north
-  port wire (``rx_rsp_attr[1]``) runs on M4 and M5 up the channel between
-  the upper partitions instead of M7 over a partition.
+- ``atc_top:electrical``: data slew 385.6 ps at SS on one pin (limit
+  320 ps), the data input of a bus stage 2 register, driven by a small
+  buffer over the bus's middle segment.
+- ``flat-timing``: across both levels at SS in ``func``, setup -2.7 ps on one
+  endpoint, from the lookup arbiter into ``u_slice0``. Hold passes.
 
-Quarter load passes at 39.7% of full load, only 0.3 points under its limit
-of 40%.
+Quarter load passes at 39.8% of full load, only 0.2 points under its limit
+of 40%. Every north and south port wire runs on M7 over the partitions.
 
 ``make handoff`` has been run on the thirteenth build, with all three
 Liberty views of both levels, and ``make handoff-readback`` passed: the
@@ -334,7 +333,8 @@ top's LEF read into OpenROAD as 365.850 x 338.850 um with 1,873 pins, each
 Liberty view into OpenSTA with 1,873 pins and 2,787 timing arc sets, and the
 GDS into KLayout. Its manifest names commit 08dda8e with local changes, the
 figures that the recorded sign-off run had written into ``runs/``. That
-hand-off is of a design that is not signed off.
+hand-off is of a design that is not signed off, and of the RTL before the
+two fixes.
 
 IR drop was analysed at full load only, the load that its limit is scaled
 from. No IR report exists for idle or quarter load.

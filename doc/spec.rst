@@ -813,12 +813,11 @@ The arbitration order and the cycle at which each lookup reaches its slice
 are unchanged, and ``hit_stream`` gives 1.9973 translations per cycle. The
 top's 16 bench items, coverage and mutants pass on the changed RTL.
 
-No RTL change followed commit be7aa1f. The twelfth and thirteenth builds
-(run records "Twelfth build: make signoff at one commit" and "Thirteenth
-build: make signoff at 08dda8e") were made from that RTL, and their timing misses were worked on in
-the flow and the ECO alone.
-
-Two failing tests gave the reasons for the next top changes:
+The twelfth and thirteenth builds (run records "Twelfth build: make signoff
+at one commit" and "Thirteenth build: make signoff at 08dda8e") were made
+from that RTL, commit be7aa1f, and their timing misses were worked on in the
+flow and the ECO alone. Two failing tests gave the reasons for the next top
+changes, which the fifteenth build carries:
 
 =================================== ==================== =====================
 failing test                        fault                change
