@@ -68,7 +68,6 @@
       "+test=miss",
       "+test=reset",
       "+test=register",
-      "+test=register +period_ns=12",
       "+test=random +seed=1",
       "+test=stall",
       "+test=wake"

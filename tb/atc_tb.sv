@@ -3279,6 +3279,8 @@ module atc_tb;
 
     // REGISTERS
     task test_register();
+      real         saved_period_ns;
+      real         saved_high_ns;
       logic [63:0] data;
       logic [63:0] value;
       logic [7:0]  entries [$];
@@ -3414,6 +3416,25 @@ module atc_tb;
       spurious_fills.push_back(spurious_fill(6'h00));
       spurious_fills.push_back(spurious_fill(6'h2B));
       drain();
+      check_counters();
+
+      // CLK SLOWER THAN CFG_CLK
+      // The clk side then drops its acknowledge several cfg_clk cycles after
+      // the request falls, so back-to-back accesses show whether the port
+      // waits for it.
+      saved_period_ns = clock_period_ns;
+      saved_high_ns = clock_high_ns;
+      clock_period_ns = 12.0;
+      clock_high_ns = 6.0;
+      wait_cycles(4);
+      cfg_write_check(REG_GATE_HOLDOFF, 64'h0000_0000_0000_0009);
+      addresses = '{REG_ID, REG_GATE_HOLDOFF, REG_TEST_CTRL, REG_ENDPOINT, REG_ENDPOINT + 16'h07F8, REG_REGION,
+                    REG_REGION + 16'h0008, REG_ID, REG_GATE_HOLDOFF};
+      cfg_check_list(addresses);
+      cfg_write_check(REG_GATE_HOLDOFF, 64'h0000_0000_0000_0004);
+      clock_period_ns = saved_period_ns;
+      clock_high_ns = saved_high_ns;
+      wait_cycles(4);
       check_counters();
       finish_run();
     endtask

@@ -14,7 +14,6 @@ runs=(
   "+test=miss"
   "+test=reset"
   "+test=register"
-  "+test=register +period_ns=12"
   "+test=random +seed=1"
   "+test=stall"
   "+test=wake"
