@@ -164,11 +164,12 @@ reached:
 
 - ``atc_cfg_port.sv:76``, the register port leaving DROP without waiting for
   the ``clk`` side's acknowledge to fall. At 1.1 GHz the ``clk`` side drops it
-  within a ``cfg_clk`` cycle, so no bench run could tell. Commit dc15fc9 adds
-  ``+test=register +period_ns=12`` to the bench (``clk`` slower than
-  ``cfg_clk``). With the mutant applied by hand to a copy of the RTL, that run
-  fails (the next access is acknowledged after two cycles with the previous
-  access's data); on the RTL it passes.
+  within a ``cfg_clk`` cycle, so no bench run could tell. ``test=register``
+  now ends with ``clk`` at 12 ns, slower than ``cfg_clk``, for back-to-back
+  accesses (commit 36d006c; a separate 13th bench run failed sign-off's
+  design check, which allows 12). With the mutant applied by hand to a copy
+  of the RTL, the run fails (the next access is acknowledged after two cycles
+  with the previous access's data); on the RTL it passes.
 - ``atc_gate_control.sv:49``, bit 5 of the hold-off decrement stuck at 1, which
   keeps every root gate open after its first use and changes no port.
   ``make sim-clock-probe`` (commit 417acf6) counts edges at the slices'
