@@ -195,11 +195,14 @@ $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/4_cts.odb $(FLOW_STAMPS)/top-rou
 	$(TOP_ORFS) do-route
 	rm -f $(TOP_RESULTS)/5_route.odb
 
-# The top's ECO takes a second pass on its own routes for slew and for what
-# is left of setup and hold.
+# The top's ECO takes two more passes on its own routes for slew and for what
+# is left of setup and hold. The second pass routes again the nets beside its
+# changes, which can push one of them over the slew limit, and the third reads
+# and repairs that.
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(FLOW_STAMPS)/top-eco.sha
 	$(TOP_ORFS) ATC_ECO_OUT=5_4_eco.odb do-atc-eco
-	$(TOP_ORFS) ATC_ECO_IN=5_4_eco.odb ATC_ECO_OUT=5_route.odb ATC_ECO_PASS=routed do-atc-eco
+	$(TOP_ORFS) ATC_ECO_IN=5_4_eco.odb ATC_ECO_OUT=5_5_eco.odb ATC_ECO_PASS=routed do-atc-eco
+	$(TOP_ORFS) ATC_ECO_IN=5_5_eco.odb ATC_ECO_OUT=5_route.odb ATC_ECO_PASS=routed do-atc-eco
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb
 	$(TOP_ORFS) clean_finish
