@@ -181,12 +181,31 @@ reached:
 Neither test was in the recorded run, and the sign-off's mutant figures above
 are those of bd4b42a.
 
+Trial after the run
+-------------------
+
+A routed ECO pass was run by hand, at 6 threads, on a copy of this run's
+``5_route.odb`` (``ATC_ECO_IN=5_route.odb ATC_ECO_PASS=routed``):
+
+=================================== ================= =====================
+figure (the ECO's own)              before the pass   fresh reading after
+=================================== ================= =====================
+setup at SS                         0.0 ps            0.0 ps
+hold at FF                          +3.6 ps           +4.3 ps
+slew pins over the limit, 3 corners 1                 0
+clock pins over 60 ps at TT         0                 0
+=================================== ================= =====================
+
+It swapped ``place8552`` and one tree-stage HB4xp67 for BUFx24, added 9
+cells, resized 4 and routed 243 nets again (DRC 645 -> 28 -> 25 -> 3 -> 3 ->
+0). The fresh reading is the first lines of a further pass, stopped after
+them. Commit 4990e57 makes this third pass part of the flow. It has not been
+through a full run, and neither sign-off nor flat timing was run on the
+trial's database.
+
 Not done
 --------
 
-- The slew pin and the flat setup path were not mended in this session. The
-  ECO's second pass judges slew on the first pass's routes and then routes
-  1,374 nets again, with no reading after its own routes that can stop the
-  flow. A pass that reads the fresh slews after its routes and repairs what
-  they show is the next step.
+- The slew pin was not mended in a recorded run, and the flat setup path was
+  not worked on.
 - The top's abstract views and ``make handoff`` were not run on this build.

@@ -74,6 +74,7 @@ fourteenth-trials           top     ECO route  0.0       0           +0.9     no
 fifteenth-build             slice   GDS        +9.8      0           +0.3     none      0      make signoff at bd4b42a, SIGNOFF PASS, recorded; as the thirteenth
 fifteenth-build             top     global     +0.05     0           none     0         none   flow figures at 14 threads; 418 route hold cells
 fifteenth-build             top     GDS        +8.08     0           +3.62    0         0      sign-off FAIL on 1 slew pin at 385.6 ps (bus stage 2), recorded; IR 1.956%; flat setup -2.7 ps
+fifteenth-build             top     ECO route  0.0       0           +4.3     none      0      third ECO pass by hand on a copy of its 5_route.odb, ECO's figures; 0 slew pins
 =========================== ======= ========== ========= =========== ======== ========= ====== ==================
 
 From slice-first-route on, timing is sign-off's (extracted, propagated

@@ -27,7 +27,9 @@ and only `electrical` failing: one data pin of the bus's second stage at
 at FF) pass in both modes, as do clocks, DRC, LVS and IR drop. Of the
 project's own checks, all pass but flat timing, which misses setup by 2.7 ps
 on one path into a slice. Every miss stands in `signoff/pending` with its
-figure and cause.
+figure and cause. A third ECO pass on the top's routes, now part of the
+flow (commit 4990e57), cleared the slew pin when tried by hand on a copy of
+that run's database; it has not been through a full run.
 
 ## Targets and results
 
@@ -96,4 +98,4 @@ rumur (`apt-get install rumur`).
 | `make sim-clock-probe`, `make reset-race` | the idle case with the slices' clock pins probed (RTL only), and the formal check that `cfg_rst_n` reaching the register port's loads one `cfg_clk` edge apart never replays an access |
 | `make model` | the Murphi models (outside CI) |
 
-`.ci/run` installs what CI needs and calls `make ci`. A clean-clone run of `.ci/run` with an empty HOME took 24 minutes (1,428 s) at commit 6b8a391, beside a build that held 10 cores.
+`.ci/run` installs what CI needs and calls `make ci`. A clean-clone run of `.ci/run` with an empty HOME took 16 minutes (954 s) at commit 36d006c, beside a 6-thread ECO trial.
