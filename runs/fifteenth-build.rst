@@ -158,9 +158,8 @@ two-point aim.
 Mutants
 -------
 
-The top's mutant check passed at 93.3% and 95% with two survivors, both in
-code that the two RTL changes did not touch but that the changed RTL's draw
-reached:
+The top's mutant check passed at 93.3% and 95% with three survivors, two
+in the main draw and one in the control draw. Two of them have tests now:
 
 - ``atc_cfg_port.sv:76``, the register port leaving DROP without waiting for
   the ``clk`` side's acknowledge to fall. At 1.1 GHz the ``clk`` side drops it
@@ -179,7 +178,19 @@ reached:
   sign-off's mutant count cannot see it.
 
 Neither test was in the recorded run, and the sign-off's mutant figures above
-are those of bd4b42a.
+are those of bd4b42a. Still without a test:
+
+- top, control draw: ``atc_registers.sv:86``, the register block's start
+  condition ``(state == IDLE) && request_sync && !init_active`` stuck at 1;
+- slice, main draw: ``atc_slice.sv:791`` (``free_entries >
+  miss_exposure`` stuck at 1), ``atc_slice.sv:242`` (bit 5 of the scrub
+  set into ``e5_set`` inverted), ``atc_miss_queue.sv:557``
+  (``answer_tag[7]`` stuck at 0);
+- slice, control draw: ``atc_miss_queue.sv:531``, ``atc_miss_queue.sv:215``,
+  ``atc_output_queue.sv:65`` and ``atc_miss_queue.sv:661``.
+
+The slice's RTL has not changed since the thirteenth build, which drew the
+same mutants.
 
 Trial after the run
 -------------------

@@ -61,7 +61,7 @@ typical-only timing view, so paths through the SRAMs are estimates.
 | register port reset race (formal) | no replay of a previous access | pass, by induction | `make reset-race` |
 | hit translations per cycle | at least 1.98 | 1.9973 | bench `test=hit_stream`, runs/fifteenth-build.rst |
 | hit latency | at most 12 cycles | 12; the first lookup into an idle slice also 12 | bench `test=latency`, `test=wake` |
-| mutants | 85% and 70% | slice 90% and 80%, top 93.3% and 95%; the top's two survivors have tests since (runs/fifteenth-build.rst) | sign-off |
+| mutants | 85% and 70% | slice 90% and 80%, top 93.3% and 95%; of the top's three survivors, two have tests since, one of them outside sign-off's count; the slice's seven survivors and one of the top's have no test yet (runs/fifteenth-build.rst) | sign-off |
 | coverage | 90% lines and branches | slice 100% and 100%, top 99.85% and 99.82% | sign-off |
 | outline | slice at most 20,800 um2, top 124,000 um2 | 20,792.9 and 123,968 um2 | sign-off `goals` |
 
