@@ -5,7 +5,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 export TMPDIR ?= /tmp
 
-.PHONY: all ci model sim test-model bench-signoff reset-race sim-clock-probe early-slice early-top floorplan-slice clean signoff signoff-slice signoff-top own-checks
+.PHONY: all ci model sim test-model bench-signoff reset-race sim-clock-probe sim-slice-fill early-slice early-top floorplan-slice clean signoff signoff-slice signoff-top own-checks
 
 all: bench-signoff
 
@@ -18,7 +18,7 @@ all: bench-signoff
 
 # REFERENCE MODEL
 test-model:
-	$(PYTHON) -m pytest -q tests/model tests/scan tests/reset tests/sram tests/power tests/static
+	$(PYTHON) -m pytest -q tests/model tests/scan tests/reset tests/slice tests/sram tests/power tests/static
 
 # SIGN-OFF, SOURCES ONLY
 bench-signoff:
@@ -33,6 +33,13 @@ sim:
 
 sim-clock-probe:
 	BENCH_BUILD=$(CURDIR)/build/tb-probe BENCH_DEFINES=+define+ATC_SLICE_CLOCK_PROBE bash tb/run_bench.sh "+test=idle"
+
+# SLICE FILL INTAKE
+# A slice alone at MISSQ_DEPTH 8 and 16. Inside the top the walker arbiter
+# passes only fills for walks taken on miss_, so the slice's own drops are
+# driven from its ports here.
+sim-slice-fill:
+	bash tb/slice/run_slice_fill.sh 8 16
 
 # REGISTER PORT RESET RACE
 # Formal check of cfg_rst_n reaching each load of the register port one
@@ -51,7 +58,7 @@ floorplan-slice: slice-place
 	$(PYTHON) scripts/check_floorplan.py slice $(SLICE_RESULTS)/3_6_place_repair_timing.odb
 
 # CONTINUOUS INTEGRATION
-ci: test-model reset-race sim-clock-probe bench-signoff flow-check floorplan-slice early-slice early-top
+ci: test-model reset-race sim-clock-probe sim-slice-fill bench-signoff flow-check floorplan-slice early-slice early-top
 
 # FULL SIGN-OFF
 # Both levels from a clean checkout to GDS, the sign-off command at each level,
