@@ -93,7 +93,9 @@ First round
      - Bench ``test=miss`` (fill for a free entry), ``test=invalidate`` (walks
        pending, wrap with walks pending). State: passes. The walker arbiter
        also drops a fill whose walk it has not handed to the walker, a case
-       that this bench run found.
+       that this bench run found. The slice's own drops, which the top never
+       causes, are driven at the slice's ports by ``make sim-slice-fill``
+       (passes at ``MISSQ_DEPTH`` 8 and 16).
    * - R9
      - The fakeram Liberty charges clock energy on every edge, and the fill
        raises the tag rate, so the macro current doubles.

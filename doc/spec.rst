@@ -249,8 +249,8 @@ lookups already inside.
 
 At the slice's ports, ``lkp_port`` is 0 for transmit and 1 for receive.
 ``inv_valid`` and ``scrub_valid`` are one-cycle pulses. ``scrub_done`` pulses
-for one cycle when the scrub ends, ``fill_dropped`` pulses once for each
-dropped fill, and a response (``tx_rsp_``, ``rx_rsp_``) holds while its ready
+for one cycle when the scrub ends, ``fill_dropped`` is high for one cycle for
+each dropped fill, and a response (``tx_rsp_``, ``rx_rsp_``) holds while its ready
 is 0.
 
 Each slot uses the tag macros at e7 and the frame macro at e9 of its own
@@ -290,12 +290,17 @@ cycle, and a slice whose walk was just taken sits out the next grant.
 
 The walker arbiter routes each fill by ``fill_id`` to its slice. A
 fill naming an entry that is not in WAIT, or whose walk the walker has not yet
-taken, is dropped and counted (``FILL_DROPPED``). The slice registers a fill and
-judges it a cycle later, so it takes at most one fill every two cycles. The
-walker arbiter drops a fill whose walk the walker has not taken on ``miss_``.
+taken, is dropped and counted (``FILL_DROPPED``). The walker arbiter drops a
+fill whose walk the walker has not taken on ``miss_``. The slice registers a
+fill and judges it a cycle later, so it takes at most one fill every two
+cycles. The slice drops a fill for an entry that is not in WAIT, for an entry
+whose walk has not yet left the slice's own ``miss_`` port, and for an entry
+number of ``MISSQ_DEPTH`` or more. Inside the top none of these reaches a
+slice, because the walker arbiter passes on only fills for walks taken on
+``miss_``, and each such walk names an entry in WAIT whose walk has left the
+slice. The slice's own drops are therefore seen only at its ports.
 A fill taken at the same edge as its walk's handshake counts as taken, since
-the interface sets no minimum walk latency. Each
-entry keeps the frame, attr and fault of its fill, so its answers never hold up
+the interface sets no minimum walk latency. Each entry keeps the frame, attr and fault of its fill, so its answers never hold up
 the next fill. Installing fills follow each other at most every seven cycles
 (R, W = R+3 and the frame write at W+2). One fill at a time passes through the slice pipeline as
 two slots taken in place of lookups:
@@ -683,6 +688,14 @@ The specification comes with a Python reference model (``model/``) and two
 Murphi models (``model/murphi``), described in the model-checking notes
 (Josselin-ATC model checking). The testbench is written from this document and
 the interface document.
+
+The testbench drives the top's ports, where a slice never gets a fill that it
+would drop. A second, small testbench therefore drives one slice at its own
+ports, at ``MISSQ_DEPTH`` 8 and 16 (``make sim-slice-fill``). It sends fills
+for free entries, for entry numbers beyond the depth, for a walk still at the
+slice's ``miss_`` port, for an answered entry and twice for one walk, and
+counts the cycles in which ``fill_dropped`` is high, the walks and the
+responses.
 
 RTL freeze
 ----------

@@ -89,13 +89,13 @@ rumur (`apt-get install rumur`).
 
 | command | what it does |
 |---|---|
-| `make ci` | what CI runs: model and script tests, the register port's reset race, the idle slice-clock probe, bench, mutants and coverage sign-off of both levels, the slice's flow check to global placement, the slice placed and held to its floorplan and scan targets, early sign-off of both levels |
+| `make ci` | what CI runs: model and script tests, the register port's reset race, the idle slice-clock probe, the slice's fill intake at its own ports, bench, mutants and coverage sign-off of both levels, the slice's flow check to global placement, the slice placed and held to its floorplan and scan targets, early sign-off of both levels |
 | `make signoff` | both levels from a clean checkout to GDS, ECOs included, `signoff run` at each level (the slice's beside the top's build) and the project's own checks (the netlist simulations beside the sign-off runs, the rest after the top's sign-off, in three groups side by side); each step runs whatever the one before gave, and the target fails if any failed. `SIGNOFF_FLAGS=--record` records the run, and `SLICE_THREADS` and `TOP_THREADS` (8 unless set) give each level's flow threads, since a build repeats exactly only at the same count |
 | `make ir-map` | the top's worst IR drop instances on each rail and its VDD drop map (`runs/atc_top_ir_vdd.png`), from the sign-off run's voltages |
 | `make handoff`, `make handoff-readback` | both levels' database, GDS, LEF, Liberty (three corners), netlist, SPEF per corner and SDC per mode, with the IR, power and IR-sum reports and a manifest, in `build/handoff`; then each level's views read back into OpenROAD, OpenSTA and KLayout |
 | `make slice-final`, `make top-final` | each level to GDS |
 | `make sim` | the testbench locally with Verilator |
-| `make sim-clock-probe`, `make reset-race` | the idle case with the slices' clock pins probed (RTL only), and the formal check that `cfg_rst_n` reaching the register port's loads one `cfg_clk` edge apart never replays an access |
+| `make sim-clock-probe`, `make sim-slice-fill`, `make reset-race` | the idle case with the slices' clock pins probed (RTL only), one slice's fill intake driven at its own ports at `MISSQ_DEPTH` 8 and 16, and the formal check that `cfg_rst_n` reaching the register port's loads one `cfg_clk` edge apart never replays an access |
 | `make model` | the Murphi models (outside CI) |
 
 `.ci/run` installs what CI needs and calls `make ci`. A clean-clone run of `.ci/run` with an empty HOME took 16 minutes (954 s) at commit 36d006c, beside a 6-thread ECO trial.
