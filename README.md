@@ -98,4 +98,4 @@ rumur (`apt-get install rumur`).
 | `make sim-clock-probe`, `make sim-slice-fill`, `make reset-race` | the idle case with the slices' clock pins probed (RTL only), one slice's fill intake driven at its own ports at `MISSQ_DEPTH` 8 and 16, and the formal check that `cfg_rst_n` reaching the register port's loads one `cfg_clk` edge apart never replays an access |
 | `make model` | the Murphi models (outside CI) |
 
-`.ci/run` installs what CI needs and calls `make ci`. A clean-clone run of `.ci/run` with an empty HOME took 16 minutes (954 s) at commit 36d006c, beside a 6-thread ECO trial.
+`.ci/run` installs what CI needs and calls `make ci`. A clean-clone run of `.ci/run` with an empty HOME took 20 minutes (1,224 s) at commit ee3518e, alone on a new machine.
